@@ -1,0 +1,80 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and again by a second reading of the plan.
+Each row is a case that failed on the plan, worked step by step, with the fix that the design now carries and the
+test or run that shows it. A run named in the last column is a testbench run (``+test=NAME``) or a flow and
+sign-off run recorded in runs/.
+
+First review
+------------
+
+=== ====================================================== ======== ============================================= ================================
+#   Failing case                                           Severity Fix                                           Covered by
+=== ====================================================== ======== ============================================= ================================
+1   BIST started in the load phase or while the last line  high     BIST granted only with the parser between     bench ``bist_guard``
+    waits under backpressure: writes are lost, the line is          records, no form phase, FFT, inverse FFT and
+    overwritten and the next form phase runs on march               voxel output empty; ``in_tready`` low during
+    patterns                                                        BIST; BIST end clears every stored flag and
+                                                                    the delays-valid flag
+2   An echo record one beat short is dropped and the next  high     shot markers; a bad record invalidates the    bench ``lost_shot``
+    shot's records complete the old shot                            shot, records are discarded until the next
+                                                                    marker, the lost shot is counted
+3   k0 or the shift written, or the register domain reset, high     shot configuration copied at the marker;      bench ``config``
+    in mid-form; BIST start written during a core reset is          commands as request and acknowledge pairs
+    lost                                                            cleared by both resets; core-ready bit and a
+                                                                    refused-command status bit
+4   A reset asserted just before an edge reaches near and  high     both resets synchronized and used             bench ``reset_core``; sign-off
+    far registers on different edges, and a delay write             synchronously, so reset is a timed path;      timing of the reset paths
+    lands in direction 0                                            ``ce_in`` low in reset
+5   Clock-gate enables reset to idle, so gated registers   high     every clock gate forced on in reset           sign-off gatesim; four-state
+    are never reset and a collar select wakes at 1                                                                reset simulation
+6   ``in_tready`` is 1 on the edge where the input         high     ``in_tready`` and ``out_tvalid`` low on every  bench ``reset_core``
+    registers reset, so a counted beat is lost                      edge where the logic behind them resets
+7   The voxel output register can neither hold nor advance high     ``out_tready`` drives the output register     bench ``backpressure``; sign-off
+    when ``out_tready`` only feeds a flip-flop                      enables and the buffer pop; upstream stall    timing of ``out_tready``
+                                                                    from a registered copy
+8   A delay record written beat by beat overwrites 15 of   high     fields staged per lane, one write after the   bench ``workload``
+    every word's 16 fields (no write mask)                          last beat
+9   An RVT output flip-flop at SS leaves no slack with the medium   output flip-flops at the east pins, fast      sign-off timing of ``out_*``
+    440 ps output delay                                             flavours, clocked no later than the mean
+10  14 um macro channels give rows under the 14 um tap     high     channels with rows are 18.5 um                sign-off early (taps); floorplan
+    limit                                                                                                         check
+11  Ungated fakeram clocks cost about 4 mW a macro         high     clock gate per macro enabled by its access;   sign-off power and drop
+                                                                    bumps on a 50 um pitch
+12  The lane count rule compared a synthesized estimate    medium   the placed count after the first placement    first synthesis and placement
+    with a placed target                                            decides C                                     record
+13  A gate after the test multiplexer to hold ``ce_in``    medium   select OR ``scan_en``, BIST-side ``ce_in``    scan shift simulation
+    low in shift is a second gate on the functional path            gated by ``scan_en``
+14  Case analysis on the BIST select in every mode left    medium   ``bist`` leaves the select free               sign-off timing in ``bist``
+    the select path untimed
+15  One radix-2 butterfly a cycle misses the 4,096-cycle   medium   radix-4 butterfly with three twiddle          bench figure of cycles between
+    record budget                                                   multipliers, 5 stages                         echo records
+16  Sine and cosine arriving on edge 3 are a cycle late    low      sine and cosine registered on edge 2          lane alignment assertion
+17  Delay macro pairs bring 1,046 pins into one channel    low      offset accepted, the delay read is registered global-route congestion map
+    and sit up to 100 um from their lanes                           and once a line
+=== ====================================================== ======== ============================================= ================================
+
+Second review
+-------------
+
+=== ====================================================== ======== ============================================= ================================
+#   Failing case                                           Severity Fix                                           Covered by
+=== ====================================================== ======== ============================================= ================================
+1   The next shot marker replaces a complete shot before   high     the marker is held while a complete shot      bench ``marker_hold``
+    it is formed; an early run command has no stated                with valid delays waits for run or forming;
+    outcome                                                         with invalid delays the shot is counted lost;
+                                                                    an early run stays pending
+2   The last line of a shot is scaled with the next        high     the marker is held until the inverse FFT and  bench ``config``
+    shot's output shift                                             voxel output are empty, so the shot's
+                                                                    configuration holds until its last voxel
+3   Configuration bits cross without a handshake and can   high     one held word with a request and              crossings check; bench
+    mix old and new values                                          acknowledge into a core shadow register       ``config``
+4   An echo still in the FFT is credited to the next shot  high     the marker is held until the FFT is empty     bench ``marker_hold``
+5   A short core reset lets a command cancelled by it run  high     link handshake: after either reset, commands  bench ``reset_core``,
+    afterwards                                                      are refused until both sides have cleared     ``reset_reg``
+                                                                    their crossing state
+6   Delay discard rules conflict, and nothing sets         medium   delay records are never discarded by shot     bench ``marker_hold``
+    delays-valid again after a bad record                           rules; valid after 512 in-order good records;
+                                                                    a bad one requires a full reload
+=== ====================================================== ======== ============================================= ================================

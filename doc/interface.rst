@@ -1,0 +1,200 @@
+iwate-bf interface
+==================
+
+This is what a user of the block sees at its ports and registers. It is written to be verified from: every rule
+that the testbench checks is stated here once, and wherever two requests can meet on one address or resource the
+outcome is given, or the order is said to be free.
+
+Ports
+-----
+
+============================= ===== ====== ========= ================================================================
+Port                          Dir   Width  Clock     Description
+============================= ===== ====== ========= ================================================================
+``clk``                       in    1                core clock, 680 ps
+``rst_n``                     in    1      ``clk``   core reset, active low, at least 4 cycles
+``in_tvalid``, ``in_tready``  in,   1      ``clk``   input stream handshake
+                              out
+``in_tdata``                  in    64     ``clk``   record payload
+``in_tlast``                  in    1      ``clk``   last beat of a record
+``in_tuser``                  in    11     ``clk``   [10:9] record kind, [8:0] record index, held for the record
+``out_tvalid``, ``out_tready`` out, 1      ``clk``   voxel stream handshake
+                              in
+``out_tdata``                 out   64     ``clk``   two complex voxels, 16-bit I and Q each
+``out_tlast``                 out   1      ``clk``   last beat of a line
+``out_tuser``                 out   9      ``clk``   line (direction) index
+``reg_clk``                   in    1                register clock, 5 ns, asynchronous to ``clk``
+``reg_rst_n``                 in    1      ``reg_clk`` register reset, active low, at least 4 cycles
+``reg_req``, ``reg_we``       in    1      ``reg_clk`` four-phase request, write enable
+``reg_addr``                  in    16     ``reg_clk`` byte address
+``reg_wdata``                 in    32     ``reg_clk`` write data
+``reg_ack``                   out   1      ``reg_clk`` acknowledge
+``reg_rdata``                 out   32     ``reg_clk`` read data, valid with ``reg_ack``
+``scan_en``, ``test_mode``    in    1                scan controls, 0 in functional use
+``scan_in``, ``scan_out``     in,   32               one pair for each of the 32 scan chains
+                              out
+============================= ===== ====== ========= ================================================================
+
+Both streams follow AXI4-Stream: a beat moves on a rising edge of ``clk`` where valid and ready are both 1. Every
+stream input is registered at the pin except ``out_tready``, which drives only the output register enables.
+
+Input records
+-------------
+
+The record kind and index are taken from the first beat of a record. A record ends with the beat that carries
+``in_tlast``.
+
+===== ===================== ============= ====== ================================================================
+Kind  Record                Index         Beats  Payload of beat b
+===== ===================== ============= ====== ================================================================
+0     echo                  channel 0-31  512    samples 4b to 4b+3 in bits [15:0], [31:16], [47:32], [63:48]
+1     reference spectrum    element 0-31  512    bin b, I in [18:0], Q in [50:32], 19-bit signed; other bits unused
+2     delays                direction     16     delays of elements 4b to 4b+3 in [15:0], [31:16], [47:32],
+                            0-511                [63:48]; elements 0 to 31 transmit, 32 to 63 receive channels 0 to 31
+3     shot marker           shot number   1      unused
+===== ===================== ============= ====== ================================================================
+
+Samples are 16-bit two's complement. A delay is unsigned, in 1/32 of a sample period.
+
+A record has a length error when ``in_tlast`` comes before its last beat, or its last beat comes without
+``in_tlast``. The record then runs on, as one bad record, to the next beat with ``in_tlast``. An echo or reference
+record also has an error when its index is 32 or more, or when the same index has already arrived in the current
+shot.
+
+Shots
+-----
+
+A shot is a shot marker followed by its 32 echo and 32 reference records in any order, each index once. Delay
+records belong to no shot.
+
+* Echo and reference records are discarded (consumed without effect) when no shot is open or the open shot is
+  invalid.
+* An echo or reference record with an error makes the open shot invalid, and the lost-shot counter counts it once.
+  A reference record is written as it arrives, so a bad one leaves part of its element overwritten. An echo
+  record is transformed only when it ends correctly.
+* The shot is complete when all 64 spectra are stored, the echo spectra once their FFT has written them.
+* A shot marker is held, with ``in_tready`` low, while the forward FFT holds any record, while a complete shot
+  waits for the run command or is being formed (when delays are valid), while a formed line is still in the
+  inverse FFT or the voxel output, and while BIST runs. When the marker is taken, an open shot that was not formed
+  is counted lost (if it was not counted already), every stored flag is cleared, and the configuration in force
+  (k0, output shift, first and last line) is copied for the new shot. A complete shot whose delays are invalid does
+  not hold the marker, and is counted lost.
+* Delay records are taken whenever the input is open, whatever the shot state. A good one (16 beats) is written in
+  full after its last beat. A bad one writes nothing, clears the delays-valid flag and restarts the delay load.
+  Delays become valid after 512 good delay records with indexes 0, 1, ... 511 in this order since the last clear.
+  Other good records are stored but do not advance the load. While delays are valid, good records of any index
+  are stored and leave them valid.
+* The input is held off (``in_tready`` low) during the form phase and during BIST.
+
+Form phase and voxel stream
+---------------------------
+
+The run command sets run-pending, and is never refused. The form phase starts when run is pending, the open shot
+is complete, the delays are valid and BIST is not running, and run-pending clears. The lines from the shot's first
+line to its last are formed in order; when the last line is below the first, the first line alone is formed. Each
+line leaves as 256 beats: voxel 2t in bits [31:0] (I in [15:0], Q in [31:16]) and voxel 2t+1 in bits [63:32] of
+beat t, ``out_tlast`` on beat 255, and the line index on ``out_tuser`` for every beat. The form phase ends when
+the last line has left, and the shot is then closed.
+
+In steady state with ``out_tready`` high a line leaves every 16,384 / C cycles (4,096 at C = 4). Backpressure
+stalls the line sequence and never drops or repeats a voxel.
+
+Register port
+-------------
+
+A transfer is four-phase. The master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable,
+the block performs the access and raises ``reg_ack`` (read data valid with it), the master lowers ``reg_req``, and
+the block lowers ``reg_ack``. ``reg_ack`` stays low while the register domain is in reset. Unknown addresses read
+0 and ignore writes.
+
+======= ================= ====== ===================================================================================
+Address Name              Access Fields
+======= ================= ====== ===================================================================================
+0x0000  ID                RO     0x1BF00000 + C
+0x0004  COMMAND           WO     bit 0 run, bit 1 BIST start, bit 2 clear counters, bit 3 clear command_refused
+0x0008  STATUS            RO     bit 0 core_ready, 1 run_pending, 2 form_busy, 3 bist_busy, 4 bist_done,
+                                 5 delays_valid, 6 shot_open, 7 shot_complete, 8 command_refused, 9 config_pending
+0x0010  K0                RW     [9:0] first bin k0; a value above 512 is stored as 512; reset 0
+0x0014  OUT_SHIFT         RW     [4:0] voxel shift; reset 0
+0x0018  LINE_FIRST        RW     [8:0] first line of a shot; reset 0
+0x001C  LINE_LAST         RW     [8:0] last line of a shot; reset 511
+0x0020  LOST_SHOTS        RO     [15:0] shots lost
+0x0024  PARITY_ERRORS     RO     [15:0] cycles with a spectrum parity failure
+0x0028  SAT_FFT           RO     [15:0] cycles with a clamp in the split pass
+0x002C  SAT_MATCH         RO     [15:0] cycles with a clamp in the matching stage
+0x0030  SAT_IFFT          RO     [15:0] cycles with a clamp in the inverse FFT
+0x0034  SAT_VOXEL         RO     [15:0] cycles with a clamp in voxel scaling
+0x0038  LINES_DONE        RO     [15:0] lines sent
+0x0040  BIST_FAIL_LO      RO     fail flags of macros 0 to 31
+0x0044  BIST_FAIL_HI      RO     [7:0] fail flags of macros 32 to 39
+0x0048  BIST_CYCLES       RO     [16:0] core cycles of the last BIST run, start to done
+======= ================= ====== ===================================================================================
+
+The counters saturate at 65,535 and clear on reset of the core or on the clear command. Macros are numbered echo
+0 to 7 (0 to 7), ref 0 to 7 (8 to 15), delay 0 to 7 (16 to 23), fft 0 to 7 (24 to 31) and ifft 0 to 7 (32 to 39).
+
+The register file lives in the ``reg_clk`` domain and works while the core is in reset. Status and counters are a
+snapshot taken in the core, carried across as held data with a synchronized toggle, and renewed continuously, so
+a read may be up to about 30 ``reg_clk`` cycles old.
+
+Commands and configuration
+--------------------------
+
+A COMMAND write is acknowledged once the register domain has passed it to the crossing. Several command bits in
+one write are carried out together. A command is not carried out, and command_refused is set, when the core is not
+ready (in reset, or the crossing link not yet up after a reset of either side), and a BIST start is also refused
+when the core takes it while BIST is not allowed (the parser inside a record, the form phase on, or the forward
+FFT, inverse FFT or voxel output holding data) or BIST already runs.
+
+Configuration registers cross to the core as one held word with a handshake, after every write and once after
+every link-up, so the core never sees a mix of old and new bits. config_pending is 1 until the core holds the last
+written word. The core uses the configuration it holds when a shot marker is taken, so a write during a shot
+takes effect at the next shot.
+
+Resets
+------
+
+============================= ==================================================================================
+Reset                         Effect
+============================= ==================================================================================
+``rst_n`` (core alone)        clears the core: shot state, stored flags, delays-valid, run-pending, the form
+                              phase, FFT and inverse-FFT state, voxel output, counters and BIST results. Store
+                              contents are kept but unusable until reloaded. The register file keeps its values,
+                              core_ready reads 0 until the link is up again, and status reads its reset values.
+                              After the link is up the configuration is sent again.
+``reg_rst_n`` (register alone) clears the register file to its reset values and the register side of every
+                              crossing. The core carries on (a form phase in progress completes); commands are
+                              refused until the link is up again, and the configuration defaults are then sent.
+both                          everything above
+============================= ==================================================================================
+
+``in_tready`` and ``out_tvalid`` are low on every edge at which the logic behind them resets, so no transfer is
+taken or offered into reset; a beat accepted before that edge is lost with the reset. Both ports may transfer in
+the first cycle after reset ends. A command crossing when either reset arrives is not carried out after the reset.
+
+Where requests meet
+-------------------
+
+================================================= ===============================================================
+Case                                              Outcome
+================================================= ===============================================================
+BIST start while a record is in progress, the     refused, command_refused set, nothing changes
+form phase runs, or the FFT, inverse FFT or
+voxel output holds data
+BIST start while the last line waits under        refused; the line is sent intact when ``out_tready`` rises
+``out_tready`` low
+BIST after a loaded shot, then run                BIST clears the stored flags and delays-valid; run stays
+                                                  pending and forms nothing until a new shot and delays arrive
+Run written before the shot is complete           stays pending; the form phase starts when the shot completes
+Command written while the core is in reset        refused, command_refused set
+Register write during a shot                      takes effect at the next shot marker
+Shot marker while a complete shot waits for run   held until that shot has been formed and sent
+Shot marker right after a bad record while an     held until the FFT is empty; the echo is not credited to the
+echo is still in the FFT                          new shot
+Record after an error in the shot                 echo and reference records discarded until the next marker;
+                                                  delay records taken
+Delay record while delays are being loaded        stored; advances the load only if its index is the next
+out of order                                      expected one
+Echo and reference records of one shot            order free
+Register reads and writes on the register port    one at a time by the four-phase protocol; order free
+================================================= ===============================================================

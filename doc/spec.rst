@@ -1,0 +1,339 @@
+iwate-bf specification
+======================
+
+iwate-bf is one slice of a frequency-domain 3D ultrasound beamformer. It takes the echo records of one
+Walsh-coded shot from a 32-transmit, 32-receive matrix probe, turns each record into a spectrum, and forms 512 of
+the volume's 4,096 lines by delay-and-sum in the frequency domain, matched filtering against the reference beam
+and a 512-point inverse FFT. The signal chain and number formats follow "Three-Dimensional Ultrasound Imaging
+Utilizing Hardware Accelerator Based on FPGA" (Satoh et al.), sections 4 and 7. The memory organization is this
+block's own.
+
+The block is one level, ``iwate_bf``, implemented and signed off flat on ASAP7 at 680 ps. It holds 40 SRAM macros,
+memory BIST across all of them, full scan with clock gating, and three timing modes. The ports, record formats,
+registers and the behaviour at every port are given in the interface description (doc/interface.rst). This
+document gives the function, the arithmetic, the memories, the pipeline, the test logic, the floorplan and the
+budgets, and derives the main sizes.
+
+Parameters
+----------
+
+========================= ===================== ==========================================================
+Name                      Value                 Meaning
+========================= ===================== ==========================================================
+``LANES`` (C)             4                     channel lanes; 2 is also legal, C must divide 8
+``GROUPS`` (G)            32 / C = 8            channel groups accumulated per bin
+``BINS``                  512                   in-band bins per spectrum and voxels per line
+``DIRECTIONS``            512                   lines formed by the slice
+``MACROS_PER_LANE``       8 / C = 2             echo, reference and delay macros owned by each lane
+========================= ===================== ==========================================================
+
+All are constants in the design package ``bf_pkg``. The choice of C follows the customer's sizing rule: after the
+first synthesis and placement, C is the value that brings the placed standard cells (hold and repair buffers
+included, taps and fill excluded) nearer 82,000. The run records give the counts.
+
+Clocks, resets and modes
+------------------------
+
+=========== ============ ======================================================================
+Clock       Period       Use
+=========== ============ ======================================================================
+``clk``     680 ps       datapath, both streams, sequencer, memory BIST
+``reg_clk`` 5 ns         register port, asynchronous to ``clk``
+=========== ============ ======================================================================
+
+In scan shift both clock ports are driven at 10 ns by the tester.
+
+Each reset pin (``rst_n`` for ``clk``, ``reg_rst_n`` for ``reg_clk``) passes through a two-stage synchronizer of
+plain flip-flops, and every register of that domain uses the synchronized reset synchronously. Assertion and
+release are then timed paths, and every flip-flop can be a scan flip-flop, because ASAP7 has no scan flip-flop with
+an asynchronous reset. The clock runs during reset, and a reset pulse must last at least four cycles of its own
+clock. In ``test_mode`` the synchronizer is bypassed by its reset pin. Every clock gate is forced on while its
+domain is in reset, so registers behind gates are reset too, and a macro's ``ce_in`` is low while its domain is in
+reset.
+
+The synchronizer also exports its first stage. ``in_tready`` and ``out_tvalid`` are flip-flops whose next state is
+0 while either stage is asserted, so both are low on every edge at which the logic behind them resets.
+
+======== =========== ============= ========================= =========================
+Mode     ``scan_en`` ``test_mode`` Collar BIST select        Clocks
+======== =========== ============= ========================= =========================
+func     0           0             0 by case analysis        ``clk`` 680 ps, ``reg_clk`` 5 ns
+bist     0           0             free, timed               ``clk`` 680 ps, ``reg_clk`` 5 ns
+shift    1           1             forced to the BIST side   both 10 ns
+======== =========== ============= ========================= =========================
+
+In ``func`` the select is held at 0 so that the reports show the functional memory paths alone. In ``bist`` the
+select path and both multiplexer legs are timed.
+
+Data flow
+---------
+
+================================ ======================================================================
+Instance                         Function
+================================ ======================================================================
+``u_stream_in``                  input registers, skid buffer, record parser, shot state, write buses
+``u_fft``                        memory-based 2,048-point real FFT on the eight 256x64 macros
+``g_lane[L].u_lane``             phase generators, rotators, delay staging and delay registers, six collars
+``u_rx_tree``, ``u_ref_tree``    C-input complex adder and accumulator over G groups
+``u_match``                      complex multiplier B_R x conj(B_H)
+``u_ifft``                       memory-based 512-point inverse FFT on the eight 128x64 macros
+``u_voxel_out``                  voxel scaling, packing, output buffer and east-pin registers
+``u_seq``                        run command, form phase, line and bin loops, store arbitration
+``u_counters``                   status counters
+``u_regs``, ``u_reg_sync``       register file (``reg_clk``) and its crossings
+``u_mbist``                      March C- controller for all 40 collars
+================================ ======================================================================
+
+A shot has a load phase and a form phase. In the load phase the parser hands echo records to the forward FFT,
+which writes their in-band spectra into the echo store, writes reference spectra straight into the reference
+store, and assembles delay records into the delay store. The form phase starts when the run command has been
+given, the shot's 32 echo and 32 reference spectra are stored, and the delays are valid. For every direction the
+lanes rotate each stored bin by the phase of its element delay, the trees sum the 32 channels of a bin, the
+matching stage multiplies the receive beam by the conjugate reference beam, and the inverse FFT turns the 512
+matched bins into the voxel line.
+
+Arithmetic
+----------
+
+The model in model/ implements this section bit for bit, and the testbench compares every voxel with it.
+``rnd(x, s)`` is ``floor((x + 2^(s-1)) / 2^s)`` for s of 1 or more, an arithmetic shift right that rounds half
+up, and ``rnd(x, 0) = x``. ``sat(x, n)`` clamps to the n-bit two's complement range, and every clamp is a
+saturation event. Twiddle and table values use ``round(v) = floor(v + 0.5)``.
+
+Forward FFT
+~~~~~~~~~~~
+
+An echo record holds 2,048 samples x[n] of 16 bits. The block forms z[n] = x[2n] + j x[2n+1] for n = 0 to 1,023
+and computes the 1,024-point complex DIT FFT in five radix-4 stages, input in base-4 digit-reversed order, output
+in natural order. Stage s (0 to 4) has span q = 4^s. For each block base, a multiple of 4q, and each j from 0 to
+q-1, the four words at a_m = base + j + m q (m = 0 to 3) are combined. With e = j (1024 / 4q):
+
+* b_0 = x[a_0], and b_m = cmul14(x[a_m], m e) for m = 1 to 3, where cmul14(x, e) multiplies by
+  C - jS with C = round(16384 cos(2 pi e / 1024)) and S = round(16384 sin(2 pi e / 1024)), giving
+  re = rnd(xr C + xi S, 14) and im = rnd(xi C - xr S, 14).
+* y_0 = b_0 + b_1 + b_2 + b_3, y_1 = b_0 - j b_1 - b_2 + j b_3, y_2 = b_0 - b_1 + b_2 - b_3,
+  y_3 = b_0 + j b_1 - b_2 - j b_3, and x[a_m] = y_m.
+
+The stages do not scale, and every value stays within 28 bits. A twiddle with e = 0 returns x exactly.
+
+The split pass forms the bins k = k0 to k0 + 511 of the real 2,048-point transform. With A = Z[k] and
+B = conj(Z[(1024 - k) mod 1024]), E = A + B and O = A - B. P is O multiplied by C2 - jS2, where
+C2 = round(16384 cos(2 pi k / 2048)) and S2 = round(16384 sin(2 pi k / 2048)), rounded by 14 bits as above. The
+bin is Xr = sat(rnd(Er + Pi, 8), 19) and Xi = sat(rnd(Ei - Pr, 8), 19). This is the spectrum scaled by 1/128,
+since E - jP is twice the real transform's bin. k0 lies between 0 and 512.
+
+Phase, sine and cosine
+~~~~~~~~~~~~~~~~~~~~~~
+
+A delay tau is unsigned, 16 bits, in 1/32 of a sample period. For bin k (11 bits), the phase is bits 15 to 6 of
+(k tau) mod 2^16, a 10-bit fraction of a turn. The sine comes from a quarter-wave table
+T[i] = round(2047 sin(2 pi i / 1024)) for i = 0 to 256. With quadrant p[9:8] and index i = p[7:0], the sine is
+T[i], T[256 - i], -T[i] and -T[256 - i] in quadrants 0 to 3, and the cosine is the sine of p + 256 (mod 1024). Both
+are 12-bit signed.
+
+Rotation, beams and matching
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The receive rotator forms R e^(+j phase) from the echo bin R and the receive phase of its channel:
+rr = rnd(Rr c - Ri s, 11) and ri = rnd(Rr s + Ri c, 11). The reference rotator forms H e^(-j phase) from the
+reference bin H and the transmit phase of its element: hr = rnd(Hr c + Hi s, 11) and hi = rnd(Hi c - Hr s, 11).
+Both results are 20-bit signed and cannot overflow, since the magnitude of a 19-bit bin times 2047 / 2048 stays
+below 2^18.5.
+
+The receive beam B_R is the sum of the 32 receive products of a bin and the reference beam B_H the sum of the 32
+reference products, each 25 bits, which cannot overflow. The matching stage forms S = B_R conj(B_H), that is
+Sr = Rr Hr + Ri Hi and Si = Ri Hr - Rr Hi, and stores Mr = sat(rnd(Sr, 12), 32) and Mi = sat(rnd(Si, 12), 32).
+
+Inverse FFT and voxels
+~~~~~~~~~~~~~~~~~~~~~~
+
+The inverse FFT is a 512-point complex DIF radix-2 transform in nine stages, natural input order, with a scale of
+1/2 in every stage, so that it computes the inverse transform normalized by 1/512. For stage s from 8 down to 0,
+with h = 2^s, and every address a whose bit s is 0, u = x[a] and v = x[a + h]:
+
+* x[a] = sat(rnd(u + v, 1), 32), each component.
+* d = u - v, multiplied by W = C + jS with e = (a mod h)(256 / h), C = round(16384 cos(2 pi e / 512)) and
+  S = round(16384 sin(2 pi e / 512)), so that x[a + h] = sat(rnd(dr C - di S, 15), 32) and
+  sat(rnd(dr S + di C, 15), 32).
+
+Output sample n is x[bitrev9(n)]. The voxel is I = sat(rnd(xr, shift), 16) and Q = sat(rnd(xi, shift), 16), with
+the output shift of the shot (0 to 31).
+
+Saturation counters count the cycles in which any clamp happened in the split pass, the matching stage, the
+inverse FFT and the voxel scaling. A parity failure on a spectrum read is counted the same way, and the word is
+used as read.
+
+Memories
+--------
+
+Every macro sits behind a wrapper and a BIST collar. The collar holds the test multiplexer on every macro input,
+the BIST select register, a comparator on the read data, a sticky fail flag and a clock gate that clocks the macro
+only in cycles that access it, because the fakeram views charge 1.35 pJ on every clock edge whatever ``ce_in`` is.
+
+============== ==================== ===================================== ======================================
+Instances      Macro                Contents                              Address
+============== ==================== ===================================== ======================================
+echo[0..7]     fakeram7_2048x39     echo spectrum of channel ch in echo   {ch[4:3], bin}
+                                    macro ch mod 8
+ref[0..7]      fakeram7_2048x39     reference spectrum of element e in    {e[4:3], bin}
+                                    ref macro e mod 8
+delay[0..7]    fakeram7_256x256     lane delay records, 16 delays a word  direction[7:0]
+fft[0..7]      fakeram_256x64       two buffers of four banks, 1,024      bank by butterfly
+                                    complex words of 32-bit I and Q
+ifft[0..7]     fakeram7_128x64      two buffers of four banks, 512        bank by butterfly
+                                    complex words of 32-bit I and Q
+============== ==================== ===================================== ======================================
+
+A spectrum word holds I in bits 18 to 0, Q in bits 37 to 19 and even parity of bits 37 to 0 in bit 38.
+
+Lane L serves the channels and elements congruent to L modulo C. At C = 4 it owns echo and reference macros L and
+L + 4 and delay macros 2L and 2L + 1, and in group g it reads channel and element 4g + L, from macro L when g is
+even and L + 4 when g is odd. Each cycle a lane reads one echo word and one reference word.
+
+A lane's delay record for a direction holds the G transmit delays of its elements in fields 0 to G-1 and the G
+receive delays of its channels in fields G to 2G-1, 16 bits each. At C = 4 that is one 256-bit word, with
+directions 0 to 255 in delay macro 2L and 256 to 511 in macro 2L + 1. The delay macros have no write mask, so a
+record is assembled before it is written. The 16 beats of a delay record are broadcast to the lanes, each lane
+takes its own fields into a 256-bit staging register beside its delay macros, and after the last beat all lanes
+write their words in one cycle. The delay word for the next line is read once during the current line and held in
+the lane's next register, which becomes current at the first slot of the line.
+
+The forward FFT loads a record into buffer 0 at digit-reversed addresses, and its five stages alternate between the
+buffers, so that no single-port bank is read and written in one cycle. A complex word at address a lies in bank
+(d0 + d1 + d2 + d3 + d4) mod 4 of its buffer, where d are the base-4 digits of a, so that the four words of a
+radix-4 butterfly always lie in four banks. The inverse FFT uses one buffer per line in turn. The matching stage
+fills one buffer while the other is transformed in place and read out.
+
+Lane pipeline
+-------------
+
+The sequencer issues one slot a cycle, a bin and a channel group, in the order line, bin, group. The lane pipeline
+counts its edges from the lane address register.
+
+====== =====================================================================
+Edge   Stage
+====== =====================================================================
+-1     sequencer slot register
+0      lane address register, source select ahead of it; delay select and bin number of the phase path
+1      macro captures the address through the test multiplexer; phase product register
+2      read register with the bank select ahead of it; sine and cosine registers
+3 to 5 rotator multiply, compress, final add and round
+6      transport register at the tree input
+7      tree sum of C products
+8      accumulator
+====== =====================================================================
+
+The spectrum address to accumulated beam sum latency is therefore 8 cycles, within the limit of 10, and leaves
+two cycles for the floorplan. Both latencies are constants in ``bf_pkg``, and assertions check that the sine and
+cosine of a slot meet its read data, and that the lanes' products meet the sequencer's tags at the tree input.
+
+Form phase and throughput
+-------------------------
+
+For each direction from the shot's first line to its last, bins run in the outer loop and channel groups in the
+inner loop, so each tree accumulates all 32 channels of a bin in G cycles and a line takes 512 G = 16,384 / C
+cycles, 4,096 at C = 4. Slots run with no gap between lines when the next line's inverse-FFT buffer is free, so
+lines leave every 16,384 / C cycles in steady state. Backpressure on the voxel stream holds the next line's first
+slot until its buffer is free, so a voxel is never dropped.
+
+The forward FFT must accept an echo record at least every 4,096 cycles, because records arrive at one beat a cycle
+and the shot's 32 echo records must load in reasonable time. The inverse FFT must transform and read out a line
+within one line time.
+
+Memory BIST
+-----------
+
+One march controller broadcasts address, operation and data background through pipeline registers to all 40
+collars, so every macro is tested at once. A collar ignores addresses beyond its macro's depth and makes the write
+pattern from the background bits. Bit i of the pattern at address a is ``invert XOR (checker AND ((i + a) mod 2))``.
+The algorithm is March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) with a solid and a
+checkerboard background, 2 x 10 x 2,048 = 40,960 operations on the deepest macros plus the settling and pipeline
+cycles, within the limit of 45,000 cycles.
+
+The BIST select of every collar changes only while the datapath is idle, and the controller waits four cycles
+after changing it before the first macro access, which an assertion checks. The BIST is granted only when the
+parser is between records, the form phase is off, and the forward FFT, the inverse FFT and the voxel output are
+empty. While it runs, ``in_tready`` is low and the form phase cannot start. The BIST destroys the stores'
+contents, so its end clears every record-stored flag and the delays-valid flag.
+
+No gate stands in series on a functional path except the one test multiplexer at each macro input. Each macro
+input is driven by one functional register through that multiplexer, and read data feeds its functional register
+and the collar's comparator in parallel. The multiplexer select is the collar's select register OR ``scan_en``,
+and the BIST-side ``ce_in`` is gated by ``scan_en``, so in scan shift every macro is deselected without a gate on
+the functional leg.
+
+Scan and clock gating
+---------------------
+
+Every flip-flop is a scan flip-flop. There are 32 chains, stitched by placement after global placement and
+balanced to within one flip-flop. The ``reg_clk`` flip-flops sit at the head of one chain, with a lockup latch
+where the chain changes clock, and no chain ends on a synchronizer's first stage. Clock gates (ICG cells with
+``SE`` on ``scan_en``) stand behind one wrapper and gate each lane, the forward FFT, the inverse FFT, the trees,
+the matching stage and each macro.
+
+Floorplan
+---------
+
+The macros cover 85,043 um2 (16 x 20.33 x 166.6 + 8 x 33.25 x 84 + 8 x 16.72 x 42 + 8 x 16.72 x 21.6). With the
+planned 13,500 um2 of cells and 700 um2 of taps at 62% starting utilization the core is about 160,000 um2, or
+about 490 um by 326 um at 3:2. The outline is fixed at RTL freeze from the measured cell area.
+
+Data flow from west to east. Input pins are on the west edge, output pins on the east edge, and the register port,
+scan, clock and reset pins on the south edge.
+
+=========== =========== ======================================================================================
+Band        Height      Contents
+=========== =========== ======================================================================================
+north       167 um      the 16 spectrum strips in one row, as eight facing pairs around 18.5 um channels
+middle      about 60 um stream input at the west end, delay and transport registers, trees and matching at the
+                        centre, inverse-FFT store, logic and output registers at the east end
+south       about 84 um forward-FFT store and logic at the west end, then the delay macros in facing pairs
+pin band    about 15 um register port, register-domain logic, BIST controller, scan ports
+=========== =========== ======================================================================================
+
+Lane L takes the width of its four strips. Channel 2L lies between its two echo strips and holds the receive
+rotator, the receive phase generator and the two echo collars. Channel 2L + 1 lies between its two reference
+strips and holds the reference rotator, the transmit phase generator and two collars. The strips face their
+channel (orientation MY west of a channel, R0 east of it), so the read data leaves at the foot of the strip toward
+the middle band. A pair is 20.33 + 18.5 + 20.33 = 59.2 um wide, so the row of eight is 473 um. Rows stop 2 um short
+of a macro, and a row shorter than 14 um gets no tap, so every channel with rows is at least 18.5 um wide. The
+delay pairs sit up to 100 um east of their lanes; their read is registered and happens once a line, so the offset
+costs no cycle.
+
+Power
+-----
+
+Standard-cell rails run on M1 and M2, the supply mesh on M8 and M9, and signals and clocks use M1 to M7 only. The
+static drop is held within 3% per rail with every macro active at 1.8 mW for each 2048x39 or 256x256 macro and
+0.7 mW for each smaller one. The supply is fed at bump sites, VDD and VSS each on a 50 um pitch, as points on the
+M9 straps under each bump.
+
+============================== =====================
+Part                           Estimate at TT
+============================== =====================
+macros, stated figures         54 mW
+macro clock pins, gated        48 mW
+logic and clock tree           50 mW
+total                          about 150 mW
+============================== =====================
+
+Timing budgets
+--------------
+
+============== =========================================== ==============================================
+Interface      Budget                                      Inside the block at 680 ps
+============== =========================================== ==============================================
+input stream   270 ps input and output delay               390 ps after uncertainty, one register stage
+voxel stream   440 ps output delay, 440 ps input delay on  220 ps after uncertainty, flip-flop to pin and
+               ``out_tready``                              pin to load enable
+register port  2.5 ns each way on 5 ns                     relaxed
+scan ports     3 ns each way on 10 ns (shift)              relaxed
+============== =========================================== ==============================================
+
+Port budgets count from the mean clock arrival at the registers. The voxel output flip-flops sit at the east pins,
+use the fast flavours and are clocked no later than the mean, because SS clock-to-output alone is 70 to 110 ps in
+RVT. Setup uncertainty is 20 ps and hold uncertainty 8 ps on every clock. Setup is signed off at SS (0.63 V,
+100 C), hold at SS and FF, with 5% OCV. The fakerams have a typical view only, so their arcs carry a 10% derate.
+Every functional path into or out of a macro keeps 30 ps of setup slack at SS with the test logic in place.
+Synthesis maps to RVT and LVT, SLVT is used only by repair on paths that need it, and at most 35% of cells are
+SLVT.
