@@ -1,0 +1,97 @@
+DESIGN := iwate_bf
+BUILD ?= build
+THREADS ?= 4
+
+RTL ?= rtl/bf_pkg.sv $(filter-out rtl/bf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SYNTH_SDC ?= constraints/layout.sdc
+LAYOUT_SDC ?= constraints/layout.sdc
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+
+# kit views
+PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+cell_libs = $(foreach vt,$(1),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(2)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(2)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(2)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(2)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(2)_nldm_220123.lib)
+MACROS := fakeram7_2048x39 fakeram7_256x256 fakeram_256x64 fakeram7_128x64
+
+# synthesis maps to RVT and LVT; repair may also take SLVT
+export DESIGN BUILD THREADS PLATFORM_DIR LAYOUT_SDC
+export SLOW_CELL_LIBS := $(call cell_libs,R L,SS)
+export FAST_CELL_LIBS := $(call cell_libs,R L,FF)
+export SLOW_EXTRA_LIBS := $(call cell_libs,SL,SS)
+export FAST_EXTRA_LIBS := $(call cell_libs,SL,FF)
+export MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+export CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+LAYOUT_STAGES := floorplan pins power scan_swap place scan_stitch detail_place
+LAYOUT_COMMON := flow/settings.tcl flow/setup.tcl $(CONSTRAINTS)
+
+.PHONY: all synth $(LAYOUT_STAGES) reports check-floorplan check-floorplan-selftest clean FORCE
+all: detail_place
+
+include tools/flow.mk
+
+# stages are redone when the content of their inputs or settings changes, not their dates
+$(BUILD)/synth/inputs.sha: $(RTL) $(CONSTRAINTS) FORCE
+	@scripts/stage_hash $@ "$(SYNTH_SDC) $(SLOW_CELL_LIBS) $(MACRO_LIBS)" $(filter-out FORCE,$^) $(SYNTHESIS_INPUTS)
+
+$(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
+	$(call synthesize,$(BUILD)/synth,$(RTL),$(SYNTH_SDC))
+
+synth: $(BUILD)/synth/$(DESIGN).v
+
+previous_floorplan := $(BUILD)/synth/$(DESIGN).v
+previous_pins := $(BUILD)/floorplan/$(DESIGN).odb
+previous_power := $(BUILD)/pins/$(DESIGN).odb
+previous_scan_swap := $(BUILD)/power/$(DESIGN).odb
+previous_place := $(BUILD)/scan_swap/$(DESIGN).odb
+previous_scan_stitch := $(BUILD)/place/$(DESIGN).odb
+previous_detail_place := $(BUILD)/scan_stitch/$(DESIGN).odb
+
+define layout_stage
+$(BUILD)/$(1)/inputs.sha: $(previous_$(1)) flow/$(1).tcl $(LAYOUT_COMMON) FORCE
+	@scripts/stage_hash $$@ "$(LAYOUT_SDC) $(CELL_LEFS) $(MACRO_LEFS)" $$(filter-out FORCE,$$^) $(LAYOUT_INPUTS)
+
+$(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha
+	$$(call layout,$(1))
+
+$(1): $(BUILD)/$(1)/$(DESIGN).odb
+endef
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
+
+# timing of the placed design in each mode, at both corners
+REPORT_MODES := func bist shift
+reports: $(foreach mode,$(REPORT_MODES),$(BUILD)/detail_place/timing_$(mode).txt) $(BUILD)/detail_place/congestion.txt
+
+$(BUILD)/detail_place/timing_%.txt: $(BUILD)/detail_place/$(DESIGN).odb flow/report.tcl constraints/%.sdc
+	$(call layout_report,constraints/$*.sdc,$@)
+
+$(BUILD)/detail_place/congestion.txt: $(BUILD)/detail_place/$(DESIGN).odb flow/congestion.tcl
+	$(call layout_script,flow/congestion.tcl,$@)
+
+# the placed design held to the floorplan and scan targets
+check-floorplan: $(BUILD)/detail_place/$(DESIGN).odb
+	$(call layout_check,scripts/check_floorplan.tcl,$<)
+
+# the check must fail on a strip turned away from its channel, a stream pin on the wrong edge and a broken chain
+check-floorplan-selftest: $(BUILD)/detail_place/$(DESIGN).odb
+	@mkdir -p $(BUILD)/checks
+	$(call layout_check,scripts/break_floorplan.tcl,$<) > $(BUILD)/checks/floorplan_break.log 2>&1
+	@if $(call layout_check,scripts/check_floorplan.tcl,$(BUILD)/checks/floorplan_bad.odb) > $(BUILD)/checks/floorplan_bad.log 2>&1; then \
+	  echo "check-floorplan passed a broken floorplan"; exit 1; \
+	fi
+	@grep -q 'FAIL: .*do not face\|FAIL: .*faces another macro' $(BUILD)/checks/floorplan_bad.log
+	@grep -q 'FAIL: in_.* edge, not west' $(BUILD)/checks/floorplan_bad.log
+	@grep -q 'FAIL: .*does not reach scan_out' $(BUILD)/checks/floorplan_bad.log
+	@echo "check-floorplan fails on the broken floorplan as it should"
+
+clean:
+	rm -rf $(BUILD)/synth $(addprefix $(BUILD)/,$(LAYOUT_STAGES))
+
+FORCE:
+
+include $(sort $(wildcard mk/*.mk) $(wildcard tools/equiv.mk))

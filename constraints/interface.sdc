@@ -1,0 +1,93 @@
+source /opt/signoff/sdc.tcl
+
+# port groups
+set core_inputs [get_ports {in_tvalid in_tdata[*] in_tlast in_tuser[*]}]
+set core_outputs [get_ports {in_tready}]
+set voxel_inputs [get_ports {out_tready}]
+set voxel_outputs [get_ports {out_tvalid out_tdata[*] out_tlast out_tuser[*]}]
+set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set register_outputs [get_ports {reg_ack reg_rdata[*]}]
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set reset_inputs [get_ports {rst_n reg_rst_n}]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+if {$sdc_mode eq "shift"} {
+  set_load 5 [all_outputs]
+} else {
+  set_load 4 $core_outputs
+  set_load 10 $voxel_outputs
+  set_load 5 $register_outputs
+  set_load 5 $scan_outputs
+}
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the memories have a typical view only, so their arcs carry twice the derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_2048x39 */fakeram7_256x256 */fakeram_256x64 */fakeram7_128x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_2048x39 */fakeram7_256x256 */fakeram_256x64 */fakeram7_128x64}]
+
+# port budgets
+set core_clock [at_mean_arrival clk]
+set register_clock [at_mean_arrival reg_clk]
+
+if {$sdc_mode eq "shift"} {
+  set tester_inputs [get_ports {in_tvalid in_tdata[*] in_tlast in_tuser[*] out_tready scan_in[*] rst_n reg_rst_n}]
+  set tester_outputs [get_ports {in_tready out_tvalid out_tdata[*] out_tlast out_tuser[*] scan_out[*]}]
+  set_input_delay {*}$core_clock -max 3000 $tester_inputs
+  set_input_delay {*}$core_clock -min 0 $tester_inputs
+  set_output_delay {*}$core_clock -max 3000 $tester_outputs
+  set_output_delay {*}$core_clock -min 0 $tester_outputs
+  set_input_delay {*}$register_clock -max 3000 $register_inputs
+  set_input_delay {*}$register_clock -min 0 $register_inputs
+  set_output_delay {*}$register_clock -max 3000 $register_outputs
+  set_output_delay {*}$register_clock -min 0 $register_outputs
+} else {
+  set_input_delay {*}$core_clock -max 270 $core_inputs
+  set_input_delay {*}$core_clock -min 0 $core_inputs
+  set_output_delay {*}$core_clock -max 270 $core_outputs
+  set_output_delay {*}$core_clock -min 0 $core_outputs
+
+  set_input_delay {*}$core_clock -max 440 $voxel_inputs
+  set_input_delay {*}$core_clock -min 0 $voxel_inputs
+  set_output_delay {*}$core_clock -max 440 $voxel_outputs
+  set_output_delay {*}$core_clock -min 0 $voxel_outputs
+
+  set_input_delay {*}$register_clock -max 2500 $register_inputs
+  set_input_delay {*}$register_clock -min 0 $register_inputs
+  set_output_delay {*}$register_clock -max 2500 $register_outputs
+  set_output_delay {*}$register_clock -min 0 $register_outputs
+
+  # scan data moves only in the shift mode; here the delays only name the clock, and a bound of one period
+  # keeps the scan wires short
+  set_input_delay {*}$core_clock 0 $scan_inputs
+  set_output_delay {*}$core_clock 0 $scan_outputs
+  # scan input bound
+  set_max_delay 680 -from $scan_inputs
+  # scan output bound
+  set_max_delay 680 -to $scan_outputs
+
+  # the reset pins are asynchronous: the delay only names their clock, the bound below rules
+  set_input_delay {*}$core_clock 0 [get_ports rst_n]
+  set_input_delay {*}$register_clock 0 [get_ports reg_rst_n]
+
+  # the resets are asynchronous; they reach the first stage of their synchronizers, and in test mode every register
+  set_max_delay 680 -ignore_clock_latency -from $reset_inputs -to [all_registers -data_pins]
+  # the synchronizer absorbs any hold miss of an asynchronous reset
+  set_false_path -hold -from $reset_inputs
+
+  # clk and reg_clk are asynchronous: each crossing enters a bf_sync2 first stage or is held data that a
+  # synchronized signal qualifies, so bound the wire by the faster period
+  set_max_delay 680 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+  # register side bound
+  set_max_delay 680 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+  # hold between asynchronous clocks has no meaning; the synchronizers and the holding take its place
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+  # register side hold
+  set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+}
