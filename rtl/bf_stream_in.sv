@@ -1,0 +1,116 @@
+module bf_stream_in
+  import bf_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        in_tvalid,
+  output logic        in_tready,
+  input  logic [63:0] in_tdata,
+  input  logic        in_tlast,
+  input  logic [10:0] in_tuser,
+  input  logic        rst_early,
+  input  logic [9:0]  cfg_k0,
+  input  logic [4:0]  cfg_shift,
+  input  logic [8:0]  cfg_first,
+  input  logic [8:0]  cfg_last,
+  output logic [9:0]  shot_k0,
+  output logic [4:0]  shot_shift,
+  output logic [8:0]  shot_first,
+  output logic [8:0]  shot_last,
+  input  logic        fft_load_ready,
+  input  logic        fft_idle,
+  output logic        fft_load_valid,
+  output logic [63:0] fft_load_data,
+  output logic [4:0]  fft_load_channel,
+  output logic        fft_load_end,
+  output logic        fft_load_good,
+  input  logic        fft_echo_done,
+  input  logic [4:0]  fft_echo_channel,
+  output logic        ref_write_valid,
+  output logic [4:0]  ref_write_element,
+  output logic [8:0]  ref_write_bin,
+  output logic [38:0] ref_write_data,
+  output logic        delay_beat_valid,
+  output logic [3:0]  delay_beat_index,
+  output logic [63:0] delay_beat_data,
+  output logic        delay_commit,
+  output logic [8:0]  delay_direction,
+  output logic        delays_valid,
+  output logic        shot_open,
+  output logic        shot_complete,
+  output logic        parser_idle,
+  output logic        lost_shot_pulse,
+  input  logic        hold_input,
+  input  logic        form_idle,
+  input  logic        form_done,
+  input  logic        bist_done_pulse
+);
+
+  logic        head_valid;
+  logic [75:0] head_word;
+  logic        head_take;
+  logic        buffer_empty;
+
+  bf_skid_buffer #(
+    .WIDTH(76)
+  ) u_skid_buffer (
+    .clk        (clk),
+    .rst        (rst),
+    .rst_early  (rst_early),
+    .hold       (hold_input),
+    .in_valid   (in_tvalid),
+    .in_ready   (in_tready),
+    .in_data    ({in_tuser, in_tlast, in_tdata}),
+    .head_valid (head_valid),
+    .head_data  (head_word),
+    .pop        (head_take),
+    .empty      (buffer_empty)
+  );
+
+  bf_record_parser u_record_parser (
+    .clk               (clk),
+    .rst               (rst),
+    .head_valid        (head_valid),
+    .head_data         (head_word[63:0]),
+    .head_last         (head_word[64]),
+    .head_user         (head_word[75:65]),
+    .head_take         (head_take),
+    .buffer_empty      (buffer_empty),
+    .cfg_k0            (cfg_k0),
+    .cfg_shift         (cfg_shift),
+    .cfg_first         (cfg_first),
+    .cfg_last          (cfg_last),
+    .shot_k0           (shot_k0),
+    .shot_shift        (shot_shift),
+    .shot_first        (shot_first),
+    .shot_last         (shot_last),
+    .fft_load_ready    (fft_load_ready),
+    .fft_idle          (fft_idle),
+    .fft_load_valid    (fft_load_valid),
+    .fft_load_data     (fft_load_data),
+    .fft_load_channel  (fft_load_channel),
+    .fft_load_end      (fft_load_end),
+    .fft_load_good     (fft_load_good),
+    .fft_echo_done     (fft_echo_done),
+    .fft_echo_channel  (fft_echo_channel),
+    .ref_write_valid   (ref_write_valid),
+    .ref_write_element (ref_write_element),
+    .ref_write_bin     (ref_write_bin),
+    .ref_write_data    (ref_write_data),
+    .delay_beat_valid  (delay_beat_valid),
+    .delay_beat_index  (delay_beat_index),
+    .delay_beat_data   (delay_beat_data),
+    .delay_commit      (delay_commit),
+    .delay_direction   (delay_direction),
+    .delays_valid      (delays_valid),
+    .shot_open         (shot_open),
+    .shot_complete     (shot_complete),
+    .parser_idle       (parser_idle),
+    .lost_shot_pulse   (lost_shot_pulse),
+    .hold_input        (hold_input),
+    .form_idle         (form_idle),
+    .form_done         (form_done),
+    .bist_done_pulse   (bist_done_pulse)
+  );
+
+endmodule
