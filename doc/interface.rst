@@ -168,9 +168,13 @@ Reset                         Effect
 both                          everything above
 ============================= ==================================================================================
 
-``in_tready`` and ``out_tvalid`` are low on every edge at which the logic behind them resets, so no transfer is
-taken or offered into reset; a beat accepted before that edge is lost with the reset. Both ports may transfer in
-the first cycle after reset ends. A command crossing when either reset arrives is not carried out after the reset.
+Each reset pin is sampled by a two-stage synchronizer and registered once more, so a domain's logic is reset on
+every rising edge of its clock from the fourth at which its reset pin is sampled low, up to and including the
+third at which it is sampled high again. ``in_tready`` and ``out_tvalid`` are low on every edge at which the
+logic behind them resets, and ``reg_ack`` is low on every edge at which the register domain resets, so no
+transfer is taken or offered into reset; a beat accepted before that edge is lost with the reset. Both stream
+ports may transfer in the first cycle after reset ends. A command crossing when either reset arrives is not
+carried out after the reset.
 
 Where requests meet
 -------------------

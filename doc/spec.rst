@@ -20,11 +20,11 @@ Parameters
 ========================= ===================== ==========================================================
 Name                      Value                 Meaning
 ========================= ===================== ==========================================================
-``LANES`` (C)             4                     channel lanes; 2 is also legal, C must divide 8
-``GROUPS`` (G)            32 / C = 8            channel groups accumulated per bin
+``LANES`` (C)             2                     channel lanes; 4 is also legal, C must divide 8
+``GROUPS`` (G)            32 / C = 16           channel groups accumulated per bin
 ``BINS``                  512                   in-band bins per spectrum and voxels per line
 ``DIRECTIONS``            512                   lines formed by the slice
-``MACROS_PER_LANE``       8 / C = 2             echo, reference and delay macros owned by each lane
+``MACROS_PER_LANE``       8 / C = 4             echo, reference and delay macros owned by each lane
 ========================= ===================== ==========================================================
 
 All are constants in the design package ``bf_pkg``. The choice of C follows the customer's sizing rule: after the
@@ -51,8 +51,9 @@ clock. In ``test_mode`` the synchronizer is bypassed by its reset pin. Every clo
 domain is in reset, so registers behind gates are reset too, and a macro's ``ce_in`` is low while its domain is in
 reset.
 
-The synchronizer also exports its first stage. ``in_tready`` and ``out_tvalid`` are flip-flops whose next state is
-0 while either stage is asserted, so both are low on every edge at which the logic behind them resets.
+The synchronizer's output is registered once more to give the reset that the domain's registers use. The
+synchronizer output itself also reaches ``in_tready`` and ``out_tvalid``, flip-flops whose next state is 0 while
+either is asserted, so both are low on every edge at which the logic behind them resets.
 
 ======== =========== ============= ========================= =========================
 Mode     ``scan_en`` ``test_mode`` Collar BIST select        Clocks

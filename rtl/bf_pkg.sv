@@ -1,7 +1,7 @@
 package bf_pkg;
 
   // lane count, 2 or 4
-  localparam int LANES = 4;
+  localparam int LANES = 2;
   localparam int GROUPS = 32 / LANES;
   localparam int MACROS_PER_LANE = 8 / LANES;
   localparam int LANE_DELAY_BITS = 1024 / LANES;
