@@ -1,0 +1,167 @@
+include tools/checks.mk
+
+CHECK_DIR ?= $(BUILD)/checks
+CHECK_THREADS ?= $(or $(THREADS),4)
+CHECK_SEED ?= 1
+CHECK_RTL ?= $(or $(RTL),rtl/bf_pkg.sv $(filter-out rtl/bf_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+CHECK_MODELS ?= $(sort $(wildcard tb/models/*.sv))
+CHECK_OPENROAD ?= openroad -exit -no_splash -threads $(CHECK_THREADS)
+
+# the last layout stage and its views
+CHECK_STAGE ?= $(lastword $(LAYOUT_STAGES))
+CHECK_DEF ?= $(BUILD)/$(CHECK_STAGE)/$(DESIGN).def
+CHECK_TECH_LEF ?= $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CHECK_CELL_MODELS ?= $(PLATFORM_DIR)/verilog/stdcell
+CHECK_MACROS ?= $(or $(MACROS),fakeram7_2048x39 fakeram7_256x256 fakeram_256x64 fakeram7_128x64)
+CHECK_VIEWS = TECH_LEF=$(CHECK_TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)"
+CHECK_LEF_OPTIONS = $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS))
+
+CHECKS := check-x-reset check-scan-shift check-macro-slack check-beam-latency check-slvt
+CHECK_SELFTESTS := $(addsuffix -selftest,$(CHECKS))
+
+.PHONY: checks checks-selftest $(CHECKS) $(CHECK_SELFTESTS)
+
+# every check runs even after one has failed
+checks checks-selftest:
+	@passed=0; failed=0; \
+	for target in $(if $(filter checks,$@),$(CHECKS),$(CHECK_SELFTESTS)); do \
+	  if $(MAKE) -s $$target; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$@: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# unknown outputs after reset
+X_RESET_DIR := $(CHECK_DIR)/x-reset
+X_RESET_BENCH := tests/xcheck/clock_gate_cell.sv tests/xcheck/xcheck_tb.sv
+
+check-x-reset:
+	@mkdir -p $(X_RESET_DIR)
+	@printf '%s\n' $(CHECK_RTL) $(CHECK_MODELS) > $(X_RESET_DIR)/files.f
+	@python3 scripts/check_x_reset.py --log $(X_RESET_DIR)/simulation.log -- \
+	  $(call check_simulation,$(X_RESET_DIR)/files.f,$(X_RESET_BENCH),xcheck_tb,$(CHECK_SEED))
+
+# a reset synchronizer that never asserts leaves every register unknown
+check-x-reset-selftest:
+	@mkdir -p $(X_RESET_DIR)-bad
+	@python3 scripts/mutate_file.py --pattern 'stage1 <= ~rst_n_pin;' --replacement "stage1 <= 1'b0;" \
+	  rtl/bf_reset_sync.sv $(X_RESET_DIR)-bad/bf_reset_sync.sv
+	@printf '%s\n' $(patsubst rtl/bf_reset_sync.sv,$(X_RESET_DIR)-bad/bf_reset_sync.sv,$(CHECK_RTL)) \
+	  $(CHECK_MODELS) > $(X_RESET_DIR)-bad/files.f
+	@python3 scripts/expect_verdict.py --name $@ --check check-x-reset --reason '^[1-9][0-9]* unknown' \
+	  --log $(X_RESET_DIR)-bad/check.log -- \
+	  python3 scripts/check_x_reset.py --log $(X_RESET_DIR)-bad/simulation.log -- \
+	  $(call check_simulation,$(X_RESET_DIR)-bad/files.f,$(X_RESET_BENCH),xcheck_tb,$(CHECK_SEED))
+
+# scan shift through every chain of the last netlist
+SCAN_DIR := $(CHECK_DIR)/scan-shift
+SCAN_BENCH := tests/scan/scan_macro_watch.sv tests/scan/scan_tb.sv
+SCAN_CHAINS ?= $(or $(lastword $(wildcard $(foreach stage,$(LAYOUT_STAGES),$(BUILD)/$(stage)/chains.txt))),\
+  $(BUILD)/scan_stitch/chains.txt)
+
+# netlist folder, chain report
+define scan_shift
+python3 scripts/cell_models.py --kit $(CHECK_CELL_MODELS) $(CHECK_LEF_OPTIONS) $(addprefix --models ,$(CHECK_MODELS)) \
+  -o $(1)/cells.v $(1)/$(DESIGN).v > $(1)/cells.log 2>&1 \
+  || { echo "check-scan-shift: FAIL no cell models, see $(1)/cells.log"; exit 1; }
+printf '%s\n' $(1)/cells.v $(1)/$(DESIGN).v $(CHECK_MODELS) > $(1)/files.f
+python3 scripts/check_scan_shift.py --chains $(2) --netlist $(1)/$(DESIGN).v --work $(1) --seed $(CHECK_SEED) -- \
+  $(call check_netlist_simulation,$(1)/files.f,$(SCAN_BENCH),scan_tb,$(CHECK_SEED))
+endef
+
+check-scan-shift:
+	@mkdir -p $(SCAN_DIR)
+	@test -f $(CHECK_DEF) || { echo "check-scan-shift: FAIL no layout $(CHECK_DEF)"; exit 1; }
+	@$(CHECK_VIEWS) NETLIST_DEF=$(CHECK_DEF) NETLIST_FILE=$(SCAN_DIR)/$(DESIGN).v \
+	  $(CHECK_OPENROAD) scripts/def_netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1 \
+	  || { echo "check-scan-shift: FAIL no netlist from $(CHECK_DEF), see $(SCAN_DIR)/netlist.log"; exit 1; }
+	@$(call scan_shift,$(SCAN_DIR),$(SCAN_CHAINS))
+
+# a small chained netlist must pass, and fail with a flop left out of the shift path or an enabled macro
+check-scan-shift-selftest:
+	@for fault in none bypass access; do \
+	  python3 scripts/check_fixtures.py scan --fault $$fault $(SCAN_DIR)-selftest/$$fault || exit 1; \
+	done
+	@python3 scripts/expect_verdict.py --name $@ --check check-scan-shift --expect PASS \
+	  --log $(SCAN_DIR)-selftest/none.log -- $(MAKE) -s scan-shift-fixture SCAN_FIXTURE=$(SCAN_DIR)-selftest/none
+	@python3 scripts/expect_verdict.py --name $@ --check check-scan-shift --reason '^chain 3 .* shifts as 1 flop;' \
+	  --log $(SCAN_DIR)-selftest/bypass.log -- $(MAKE) -s scan-shift-fixture SCAN_FIXTURE=$(SCAN_DIR)-selftest/bypass
+	@python3 scripts/expect_verdict.py --name $@ --check check-scan-shift --reason '^macro access' \
+	  --log $(SCAN_DIR)-selftest/access.log -- $(MAKE) -s scan-shift-fixture SCAN_FIXTURE=$(SCAN_DIR)-selftest/access
+
+.PHONY: scan-shift-fixture
+scan-shift-fixture:
+	@$(call scan_shift,$(SCAN_FIXTURE),$(SCAN_FIXTURE)/chains.txt)
+
+# setup slack of the macro paths in func at the slow corner
+MACRO_SLACK_DIR := $(CHECK_DIR)/macro-slack
+MACRO_SLACK_LIMIT ?= 30
+MACRO_SLACK_SDC ?= constraints/func.sdc
+MACRO_SLACK_SPEF ?= $(basename $(CHECK_DEF)).spef
+# stages before the clock tree run with ideal clocks
+CHECK_CLOCK_TREE ?= $(if $(filter floorplan pins power scan_swap place scan_stitch detail_place,$(CHECK_STAGE)),0,1)
+
+# design, top, constraints, parasitics, macro count, log
+define macro_slack
+$(CHECK_VIEWS) SLOW_CELL_LIBS="$(SLOW_CELL_LIBS)" SLOW_EXTRA_LIBS="$(SLOW_EXTRA_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
+  PLATFORM_DIR=$(PLATFORM_DIR) MACRO_MASTERS="$(CHECK_MACROS)" TIMING_DESIGN=$(1) TIMING_TOP=$(2) TIMING_SDC=$(3) \
+  TIMING_SPEF=$(4) CLOCK_TREE_BUILT=$(CHECK_CLOCK_TREE) \
+  python3 scripts/check_macro_slack.py --macros $(5) --limit $(MACRO_SLACK_LIMIT) --require $(1) --require $(3) \
+  --log $(6) -- $(CHECK_OPENROAD) scripts/macro_slack.tcl
+endef
+
+check-macro-slack:
+	@mkdir -p $(MACRO_SLACK_DIR)
+	@$(call macro_slack,$(CHECK_DEF),$(DESIGN),$(MACRO_SLACK_SDC),$(MACRO_SLACK_SPEF),40,$(MACRO_SLACK_DIR)/timing.log)
+
+# one macro behind four inverters passes, behind eighty it misses the clock
+check-macro-slack-selftest:
+	@python3 scripts/check_fixtures.py timing --inverters 4 $(MACRO_SLACK_DIR)-selftest/short
+	@python3 scripts/check_fixtures.py timing --inverters 80 $(MACRO_SLACK_DIR)-selftest/long
+	@python3 scripts/expect_verdict.py --name $@ --check check-macro-slack --expect PASS \
+	  --log $(MACRO_SLACK_DIR)-selftest/short.log -- \
+	  $(MAKE) -s macro-slack-fixture MACRO_SLACK_FIXTURE=$(MACRO_SLACK_DIR)-selftest/short
+	@python3 scripts/expect_verdict.py --name $@ --check check-macro-slack --reason '^worst setup slack -[0-9.]+ ps into' \
+	  --log $(MACRO_SLACK_DIR)-selftest/long.log -- \
+	  $(MAKE) -s macro-slack-fixture MACRO_SLACK_FIXTURE=$(MACRO_SLACK_DIR)-selftest/long
+
+.PHONY: macro-slack-fixture
+macro-slack-fixture:
+	@$(call macro_slack,$(MACRO_SLACK_FIXTURE)/macro_path.v,macro_path,$(MACRO_SLACK_FIXTURE)/macro_path.sdc,,1,\
+	  $(MACRO_SLACK_FIXTURE)/timing.log)
+
+# echo and reference address to beam sum
+LATENCY_DIR := $(CHECK_DIR)/beam-latency
+LATENCY_BENCH := tests/xcheck/clock_gate_cell.sv tests/latency/latency_tb.sv
+LATENCY_LIMIT ?= 10
+
+check-beam-latency:
+	@mkdir -p $(LATENCY_DIR)
+	@printf '%s\n' $(CHECK_RTL) $(CHECK_MODELS) > $(LATENCY_DIR)/files.f
+	@python3 scripts/check_beam_latency.py --limit $(LATENCY_LIMIT) --log $(LATENCY_DIR)/simulation.log -- \
+	  $(call check_simulation,$(LATENCY_DIR)/files.f,$(LATENCY_BENCH),latency_tb,$(CHECK_SEED))
+
+# a sequencer that feeds the trees late stretches the path past the bound
+check-beam-latency-selftest:
+	@mkdir -p $(LATENCY_DIR)-bad
+	@python3 scripts/mutate_file.py --pattern 'ADDRESS_TO_TREE_INPUT = [0-9]+;' \
+	  --replacement 'ADDRESS_TO_TREE_INPUT = 12;' rtl/bf_pkg.sv $(LATENCY_DIR)-bad/bf_pkg.sv
+	@printf '%s\n' $(patsubst rtl/bf_pkg.sv,$(LATENCY_DIR)-bad/bf_pkg.sv,$(CHECK_RTL)) \
+	  $(CHECK_MODELS) > $(LATENCY_DIR)-bad/files.f
+	@python3 scripts/expect_verdict.py --name $@ --check check-beam-latency --reason '^(1[1-9]|[2-9][0-9]) cycles' \
+	  --log $(LATENCY_DIR)-bad/check.log -- \
+	  python3 scripts/check_beam_latency.py --limit $(LATENCY_LIMIT) --log $(LATENCY_DIR)-bad/simulation.log -- \
+	  $(call check_simulation,$(LATENCY_DIR)-bad/files.f,$(LATENCY_BENCH),latency_tb,$(CHECK_SEED))
+
+# SLVT share of the standard cells
+SLVT_NETLIST ?= $(CHECK_DEF)
+SLVT_LIMIT ?= 35
+
+check-slvt:
+	@python3 scripts/check_slvt.py $(CHECK_LEF_OPTIONS) --limit $(SLVT_LIMIT) $(SLVT_NETLIST)
+
+# two of three logic cells in SLVT
+check-slvt-selftest:
+	@python3 scripts/check_fixtures.py slvt $(CHECK_DIR)/slvt-selftest/many_slvt.v
+	@python3 scripts/expect_verdict.py --name $@ --check check-slvt --reason '^SLVT 66.67%' \
+	  --log $(CHECK_DIR)/slvt-selftest/check.log -- \
+	  python3 scripts/check_slvt.py $(CHECK_LEF_OPTIONS) --limit $(SLVT_LIMIT) $(CHECK_DIR)/slvt-selftest/many_slvt.v
