@@ -1,0 +1,25 @@
+CI_DIR ?= $(BUILD)/ci
+CI_STAGE ?= $(lastword $(LAYOUT_STAGES))
+CI_FLOW_TARGETS ?= $(CI_STAGE) reports
+CI_SIGNOFF ?= signoff/$(DESIGN).toml
+CI_SIGNOFF_CHECKS ?= lock,design,bench
+CI_THREADS ?= 4
+CI_FLOORPLAN_CHECK ?= check-floorplan
+
+.PHONY: ci
+
+# every step runs, also after a failure, and a step that cannot run counts as failed
+ci:
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)
+	@scripts/ci_step.sh $(CI_DIR) bench 25 signoff run $(CI_SIGNOFF) -j $(CI_THREADS) \
+	  --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff-ci-bench
+	@scripts/ci_step.sh $(CI_DIR) flow 75 $(MAKE) --no-print-directory $(CI_FLOW_TARGETS)
+	@scripts/ci_step.sh $(CI_DIR) early 20 signoff run $(CI_SIGNOFF) -j $(CI_THREADS) \
+	  --early $(BUILD)/$(CI_STAGE)/$(DESIGN).def --out $(BUILD)/signoff-ci-early
+	@scripts/ci_step.sh $(CI_DIR) equivalence 30 $(MAKE) --no-print-directory equiv EQUIV_STAGE=$(CI_STAGE)
+	@scripts/ci_step.sh $(CI_DIR) floorplan 5 $(MAKE) --no-print-directory $(CI_FLOORPLAN_CHECK)
+	@scripts/ci_step.sh $(CI_DIR) reports 5 python3 scripts/check_flow_reports.py --build $(BUILD) \
+	  --design $(DESIGN) --stages "$(LAYOUT_STAGES)" --last $(CI_STAGE) \
+	  $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) --pending signoff/pending
+	@scripts/ci_step.sh $(CI_DIR) --summary
