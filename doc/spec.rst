@@ -187,16 +187,19 @@ ifft[0..7]     fakeram7_128x64      two buffers of four banks, 512        bank b
 
 A spectrum word holds I in bits 18 to 0, Q in bits 37 to 19 and even parity of bits 37 to 0 in bit 38.
 
-Lane L serves the channels and elements congruent to L modulo C. At C = 4 it owns echo and reference macros L and
-L + 4 and delay macros 2L and 2L + 1, and in group g it reads channel and element 4g + L, from macro L when g is
-even and L + 4 when g is odd. Each cycle a lane reads one echo word and one reference word.
+Lane L serves the channels and elements congruent to L modulo C, and in group g it reads channel and element
+Cg + L, from echo and reference macro (Cg + L) mod 8. At C = 2 lane L owns echo and reference macros L, L + 2,
+L + 4 and L + 6 and delay macros 4L to 4L + 3; at C = 4 it owns macros L and L + 4 and delay macros 2L and
+2L + 1. Each cycle a lane reads one echo word and one reference word.
 
 A lane's delay record for a direction holds the G transmit delays of its elements in fields 0 to G-1 and the G
-receive delays of its channels in fields G to 2G-1, 16 bits each. At C = 4 that is one 256-bit word, with
-directions 0 to 255 in delay macro 2L and 256 to 511 in macro 2L + 1. The delay macros have no write mask, so a
+receive delays of its channels in fields G to 2G-1, 16 bits each. At C = 2 that is 512 bits, two words read in
+parallel: word w of directions 0 to 255 lies in delay macro 4L + w and of directions 256 to 511 in macro
+4L + 2 + w. At C = 4 it is one 256-bit word, with directions 0 to 255 in delay macro 2L and 256 to 511 in
+macro 2L + 1. The delay macros have no write mask, so a
 record is assembled before it is written. The 16 beats of a delay record are broadcast to the lanes, each lane
-takes its own fields into a 256-bit staging register beside its delay macros, and after the last beat all lanes
-write their words in one cycle. The delay word for the next line is read once during the current line and held in
+takes its own fields into a staging register of 1,024 / C bits beside its delay macros, and after the last beat
+all lanes write their words in one cycle. The delay word for the next line is read once during the current line and held in
 the lane's next register, which becomes current at the first slot of the line.
 
 The forward FFT loads a record into buffer 0 at digit-reversed addresses, and its five stages alternate between the
@@ -233,13 +236,16 @@ Form phase and throughput
 
 For each direction from the shot's first line to its last, bins run in the outer loop and channel groups in the
 inner loop, so each tree accumulates all 32 channels of a bin in G cycles and a line takes 512 G = 16,384 / C
-cycles, 4,096 at C = 4. Slots run with no gap between lines when the next line's inverse-FFT buffer is free, so
+cycles, 8,192 at C = 2. Slots run with no gap between lines when the next line's inverse-FFT buffer is free, so
 lines leave every 16,384 / C cycles in steady state. Backpressure on the voxel stream holds the next line's first
 slot until its buffer is free, so a voxel is never dropped.
 
-The forward FFT must accept an echo record at least every 4,096 cycles, because records arrive at one beat a cycle
-and the shot's 32 echo records must load in reasonable time. The inverse FFT must transform and read out a line
-within one line time.
+The forward FFT must accept an echo record at least every 4,096 cycles. It takes 2,990 cycles from the first beat
+of a record to its last spectrum word: 512 load cycles, five radix-4 stages of 391 cycles each (a pair of
+butterflies every three cycles on two complex multipliers, with the pipeline drain), and the split pass. The
+inverse FFT must transform and read out a line within one line time. It takes 2,629 cycles from the last bin of
+a line to a free buffer with ``out_tready`` high (nine stages of 263 cycles and the read-out of 256 beats), well
+within the 8,192 cycles of a line at C = 2.
 
 Memory BIST
 -----------
@@ -292,9 +298,11 @@ south       about 84 um forward-FFT store and logic at the west end, then the de
 pin band    about 15 um register port, register-domain logic, BIST controller, scan ports
 =========== =========== ======================================================================================
 
-Lane L takes the width of its four strips. Channel 2L lies between its two echo strips and holds the receive
-rotator, the receive phase generator and the two echo collars. Channel 2L + 1 lies between its two reference
-strips and holds the reference rotator, the transmit phase generator and two collars. The strips face their
+Lane L takes the width of its strips, in the order echo pairs, then reference pairs. At C = 2 a lane owns four
+echo and four reference strips, paired as macros L and L + 4, and L + 2 and L + 6, so that each lane has two echo
+channels and two reference channels; the receive rotator and phase generator sit in the echo channels and the
+reference rotator and transmit phase generator in the reference channels, between the strips they read. At
+C = 4 each lane has one echo pair (L and L + 4) and one reference pair. The strips face their
 channel (orientation MY west of a channel, R0 east of it), so the read data leaves at the foot of the strip toward
 the middle band. A pair is 20.33 + 18.5 + 20.33 = 59.2 um wide, so the row of eight is 473 um. Rows stop 2 um short
 of a macro, and a row shorter than 14 um gets no tap, so every channel with rows is at least 18.5 um wide. The
