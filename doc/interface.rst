@@ -73,12 +73,13 @@ records belong to no shot.
   A reference record is written as it arrives, so a bad one leaves part of its element overwritten. An echo
   record is transformed only when it ends correctly.
 * The shot is complete when all 64 spectra are stored, the echo spectra once their FFT has written them.
-* A shot marker is held, with ``in_tready`` low, while the forward FFT holds any record, while a complete shot
+* A shot marker is held in the input buffer while the forward FFT holds any record, while a complete shot
   waits for the run command or is being formed (when delays are valid), while a formed line is still in the
   inverse FFT or the voxel output, and while BIST runs. When the marker is taken, an open shot that was not formed
   is counted lost (if it was not counted already), every stored flag is cleared, and the configuration in force
   (k0, output shift, first and last line) is copied for the new shot. A complete shot whose delays are invalid does
-  not hold the marker, and is counted lost.
+  not hold the marker, and is counted lost. The input buffer has two entries, so while a marker is held the
+  stream stops with ``in_tready`` low after the marker and at most one further beat.
 * Delay records are taken whenever the input is open, whatever the shot state. A good one (16 beats) is written in
   full after its last beat. A bad one writes nothing, clears the delays-valid flag and restarts the delay load.
   Delays become valid after 512 good delay records with indexes 0, 1, ... 511 in this order since the last clear.
