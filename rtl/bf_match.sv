@@ -22,7 +22,7 @@ module bf_match
 
   // match clock
   logic match_clk;
-  logic issue_active;
+  logic step_active;
   logic operand_valid_q;
   logic partial_valid_q;
   logic product_valid_q;
@@ -30,7 +30,7 @@ module bf_match
 
   bf_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (beam_valid | issue_active | operand_valid_q | partial_valid_q | product_valid_q | done_q
+    .enable      (beam_valid | step_active | operand_valid_q | partial_valid_q | product_valid_q | done_q
                   | match_valid | sat_match_pulse | rst),
     .test_enable (scan_en),
     .gated_clk   (match_clk)
@@ -54,18 +54,18 @@ module bf_match
   end
 
   // step count
-  logic [1:0] issue_step;
+  logic [1:0] step_count;
 
   always_ff @(posedge match_clk) begin
     if (rst) begin
-      issue_active <= 1'b0;
-      issue_step <= 2'd0;
+      step_active <= 1'b0;
+      step_count <= 2'd0;
     end else if (beam_valid) begin
-      issue_active <= 1'b1;
-      issue_step <= 2'd0;
-    end else if (issue_active) begin
-      issue_active <= (issue_step != 2'd3);
-      issue_step <= issue_step + 2'd1;
+      step_active <= 1'b1;
+      step_count <= 2'd0;
+    end else if (step_active) begin
+      step_active <= (step_count != 2'd3);
+      step_count <= step_count + 2'd1;
     end
   end
 
@@ -76,13 +76,13 @@ module bf_match
   logic [TAG_BITS-1:0] result_tag_q;
 
   always_ff @(posedge match_clk) begin
-    operand_a_q <= (issue_step[1] ^ issue_step[0]) ? rx_q_q : rx_i_q;
-    operand_b_q <= issue_step[0] ? ref_q_q : ref_i_q;
-    operand_step_q <= issue_step;
+    operand_a_q <= (step_count[1] ^ step_count[0]) ? rx_q_q : rx_i_q;
+    operand_b_q <= step_count[0] ? ref_q_q : ref_i_q;
+    operand_step_q <= step_count;
   end
 
   always_ff @(posedge match_clk) begin
-    if (issue_active && (issue_step == 2'd3)) begin
+    if (step_active && (step_count == 2'd3)) begin
       result_tag_q <= beam_tag_q;
     end
   end
@@ -177,7 +177,7 @@ module bf_match
       match_valid <= 1'b0;
       sat_match_pulse <= 1'b0;
     end else begin
-      operand_valid_q <= issue_active;
+      operand_valid_q <= step_active;
       partial_valid_q <= operand_valid_q;
       product_valid_q <= partial_valid_q;
       done_q <= product_valid_q & (product_step_q == 2'd3);
@@ -189,7 +189,7 @@ module bf_match
   // the four steps of a beam must end before the next beam
   always_ff @(posedge clk) begin
     if (!rst && beam_valid) begin
-      assert (!issue_active || (issue_step == 2'd3))
+      assert (!step_active || (step_count == 2'd3))
         else $error("beams closer than four cycles");
     end
   end
