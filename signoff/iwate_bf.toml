@@ -1,4 +1,4 @@
-include = "signoff/iwate_bf.limits.toml"
+include = ["signoff/iwate_bf.limits.toml", "signoff/iwate_bf.sources.toml"]
 design = "design.json"
 patience = 3
 
@@ -40,3 +40,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the 32 chains stitched after global placement"
+
+[power]
+from_ns = "form_start_ns"
+to_ns = "form_end_ns"
+
+[[rebuilt]]
+committed = "signoff/iwate_bf.sources.toml"
+built = "build/power/iwate_bf.sources.toml"
