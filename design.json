@@ -84,11 +84,13 @@
    "+test=workload",
    "+test=mbist",
    "+test=mbist_fault +stuck_macro=g_lane[1].u_lane.u_ref_store.g_macro[1]. +stuck_bit=5 +stuck_value=1 +fail_kind=ref +fail_lane=1 +fail_index=1",
+   "+test=mbist_fault +stuck_macro=u_macro +stuck_bit=0 +stuck_value=0 +fail_kind=all",
    "+test=bist_guard",
    "+test=lost_shot",
+   "+test=config",
    "+test=reset_core",
    "+test=reset_reg",
-   "+test=saturate",
+   "+test=saturate +stuck_macro=g_lane[0].u_lane.u_echo_store.g_macro[3]. +stuck_bit=38 +stuck_value=1",
    "+test=marker_hold"
   ],
   "timescale": "1ns/1ps"
