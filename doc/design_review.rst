@@ -31,7 +31,8 @@ First review
     are never reset and a collar select wakes at 1                                                                reset simulation
 6   ``in_tready`` is 1 on the edge where the input         high     ``in_tready`` and ``out_tvalid`` low on every  bench ``reset_core``
     registers reset, so a counted beat is lost                      edge where the logic behind them resets
-7   The voxel output register can neither hold nor advance high     ``out_tready`` drives the output register     bench ``backpressure``; sign-off
+7   The voxel output register can neither hold nor advance high     ``out_tready`` drives the output register     bench ``config`` and ``lost_shot``
+                                                                    (random ``out_tready``); sign-off
     when ``out_tready`` only feeds a flip-flop                      enables and the buffer pop; upstream stall    timing of ``out_tready``
                                                                     from a registered copy
 8   A delay record written beat by beat overwrites 15 of   high     fields staged per lane, one write after the   bench ``workload``
@@ -61,7 +62,7 @@ Second review
 === ====================================================== ======== ============================================= ================================
 #   Failing case                                           Severity Fix                                           Covered by
 === ====================================================== ======== ============================================= ================================
-1   The next shot marker replaces a complete shot before   high     the marker is held while a complete shot      bench ``marker_hold``
+1   The next shot marker replaces a complete shot before   high     the marker is held while a complete shot      bench ``marker_hold``, ``reset_core``
     it is formed; an early run command has no stated                with valid delays waits for run or forming;
     outcome                                                         with invalid delays the shot is counted lost;
                                                                     an early run stays pending

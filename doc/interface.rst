@@ -8,32 +8,34 @@ outcome is given, or the order is said to be free.
 Ports
 -----
 
-============================= ===== ====== ========= ================================================================
-Port                          Dir   Width  Clock     Description
-============================= ===== ====== ========= ================================================================
-``clk``                       in    1                core clock, 680 ps
-``rst_n``                     in    1      ``clk``   core reset, active low, at least 4 cycles
-``in_tvalid``, ``in_tready``  in,   1      ``clk``   input stream handshake
-                              out
-``in_tdata``                  in    64     ``clk``   record payload
-``in_tlast``                  in    1      ``clk``   last beat of a record
-``in_tuser``                  in    11     ``clk``   [10:9] record kind, [8:0] record index, held for the record
-``out_tvalid``, ``out_tready`` out, 1      ``clk``   voxel stream handshake
-                              in
-``out_tdata``                 out   64     ``clk``   two complex voxels, 16-bit I and Q each
-``out_tlast``                 out   1      ``clk``   last beat of a line
-``out_tuser``                 out   9      ``clk``   line (direction) index
-``reg_clk``                   in    1                register clock, 5 ns, asynchronous to ``clk``
-``reg_rst_n``                 in    1      ``reg_clk`` register reset, active low, at least 4 cycles
-``reg_req``, ``reg_we``       in    1      ``reg_clk`` four-phase request, write enable
-``reg_addr``                  in    16     ``reg_clk`` byte address
-``reg_wdata``                 in    32     ``reg_clk`` write data
-``reg_ack``                   out   1      ``reg_clk`` acknowledge
-``reg_rdata``                 out   32     ``reg_clk`` read data, valid with ``reg_ack``
-``scan_en``, ``test_mode``    in    1                scan controls, 0 in functional use
-``scan_in``, ``scan_out``     in,   32               one pair for each of the 32 scan chains
-                              out
-============================= ===== ====== ========= ================================================================
+============== === ===== =========== ================================================================
+Port           Dir Width Clock       Description
+============== === ===== =========== ================================================================
+``clk``        in  1                 core clock, 680 ps
+``rst_n``      in  1     ``clk``     core reset, active low, at least 4 cycles
+``in_tvalid``  in  1     ``clk``     input stream valid
+``in_tready``  out 1     ``clk``     input stream ready
+``in_tdata``   in  64    ``clk``     record payload
+``in_tlast``   in  1     ``clk``     last beat of a record
+``in_tuser``   in  11    ``clk``     [10:9] record kind, [8:0] record index, held for the record
+``out_tvalid`` out 1     ``clk``     voxel stream valid
+``out_tready`` in  1     ``clk``     voxel stream ready
+``out_tdata``  out 64    ``clk``     two complex voxels, 16-bit I and Q each
+``out_tlast``  out 1     ``clk``     last beat of a line
+``out_tuser``  out 9     ``clk``     line (direction) index
+``reg_clk``    in  1                 register clock, 5 ns, asynchronous to ``clk``
+``reg_rst_n``  in  1     ``reg_clk`` register reset, active low, at least 4 cycles
+``reg_req``    in  1     ``reg_clk`` four-phase request
+``reg_we``     in  1     ``reg_clk`` write enable
+``reg_addr``   in  16    ``reg_clk`` byte address
+``reg_wdata``  in  32    ``reg_clk`` write data
+``reg_ack``    out 1     ``reg_clk`` acknowledge
+``reg_rdata``  out 32    ``reg_clk`` read data, valid with ``reg_ack``
+``scan_en``    in  1                 scan shift enable, 0 in functional use
+``test_mode``  in  1                 test mode, bypasses the reset synchronizers, 0 in functional use
+``scan_in``    in  32                scan chain inputs, one for each of the 32 chains
+``scan_out``   out 32                scan chain outputs
+============== === ===== =========== ================================================================
 
 Both streams follow AXI4-Stream: a beat moves on a rising edge of ``clk`` where valid and ready are both 1. Every
 stream input is registered at the pin except ``out_tready``, which drives only the output register enables.
@@ -155,19 +157,20 @@ takes effect at the next shot.
 Resets
 ------
 
-============================= ==================================================================================
-Reset                         Effect
-============================= ==================================================================================
-``rst_n`` (core alone)        clears the core: shot state, stored flags, delays-valid, run-pending, the form
-                              phase, FFT and inverse-FFT state, voxel output, counters and BIST results. Store
-                              contents are kept but unusable until reloaded. The register file keeps its values,
-                              core_ready reads 0 until the link is up again, and status reads its reset values.
-                              After the link is up the configuration is sent again.
-``reg_rst_n`` (register alone) clears the register file to its reset values and the register side of every
-                              crossing. The core carries on (a form phase in progress completes); commands are
-                              refused until the link is up again, and the configuration defaults are then sent.
-both                          everything above
-============================= ==================================================================================
+================================ ===============================================================================
+Reset                            Effect
+================================ ===============================================================================
+``rst_n`` (core alone)           clears the core: shot state, stored flags, delays-valid, run-pending, the form
+                                 phase, FFT and inverse-FFT state, voxel output, counters and BIST results.
+                                 Store contents are kept but unusable until reloaded. The register file keeps
+                                 its values, core_ready reads 0 until the link is up again, and status reads its
+                                 reset values. After the link is up the configuration is sent again.
+``reg_rst_n`` (register alone)   clears the register file to its reset values and the register side of every
+                                 crossing. The core carries on (a form phase in progress completes); commands
+                                 are refused until the link is up again, and the configuration defaults are then
+                                 sent.
+both                             everything above
+================================ ===============================================================================
 
 Each reset pin is sampled by a two-stage synchronizer and registered once more, so a domain's logic is reset on
 every rising edge of its clock from the fourth at which its reset pin is sampled low, up to and including the

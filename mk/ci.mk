@@ -2,8 +2,8 @@ CI_DIR ?= $(BUILD)/ci
 CI_STAGE ?= $(lastword $(LAYOUT_STAGES))
 CI_FLOW_TARGETS ?= $(CI_STAGE) reports
 CI_SIGNOFF ?= signoff/$(DESIGN).toml
-CI_SIGNOFF_CHECKS ?= lock,design,bench
-CI_THREADS ?= 4
+CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
+CI_THREADS ?= 8
 CI_FLOORPLAN_CHECK ?= check-floorplan
 
 .PHONY: ci
@@ -13,7 +13,7 @@ ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
 	@scripts/ci_step.sh $(CI_DIR) model 5 python3 -m pytest -q tests/test_model.py
-	@scripts/ci_step.sh $(CI_DIR) bench 25 signoff run $(CI_SIGNOFF) -j $(CI_THREADS) \
+	@scripts/ci_step.sh $(CI_DIR) bench 40 signoff run $(CI_SIGNOFF) -j $(CI_THREADS) \
 	  --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff-ci-bench
 	@scripts/ci_step.sh $(CI_DIR) flow 75 $(MAKE) --no-print-directory $(CI_FLOW_TARGETS)
 	@scripts/ci_step.sh $(CI_DIR) early 20 signoff run $(CI_SIGNOFF) -j $(CI_THREADS) \
