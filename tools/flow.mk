@@ -1,5 +1,6 @@
 SYNTHESIS_INPUTS := tools/synth.tcl
-LAYOUT_INPUTS := tools/flow.mk
+LAYOUT_INPUTS := tools/flow.mk tools/clock_tree.tcl
+export CLOCK_TREE_HOOK := tools/clock_tree.tcl
 
 # synthesis: out folder, sources, constraints
 define synthesize
@@ -14,19 +15,19 @@ define layout
 @echo "layout: $(1)"
 @mkdir -p $(BUILD)/$(1)
 @laypnr -exit -no_splash -threads $(THREADS) -log $(BUILD)/$(1)/$(1).log flow/$(1).tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/$(1)/$(1).log; exit 1; }
-@grep -h '^figures:\|^floorplan:.*core\|^scan:\|^power:' $(BUILD)/$(1)/$(1).log || true
+@grep -h '^figures:\|^floorplan:.*core\|^scan:\|^power:\|^clock: .*ahead\|^route:\|^eco:\|^final:' $(BUILD)/$(1)/$(1).log || true
 endef
 
 define layout_check
 CHECK_DB=$(2) laypnr -exit -no_splash -threads $(THREADS) $(1)
 endef
 
-# timing report of the placed design: constraints, report file
+# timing report of a stage: constraints, stage, report file
 define layout_report
-@echo "timing: $(1)"
-@BUILD=$(BUILD) REPORT_SDC=$(1) laypnr -exit -no_splash -threads $(THREADS) flow/report.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
-@grep -v '^read \|^\[' $(2).log > $(2)
-@grep '^figures:' $(2)
+@echo "timing: $(1) on $(2)"
+@BUILD=$(BUILD) REPORT_SDC=$(1) REPORT_STAGE=$(2) laypnr -exit -no_splash -threads $(THREADS) flow/report.tcl > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
+@grep -v '^read \|^\[' $(3).log > $(3)
+@grep '^figures:' $(3)
 endef
 
 # a script on a stage's database: script, report file
@@ -35,4 +36,12 @@ define layout_script
 @laypnr -exit -no_splash -threads $(THREADS) $(1) > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
 @grep -v '^read \|^\[INFO ODB' $(2).log > $(2)
 @grep 'GRT-9038\] Overflow\|GRT-0018' $(2) | tail -2
+endef
+
+# a report script on one stage's database: script, stage, report file
+define layout_report_script
+@echo "report: $(1) on $(2)"
+@REPORT_STAGE=$(2) laypnr -exit -no_splash -threads $(THREADS) $(1) > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
+@grep -v '^read \|^\[INFO ODB' $(3).log > $(3)
+@grep '^figures:' $(3)
 endef
