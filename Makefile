@@ -27,11 +27,13 @@ export MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 export CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 export MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
-LAYOUT_STAGES := floorplan pins power scan_swap place scan_stitch detail_place
+LAYOUT_STAGES := floorplan pins power scan_swap place scan_stitch detail_place clock route
+FINISH_STAGES := eco final
 LAYOUT_COMMON := flow/settings.tcl flow/setup.tcl $(CONSTRAINTS)
 
-.PHONY: all synth $(LAYOUT_STAGES) reports check-floorplan check-floorplan-selftest clean FORCE
-all: detail_place
+.PHONY: all synth $(LAYOUT_STAGES) $(FINISH_STAGES) reports clock-report congestion-map check-floorplan \
+  check-floorplan-selftest clean FORCE
+all: final
 
 include tools/flow.mk
 
@@ -51,6 +53,10 @@ previous_scan_swap := $(BUILD)/power/$(DESIGN).odb
 previous_place := $(BUILD)/scan_swap/$(DESIGN).odb
 previous_scan_stitch := $(BUILD)/place/$(DESIGN).odb
 previous_detail_place := $(BUILD)/scan_stitch/$(DESIGN).odb
+previous_clock := $(BUILD)/detail_place/$(DESIGN).odb
+previous_route := $(BUILD)/clock/$(DESIGN).odb
+previous_eco := $(BUILD)/route/$(DESIGN).odb
+previous_final := $(BUILD)/eco/$(DESIGN).odb
 
 define layout_stage
 $(BUILD)/$(1)/inputs.sha: $(previous_$(1)) flow/$(1).tcl $(LAYOUT_COMMON) FORCE
@@ -61,14 +67,53 @@ $(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha
 
 $(1): $(BUILD)/$(1)/$(DESIGN).odb
 endef
-$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
+$(foreach stage,$(LAYOUT_STAGES) $(FINISH_STAGES),$(eval $(call layout_stage,$(stage))))
 
-# timing of the placed design in each mode, at both corners
+# skew and insertion of the tree, the macro clock pins against their registers, port registers against the mean
+clock route eco: %: $(BUILD)/%/clock_report.txt
+
+$(BUILD)/%/clock_report.txt: $(BUILD)/%/$(DESIGN).odb scripts/clock_report.tcl
+	$(call layout_report_script,scripts/clock_report.tcl,$*,$@)
+
+clock-report: $(BUILD)/clock/clock_report.txt
+
+# congestion of the clock stage's placement as a picture
+congestion-map: $(BUILD)/route/congestion.png
+
+$(BUILD)/route/congestion.png: $(BUILD)/clock/$(DESIGN).def scripts/congestion_image.tcl
+	@mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$@ $(OPENROAD) scripts/congestion_image.tcl > $@.log 2>&1 \
+	  || { tail -20 $@.log; exit 1; }
+
+# stream and picture of the finished layout
+KLAYOUT_TECH ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PYTHON_EXE ?= python3
+OPENROAD ?= openroad -exit -no_splash -threads $(THREADS)
+
+final: $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).png
+
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(BUILD)/final/$(DESIGN).def --top $(DESIGN) --tech $(KLAYOUT_TECH) \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) \
+	  $(addprefix --gds ,$(CELL_GDS)) --allow-empty 'fakeram.*' -o $@ > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	@tail -1 $@.log
+
+$(BUILD)/final/$(DESIGN).png: $(BUILD)/final/$(DESIGN).odb scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/final/$(DESIGN).def IMAGE_FILE=$@ $(OPENROAD) scripts/layout_image.tcl \
+	  > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+# timing of a stage in each mode, at both corners; the placed design by default
 REPORT_MODES := func bist shift
-reports: $(foreach mode,$(REPORT_MODES),$(BUILD)/detail_place/timing_$(mode).txt) $(BUILD)/detail_place/congestion.txt
+REPORT_STAGES ?= detail_place
+reports: $(foreach stage,$(REPORT_STAGES),$(foreach mode,$(REPORT_MODES),$(BUILD)/$(stage)/timing_$(mode).txt)) \
+  $(if $(filter detail_place,$(REPORT_STAGES)),$(BUILD)/detail_place/congestion.txt)
 
-$(BUILD)/detail_place/timing_%.txt: $(BUILD)/detail_place/$(DESIGN).odb flow/report.tcl constraints/%.sdc
-	$(call layout_report,constraints/$*.sdc,$@)
+define stage_reports
+$(BUILD)/$(1)/timing_%.txt: $(BUILD)/$(1)/$(DESIGN).odb flow/report.tcl constraints/%.sdc
+	$$(call layout_report,constraints/$$*.sdc,$(1),$$@)
+endef
+$(foreach stage,detail_place clock route eco final,$(eval $(call stage_reports,$(stage))))
 
 $(BUILD)/detail_place/congestion.txt: $(BUILD)/detail_place/$(DESIGN).odb flow/congestion.tcl
 	$(call layout_script,flow/congestion.tcl,$@)
@@ -90,7 +135,7 @@ check-floorplan-selftest: $(BUILD)/detail_place/$(DESIGN).odb
 	@echo "check-floorplan fails on the broken floorplan as it should"
 
 clean:
-	rm -rf $(BUILD)/synth $(addprefix $(BUILD)/,$(LAYOUT_STAGES))
+	rm -rf $(BUILD)/synth $(addprefix $(BUILD)/,$(LAYOUT_STAGES) $(FINISH_STAGES))
 
 FORCE:
 

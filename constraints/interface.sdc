@@ -37,7 +37,7 @@ set core_clock [at_mean_arrival clk]
 set register_clock [at_mean_arrival reg_clk]
 
 if {$sdc_mode eq "shift"} {
-  set tester_inputs [get_ports {in_tvalid in_tdata[*] in_tlast in_tuser[*] out_tready scan_in[*] rst_n reg_rst_n}]
+  set tester_inputs [get_ports {in_tvalid in_tdata[*] in_tlast in_tuser[*] out_tready scan_in[*]}]
   set tester_outputs [get_ports {in_tready out_tvalid out_tdata[*] out_tlast out_tuser[*] scan_out[*]}]
   set_input_delay {*}$core_clock -max 3000 $tester_inputs
   set_input_delay {*}$core_clock -min 0 $tester_inputs
@@ -47,6 +47,22 @@ if {$sdc_mode eq "shift"} {
   set_input_delay {*}$register_clock -min 0 $register_inputs
   set_output_delay {*}$register_clock -max 3000 $register_outputs
   set_output_delay {*}$register_clock -min 0 $register_outputs
+
+  # the reset pins stay still while shifting and reach every register through the bypass: the delay only
+  # names their clock, and the bound below rules
+  set_input_delay -clock clk 0 [get_ports rst_n]
+  set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
+  # reset bound in shift
+  set_max_delay 3000 -ignore_clock_latency -from $reset_inputs -to [all_registers -data_pins]
+
+  # in shift only the scan inputs move, so the functional data pins of the registers that cross between
+  # the two clocks, asynchronous in operation, hold nothing; the lockup latch's path into a scan input
+  # keeps its check
+  set core_data_pins [get_pins -of_objects [all_registers -clock [get_clocks clk] -edge_triggered] -filter "name == D"]
+  set register_data_pins [get_pins -of_objects [all_registers -clock [get_clocks reg_clk] -edge_triggered] -filter "name == D"]
+  set_false_path -hold -from [get_clocks reg_clk] -to $core_data_pins
+  # the same on the register side
+  set_false_path -hold -from [get_clocks clk] -to $register_data_pins
 } else {
   set_input_delay {*}$core_clock -max 270 $core_inputs
   set_input_delay {*}$core_clock -min 0 $core_inputs
@@ -64,22 +80,22 @@ if {$sdc_mode eq "shift"} {
   set_output_delay {*}$register_clock -min 0 $register_outputs
 
   # scan data moves only in the shift mode; here the delays only name the clock, and a bound of one period
-  # keeps the scan wires short
+  # keeps the scan wires short. The output delay takes no reference pin and its bound leaves the tree out,
+  # because a reference pin would add the mean insertion delay to the bound's path.
   set_input_delay {*}$core_clock 0 $scan_inputs
-  set_output_delay {*}$core_clock 0 $scan_outputs
+  set_output_delay -clock clk 0 $scan_outputs
   # scan input bound
-  set_max_delay 680 -from $scan_inputs
+  set_max_delay 680 -ignore_clock_latency -from $scan_inputs
   # scan output bound
-  set_max_delay 680 -to $scan_outputs
+  set_max_delay 680 -ignore_clock_latency -to $scan_outputs
 
-  # the reset pins are asynchronous: the delay only names their clock, the bound below rules
-  set_input_delay {*}$core_clock 0 [get_ports rst_n]
-  set_input_delay {*}$register_clock 0 [get_ports reg_rst_n]
+  # the reset pins are asynchronous: the delay only names their clock, without a reference pin, and the
+  # bound below rules
+  set_input_delay -clock clk 0 [get_ports rst_n]
+  set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
 
   # the resets are asynchronous; they reach the first stage of their synchronizers, and in test mode every register
   set_max_delay 680 -ignore_clock_latency -from $reset_inputs -to [all_registers -data_pins]
-  # the synchronizer absorbs any hold miss of an asynchronous reset
-  set_false_path -hold -from $reset_inputs
 
   # clk and reg_clk are asynchronous: each crossing enters a bf_sync2 first stage or is held data that a
   # synchronized signal qualifies, so bound the wire by the faster period
@@ -91,3 +107,6 @@ if {$sdc_mode eq "shift"} {
   # register side hold
   set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 }
+
+# the synchronizer absorbs any hold miss of an asynchronous reset, and in test mode the reset is static
+set_false_path -hold -from $reset_inputs

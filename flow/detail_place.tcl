@@ -10,6 +10,9 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -mi
 global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 
+# a buffer at every port, so no port meets logic directly
+buffer_ports -inputs -outputs
+
 # electrical and setup repair
 repair_design
 repair_timing -setup -setup_margin $setup_margin

@@ -152,12 +152,12 @@ set fft_count [llength $macros(fft)]
 set columns [expr {$fft_count / 2}]
 for {set column 0} {$column < $columns} {incr column 2} {
   if {$column > 0} {
-    lappend back_to_back [list [expr {$x - $fft_width}] $south_y [expr {$x + $fft_width}] [expr {$south_y + 2 * $fft_height}]]
+    lappend back_to_back [list [expr {$x - $fft_width}] $south_y [expr {$x + $fft_width}] [expr {$south_y + 2 * $fft_height + $stack_gap}]]
   }
   for {set row 0} {$row < 2} {incr row} {
     set west [lindex $macros(fft) [expr {$row * $columns + $column}]]
     set east [lindex $macros(fft) [expr {$row * $columns + $column + 1}]]
-    set next [put_pair $west $east $x [expr {$south_y + $row * $fft_height}] $fft_width]
+    set next [put_pair $west $east $x [expr {$south_y + $row * ($fft_height + $stack_gap)}] $fft_width]
   }
   set x $next
 }
@@ -172,7 +172,7 @@ for {set index 0} {$index < $delay_count} {incr index 2} {
   set x [put_pair [lindex $macros(delay) $index] [lindex $macros(delay) [expr {$index + 1}]] $x $south_y $delay_width]
 }
 set south_end $x
-set south_top [expr {$south_y + max($delay_height, 2 * $fft_height)}]
+set south_top [expr {$south_y + max($delay_height, 2 * $fft_height + $stack_gap)}]
 
 # inverse-FFT store, east of the middle band
 lassign $size(ifft) ifft_width ifft_height
@@ -180,24 +180,49 @@ set ifft_count [llength $macros(ifft)]
 set columns [expr {$ifft_count / 2}]
 set ifft_block_width [expr {$columns / 2 * (2 * $ifft_width + $channel_width)}]
 set x [expr {$x1 - $narrow_row_limit - $macro_halo - $ifft_block_width}]
-set middle_y [expr {($south_top + $north_y - 2 * $ifft_height) / 2}]
+set middle_y [expr {($south_top + $north_y - 2 * $ifft_height - $stack_gap) / 2}]
 set middle_y [expr {$y0 + round(($middle_y - $y0) / $row_height) * $row_height}]
 for {set column 0} {$column < $columns} {incr column 2} {
   if {$column > 0} {
-    lappend back_to_back [list [expr {$x - $ifft_width}] $middle_y [expr {$x + $ifft_width}] [expr {$middle_y + 2 * $ifft_height}]]
+    lappend back_to_back [list [expr {$x - $ifft_width}] $middle_y [expr {$x + $ifft_width}] [expr {$middle_y + 2 * $ifft_height + $stack_gap}]]
   }
   for {set row 0} {$row < 2} {incr row} {
     set west [lindex $macros(ifft) [expr {$row * $columns + $column}]]
     set east [lindex $macros(ifft) [expr {$row * $columns + $column + 1}]]
-    set next [put_pair $west $east $x [expr {$middle_y + $row * $ifft_height}] $ifft_width]
+    set next [put_pair $west $east $x [expr {$middle_y + $row * ($ifft_height + $stack_gap)}] $ifft_width]
   }
   set x $next
+}
+
+# the macros' pins sit on their layer's tracks, or the router finds no way in; each macro steps down to
+# the nearest position that puts its first signal pin on a track
+proc track_step {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+    set grid [[ord::get_db_block] findTrackGrid $layer]
+    set tracks [$grid getGridY]
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+    return [expr {($centre - [lindex $tracks 0]) % $pitch}]
+  }
+  return 0
 }
 
 foreach placement $placements {
   lassign $placement name x y orientation
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
-  puts [format "floorplan: %s %s at %.3f %.3f" $orientation $name $x $y]
+  set inst [[ord::get_db_block] findInst $name]
+  set step [track_step $inst]
+  if {$step} {
+    lassign [$inst getLocation] left bottom
+    $inst setPlacementStatus PLACED
+    $inst setLocation $left [expr {$bottom - $step}]
+  }
+  puts [format "floorplan: %s %s at %.3f %.3f" $orientation $name $x [microns [lindex [$inst getLocation] 1]]]
 }
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {

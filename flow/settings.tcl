@@ -10,6 +10,10 @@ set channel_width 18.5
 set macro_halo 2.0
 set narrow_row_limit 18.5
 
+# stacked macros stand apart by four M4 tracks, or the lowest pin of the upper one is too close to the
+# obstruction of the lower one
+set stack_gap 0.192
+
 # cells
 set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
@@ -40,3 +44,29 @@ set scan_chains 32
 # placement
 set place_density 0.65
 set setup_margin 0
+
+# clock tree
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_buffers {BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+  BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_wire_layer M5
+set clock_max_skew 25
+set clock_max_slew 55
+set macro_clock_advance 30
+set output_clock_advance 3
+set input_clock_advance 15
+set macro_gate_cell ICGx4_ASAP7_75t_L
+set hold_margin 10
+
+# routing; the supply via stacks already take their share of M6 and M7, so those layers keep no reserve
+set route_adjustment {M2-M5 0.25 M6-M7 0.0}
+set route_threads 8
+
+# fill in each threshold flavour, because a gap takes the flavour of its neighbours; the decaps cover
+# the wide gaps, which fillers alone fill with 1.6 million instances
+set fill_cells {}
+foreach flavour {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}

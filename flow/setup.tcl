@@ -148,3 +148,42 @@ proc constrain_pins {} {
   set_io_pin_constraint -pin_names $east -region right:$low-$high
   set_io_pin_constraint -pin_names $south -region bottom:*
 }
+
+# clock gates that drive a macro
+proc macro_clock_gates {} {
+  set gates {}
+  foreach inst [instances_of ICG*] {
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend gates [list $inst [$iterm getInst]]
+      }
+    }
+  }
+  return $gates
+}
+
+# registers on the stream ports' paths, as {instance drives_output} pairs
+proc port_registers {} {
+  set inputs [get_ports {in_tvalid in_tdata[*] in_tlast in_tuser[*] out_tready}]
+  set outputs [get_ports {in_tready out_tvalid out_tdata[*] out_tlast out_tuser[*]}]
+  set kinds {}
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    if {![get_property $pin is_port]} {
+      dict set kinds [get_full_name [get_cells -of_objects $pin]] 0
+    }
+  }
+  foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
+    if {![get_property $pin is_port]} {
+      dict set kinds [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  set block [ord::get_db_block]
+  set found {}
+  dict for {name drives} $kinds {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] isSequential]} {
+      lappend found [list $inst $drives]
+    }
+  }
+  return $found
+}
