@@ -281,6 +281,9 @@ the matching stage and each macro.
 Floorplan
 ---------
 
+The RTL is frozen. The core is 493.8 um by 318.1 um (157,068 um2) at 61.96% starting utilization, as the
+floorplan stage measured it from the frozen RTL's synthesized area (run 2026-12-21-route-c2).
+
 The macros cover 85,043 um2 (16 x 20.33 x 166.6 + 8 x 33.25 x 84 + 8 x 16.72 x 42 + 8 x 16.72 x 21.6). With the
 planned 13,500 um2 of cells and 700 um2 of taps at 62% starting utilization the core is about 160,000 um2, or
 about 490 um by 326 um at 3:2. The outline is fixed at RTL freeze from the measured cell area.

@@ -1,0 +1,20 @@
+Runs
+====
+
+One row for each run that decided something. Timing is setup in ``func`` at SS unless a column says
+otherwise, hold is the worse of SS and FF, and overflow is the global-route estimate. Cells are placed
+standard cells with buffers, without taps and fill. The record of each run is the file of its name.
+
+========================== ============ ============= ======== ========= ========== ========== ===== ===========
+Run                        Stage        Cells         WNS (ps) TNS (ps)  Hold (ps)  Overflow   DRC   Area (um2)
+========================== ============ ============= ======== ========= ========== ========== ===== ===========
+2026-12-21-trial-c4        placement    111,565       -18.1    -192      -9.1       78         n/a   157,067
+2026-12-21-trial-c2        placement    94,953        -34      n/r       n/r        n/r        n/a   n/r
+2026-12-21-place-c2        placement    93,014        -1.1     -2.1      -10.7      369        n/a   157,068
+2026-12-21-signoff-1       sign-off     98,292        +2.9     0         +11.9      1          965   156,801
+2026-12-21-route-c2        final        99,855        -5.9     -5.9      +1.3       1          0     157,068
+========================== ============ ============= ======== ========= ========== ========== ===== ===========
+
+n/a: the stage has no such figure yet. n/r: not recorded for that run. The sign-off row's timing is
+sign-off's own, extracted, and its DRC count is the kit deck's markers in the sampled windows; the other
+rows give the flow's estimates and the router's violations. Area is the core.
