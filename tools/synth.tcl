@@ -21,10 +21,6 @@ set_keep_registers
 
 read_rtl -top $top -ignore_assertions $rtl_files
 
-# the register-domain reset stays one net from its synchronizer; merged into the logic it reads, the
-# test-mode bypass left the raw reset pin feeding those registers in functional mode
-set_dont_touch [get_nets reg_rst]
-
 read_sdc -read_dir [file dirname $sdc_file] -read_dir /opt/signoff $sdc_file
 
 synthesize -effort medium -stages $out_dir/stages
