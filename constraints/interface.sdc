@@ -37,7 +37,7 @@ set core_clock [at_mean_arrival clk]
 set register_clock [at_mean_arrival reg_clk]
 
 if {$sdc_mode eq "shift"} {
-  set tester_inputs [get_ports {in_tvalid in_tdata[*] in_tlast in_tuser[*] out_tready scan_in[*]}]
+  set tester_inputs [get_ports {in_tvalid in_tdata[*] in_tlast in_tuser[*] out_tready scan_in[*] rst_n reg_rst_n}]
   set tester_outputs [get_ports {in_tready out_tvalid out_tdata[*] out_tlast out_tuser[*] scan_out[*]}]
   set_input_delay {*}$core_clock -max 3000 $tester_inputs
   set_input_delay {*}$core_clock -min 0 $tester_inputs
@@ -47,13 +47,6 @@ if {$sdc_mode eq "shift"} {
   set_input_delay {*}$register_clock -min 0 $register_inputs
   set_output_delay {*}$register_clock -max 3000 $register_outputs
   set_output_delay {*}$register_clock -min 0 $register_outputs
-
-  # the reset pins stay still while shifting and reach every register through the bypass: the delay only
-  # names their clock, and the bound below rules
-  set_input_delay -clock clk 0 [get_ports rst_n]
-  set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
-  # reset bound in shift
-  set_max_delay 3000 -ignore_clock_latency -from $reset_inputs -to [all_registers -data_pins]
 
   # in shift only the scan inputs move, so the functional data pins of the registers that cross between
   # the two clocks, asynchronous in operation, hold nothing; the lockup latch's path into a scan input
@@ -96,6 +89,8 @@ if {$sdc_mode eq "shift"} {
 
   # the resets are asynchronous; they reach the first stage of their synchronizers, and in test mode every register
   set_max_delay 680 -ignore_clock_latency -from $reset_inputs -to [all_registers -data_pins]
+  # the synchronizer absorbs any hold miss of an asynchronous reset
+  set_false_path -hold -from $reset_inputs
 
   # clk and reg_clk are asynchronous: each crossing enters a bf_sync2 first stage or is held data that a
   # synchronized signal qualifies, so bound the wire by the faster period
@@ -108,5 +103,3 @@ if {$sdc_mode eq "shift"} {
   set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 }
 
-# the synchronizer absorbs any hold miss of an asynchronous reset, and in test mode the reset is static
-set_false_path -hold -from $reset_inputs
