@@ -13,34 +13,37 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports, records, registers
 
 ## Status
 
-**Not signed off.** The design is routed at full size with a filled GDS, and the whole sign-off has run. The
-first whole run (runs/2026-12-21-signoff-1) failed 7 of its checks; the fixes for 6 of them are in, and the
-supply grid's via stacks still break two DRC rules. Every open item stands in [signoff/pending](signoff/pending).
-Since the design is one level, sign-off's timing is the flat timing.
+**Not signed off.** The design is routed at full size with a filled GDS, and the whole sign-off has run twice
+(runs/2026-12-21-signoff-1 and -2). The open items are the supply grid's via stacks (two DRC rules), the raw
+register reset reaching registers past its synchronizer after synthesis (crossings), 7.6 ps of setup on the
+`out_tready` path, and 0.008 points of IR drop over the limit on VDD. Every open item stands in
+[signoff/pending](signoff/pending) with its figure and cause. Since the design is one level, sign-off's timing is
+the flat timing. The last commit changes the synthesis and the reset constraints after signoff-2; its layout has
+passed sign-off's early check and CI, not yet a whole run.
 
 The RTL is frozen. The outline follows from the frozen RTL's synthesized area: core 493.8 x 318.1 um
 (157,068 um2) at 61.96% starting utilization, measured by the floorplan stage in run 2026-12-21-route-c2.
 Later RTL changes need a reason from a report, a review or a failing test.
 
-Figures come from commit `9d804b3` and the runs named.
+Figures come from the runs named in runs/.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, all modes, extracted | no negative slack | +2.9 ps (func), shift +3.56 ns | signoff-1 |
-| Hold at SS and FF, all modes | no negative slack | +11.9 ps (FF) | signoff-1 |
+| Setup at SS, all modes, extracted | no negative slack | -7.6 ps (func, bist; +2.9 ps in signoff-1), shift +3.56 ns | signoff-2 |
+| Hold at SS and FF, all modes | no negative slack | +7.0 ps (FF) | signoff-2 |
 | Functional paths into and out of macros | at least 30 ps at SS | 76.6 ps | route-c2, `make checks` |
 | Line rate | 16,384 / C cycles a line | 8,192 cycles at C = 2 | bench `workload` |
 | March test of all 40 macros | within 45,000 cycles, pass per macro | 41,059 cycles, all pass; a stuck bit fails exactly its macro | bench `mbist`, `mbist_fault` |
 | Spectrum address to beam sum | at most 10 cycles | 8 cycles | `make check-beam-latency` |
 | Echo record acceptance | at least every 4,096 cycles | 3,584 cycles | bench `workload` |
 | Placed standard cells | about 82,000, C by the sizing rule | 92,769 placed, 99,855 routed (C = 4 gave 111,565 placed) | trial-c2, route-c2 |
-| Static IR drop | at most 3% per rail | VDD 2.50%, VSS 2.99% | signoff-1 |
+| Static IR drop | at most 3% per rail | VDD 3.008% (2.50% in signoff-1), VSS below 3% | signoff-2 |
 | SLVT share | at most 35% of cells | 30.0% | route-c2 |
 | Scan chains | 32, balanced | 32 of 419 to 420 flops, shifted clean, no macro access | route-c2, `make checks` |
 | Outline | about 3:2 at 62% | 493.8 x 318.1 um, 61.96% | route-c2 |
-| Power | (estimate) | 120 mW at TT over the form phase | signoff-1 |
+| Power | (estimate) | 124 mW at TT over the form phase | signoff-2 |
 | Coverage and mutants | 90%, 26 of 30, 14 of 20 | 97.98% lines, 96.55% branches; 30 of 30, 20 of 20 | signoff-1 |
-| DRC | clean | 965 markers of M6.W.2 and V7.M7.EN.1 in the supply via stacks | signoff-1 |
+| DRC | clean | 998 markers of M6.W.2 and V7.M7.EN.1 in the supply via stacks | signoff-2 |
 | LVS, routing, equivalence | clean | clean, 0 router violations, proved | signoff-1 |
 
 Not done yet: the hand-off views (LEF, Liberty timing abstract, SPEF and per-mode SDC as make targets), the
