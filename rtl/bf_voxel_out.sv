@@ -111,11 +111,20 @@ module bf_voxel_out
   logic [1:0]             write_pointer;
   logic [1:0]             read_pointer;
   logic [2:0]             count;
-  logic                   load_output;
   logic                   pop;
+  logic                   load_output;
+  logic                   skid_valid;
+  logic                   skid_last;
+  logic [63:0]            skid_data;
+  logic [8:0]             skid_line;
+  logic                   load_skid;
+  logic [63:0]            next_data;
+  logic                   next_last;
+  logic [8:0]             next_line;
 
-  assign load_output = out_tready | ~out_tvalid;
-  assign pop = load_output & (count != 3'd0);
+  // the buffer pops into the output stage whenever its skid register is free, so neither the pointers nor
+  // the count see out_tready
+  assign pop = ~skid_valid & (count != 3'd0);
 
   always_ff @(posedge clk) begin
     if (shift_valid) begin
@@ -143,8 +152,6 @@ module bf_voxel_out
     end
   end
 
-  // count the held beats without the pop, so that out_tready reaches only the output registers and the
-  // buffer pointers
   always_ff @(posedge clk) begin
     if (rst) begin
       voxel_ready <= 1'b0;
@@ -153,28 +160,54 @@ module bf_voxel_out
     end
   end
 
-  // output registers
+  // output stage: the output registers and one skid register. out_tready meets only their load enables,
+  // and the value that each one loads is ready a cycle ahead.
+
+  assign load_output = out_tready | ~out_tvalid;
+  assign load_skid = ~load_output & pop;
+  assign next_data = skid_valid ? skid_data : buffer_data[read_pointer];
+  assign next_last = skid_valid ? skid_last : buffer_last[read_pointer];
+  assign next_line = skid_valid ? skid_line : buffer_line[read_pointer];
+
   always_ff @(posedge clk) begin
     if (rst | rst_early) begin
       out_tvalid <= 1'b0;
     end else if (load_output) begin
-      out_tvalid <= count != 3'd0;
+      out_tvalid <= skid_valid | pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid_valid <= 1'b0;
+    end else if (load_output) begin
+      skid_valid <= 1'b0;
+    end else if (pop) begin
+      skid_valid <= 1'b1;
     end
   end
 
   // data loads only with a beat to send, so that out_tlast is never unknown after reset
   always_ff @(posedge clk) begin
-    if (load_output && count != 3'd0) begin
-      out_tdata <= buffer_data[read_pointer];
-      out_tuser <= buffer_line[read_pointer];
+    if (load_output & (skid_valid | pop)) begin
+      out_tdata <= next_data;
+      out_tuser <= next_line;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       out_tlast <= 1'b0;
-    end else if (load_output && count != 3'd0) begin
-      out_tlast <= buffer_last[read_pointer];
+    end else if (load_output & (skid_valid | pop)) begin
+      out_tlast <= next_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_skid) begin
+      skid_data <= buffer_data[read_pointer];
+      skid_last <= buffer_last[read_pointer];
+      skid_line <= buffer_line[read_pointer];
     end
   end
 
@@ -186,6 +219,6 @@ module bf_voxel_out
     end
   end
 
-  assign voxel_empty = ~shift_valid & (count == 3'd0) & ~out_tvalid;
+  assign voxel_empty = ~shift_valid & (count == 3'd0) & ~skid_valid & ~out_tvalid;
 
 endmodule
