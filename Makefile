@@ -122,7 +122,8 @@ $(BUILD)/detail_place/congestion.txt: $(BUILD)/detail_place/$(DESIGN).odb flow/c
 check-floorplan: $(BUILD)/detail_place/$(DESIGN).odb
 	$(call layout_check,scripts/check_floorplan.tcl,$<)
 
-# the check must fail on a strip turned away from its channel, a stream pin on the wrong edge and a broken chain
+# the check must fail on a strip turned away from its channel, a stream pin on the wrong edge, a broken chain
+# and a starting utilization outside its range
 check-floorplan-selftest: $(BUILD)/detail_place/$(DESIGN).odb
 	@mkdir -p $(BUILD)/checks
 	$(call layout_check,scripts/break_floorplan.tcl,$<) > $(BUILD)/checks/floorplan_break.log 2>&1
@@ -132,6 +133,7 @@ check-floorplan-selftest: $(BUILD)/detail_place/$(DESIGN).odb
 	@grep -q 'FAIL: .*do not face\|FAIL: .*faces another macro' $(BUILD)/checks/floorplan_bad.log
 	@grep -q 'FAIL: in_.* edge, not west' $(BUILD)/checks/floorplan_bad.log
 	@grep -q 'FAIL: .*does not reach scan_out' $(BUILD)/checks/floorplan_bad.log
+	@grep -q 'FAIL: starting utilization .* outside' $(BUILD)/checks/floorplan_bad.log
 	@echo "check-floorplan fails on the broken floorplan as it should"
 
 clean:

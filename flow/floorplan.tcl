@@ -91,19 +91,15 @@ set north_pairs [expr {([llength $macros(echo)] + [llength $macros(ref)]) / 2}]
 set north_width [expr {$north_pairs * $pair_width}]
 
 # outline
-set core_area [expr {($macro_area + $cell_area) / ($core_utilization - $tap_area_share)}]
-set core_width [expr {sqrt($core_area * $core_aspect)}]
-
-# the north row fills the width, or leaves rows wide enough for taps beside it
 set sliver [expr {$narrow_row_limit + $macro_halo}]
-if {$core_width < $north_width + $sliver / 2} {
-  set core_width $north_width
-} elseif {$core_width < $north_width + $sliver} {
-  set core_width [expr {$north_width + $sliver}]
+if {$core_width < $north_width || ($core_width > $north_width && $core_width < $north_width + $sliver)} {
+  error "floorplan: the core width $core_width um leaves a row beside the north macros narrower than $sliver um"
 }
-set core_width [snap $core_width $site_width]
-set core_height [snap [expr {$core_area / $core_width}] $row_height]
-puts [format "floorplan: macros %.0f um2, cells %.0f um2, core %.1f x %.1f um" $macro_area $cell_area $core_width $core_height]
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6 ||
+    abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+  error "floorplan: the core $core_width x $core_height um is not a whole number of sites and rows"
+}
+puts [format "floorplan: macros %.0f um2, cells %.0f um2, core %.2f x %.2f um" $macro_area $cell_area $core_width $core_height]
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]] \
@@ -244,5 +240,8 @@ foreach box $back_to_back {
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-report_cell_figures
+# the starting utilization travels with the database, so the floorplan check can hold every later stage to it
+set start [dict get [report_cell_figures] utilization]
+odb::dbDoubleProperty_create [ord::get_db_block] start_utilization $start
+puts [format "floorplan: starting utilization %.2f%%" $start]
 save_stage floorplan

@@ -1,8 +1,8 @@
-# outline
-set core_utilization 0.62
-set core_aspect 1.5
+# outline, frozen at the RTL freeze: 9,145 sites by 1,178 rows
+set core_width 493.83
+set core_height 318.06
 set core_margin 2.16
-set tap_area_share 0.0035
+set start_utilization_range {60.0 64.0}
 
 # bands and channels, in um
 set pin_band_height 15.0

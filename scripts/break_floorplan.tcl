@@ -30,4 +30,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+# a netlist that grew past the frozen outline
+[odb::dbDoubleProperty_find $block start_utilization] setValue 66.5
+
 write_db [file dirname $::env(CHECK_DB)]/../checks/floorplan_bad.odb

@@ -49,17 +49,20 @@ foreach inst [$block getInsts] {
     set used [expr {$used + $area}]
   }
 }
-set aspect [expr {($x1 - $x0) / ($y1 - $y0)}]
 set utilization [expr {100 * $used / (($x1 - $x0) * ($y1 - $y0))}]
-if {abs($aspect - $core_aspect) > 0.1} {
-  fail [format "core aspect %.2f, not about %.2f" $aspect $core_aspect]
+if {abs(($x1 - $x0) - $core_width) > 1e-3 || abs(($y1 - $y0) - $core_height) > 1e-3} {
+  fail [format "core %.2f x %.2f um, not the frozen %.2f x %.2f um" [expr {$x1 - $x0}] [expr {$y1 - $y0}] $core_width $core_height]
 } else {
-  pass [format "core %.1f x %.1f um, aspect %.2f" [expr {$x1 - $x0}] [expr {$y1 - $y0}] $aspect]
+  pass [format "core %.2f x %.2f um as frozen" [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
 }
-if {$utilization < 100 * $core_utilization - 3 || $utilization > 100 * $core_utilization + 8} {
-  fail [format "utilization %.1f%% is far from the %.0f%% start" $utilization [expr {100 * $core_utilization}]]
+set property [odb::dbDoubleProperty_find $block start_utilization]
+lassign $start_utilization_range low high
+if {$property eq "NULL"} {
+  fail "the database holds no starting utilization"
+} elseif {[$property getValue] < $low || [$property getValue] > $high} {
+  fail [format "starting utilization %.2f%% outside %.0f%% to %.0f%%" [$property getValue] $low $high]
 } else {
-  pass [format "utilization %.1f%%" $utilization]
+  pass [format "starting utilization %.2f%%, placed %.1f%%" [$property getValue] $utilization]
 }
 
 # macros facing channels
