@@ -23,4 +23,11 @@ foreach corner {slow fast} {
 }
 report_checks -corner slow -path_delay max -fields {fanout cap slew} -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# the timer lists an input that nothing reads as an unconstrained endpoint
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] eq "INPUT" && [llength [[$bterm getNet] getITerms]] == 0} {
+    puts "unread input: [$bterm getName]"
+  }
+}
 check_setup -verbose

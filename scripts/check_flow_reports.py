@@ -10,6 +10,8 @@ REPORT_SUFFIXES = {".log", ".rpt", ".txt"}
 SLACK = re.compile(r"^\s*(worst slack|wns|tns)(?:\s+(max|min))?\s+(-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?)\s*$")
 FIGURE_SLACK = re.compile(r"\b(setup|hold)_wns_ps\s+(-?\d+(?:\.\d*)?)")
 UNCONSTRAINED = re.compile(r"There (?:is|are) (\d+) unconstrained endpoints?")
+UNREAD_INPUT = re.compile(r"^unread input: (\S+)$")
+LISTED_ENDPOINT = re.compile(r"^  (\S+)$")
 UNMATCHED = [
     re.compile(r"\[(?:WARNING|ERROR) STA-\d+\] .*\bnot found\b"),
     re.compile(r"\[(?:WARNING|ERROR) STA-\d+\] .*does nothing"),
@@ -201,26 +203,34 @@ def check_reports(stage_dirs, findings):
         files = sorted(path for path in stage_dir.rglob("*") if path.suffix in REPORT_SUFFIXES and path.is_file())
         for path in files:
             with open(path, errors="replace") as report:
-                for number, line in enumerate(report, 1):
-                    place = f"{path}:{number}"
-                    match = SLACK.match(line)
-                    if match:
-                        value = float(match.group(3))
-                        (stage_hold if match.group(2) == "min" else stage_setup).append((value, place, line.strip()))
-                    for kind, value in FIGURE_SLACK.findall(line):
-                        (stage_hold if kind == "hold" else stage_setup).append((float(value), place, line.strip()))
-                    match = UNCONSTRAINED.search(line)
-                    if match and int(match.group(1)) > 0:
-                        findings.add("flow_unconstrained", f"{place}: {line.strip()}")
-                    if any(pattern.search(line) for pattern in UNMATCHED):
-                        findings.add("flow_unmatched_constraint", f"{place}: {line.strip()}")
-                    if SUPPLY_MESSAGE.search(line):
-                        findings.add("flow_supply_unconnected", f"{place}: {line.strip()}")
-                    match = ROUTER_VIOLATIONS.search(line)
-                    if match and int(match.group(1)) > 0:
-                        findings.add("flow_route_drc", f"{place}: {line.strip()}")
-                    if "drc" in path.name.lower() and DRC_ENTRY.match(line):
-                        findings.add("flow_route_drc", f"{place}: {line.strip()}")
+                lines = report.readlines()
+            unread = {match.group(1) for match in map(UNREAD_INPUT.match, lines) if match}
+            listing = False
+            for number, line in enumerate(lines, 1):
+                place = f"{path}:{number}"
+                # an unconstrained endpoint counts unless it is an input that nothing reads
+                endpoint = LISTED_ENDPOINT.match(line) if listing else None
+                listing = bool(endpoint) or bool(UNCONSTRAINED.search(line))
+                if endpoint and endpoint.group(1) not in unread:
+                    findings.add("flow_unconstrained", f"{place}: {endpoint.group(1)}")
+                match = SLACK.match(line)
+                if match:
+                    value = float(match.group(3))
+                    (stage_hold if match.group(2) == "min" else stage_setup).append((value, place, line.strip()))
+                for kind, value in FIGURE_SLACK.findall(line):
+                    (stage_hold if kind == "hold" else stage_setup).append((float(value), place, line.strip()))
+                match = UNCONSTRAINED.search(line)
+                if match and not unread and int(match.group(1)) > 0:
+                    findings.add("flow_unconstrained", f"{place}: {line.strip()}")
+                if any(pattern.search(line) for pattern in UNMATCHED):
+                    findings.add("flow_unmatched_constraint", f"{place}: {line.strip()}")
+                if SUPPLY_MESSAGE.search(line):
+                    findings.add("flow_supply_unconnected", f"{place}: {line.strip()}")
+                match = ROUTER_VIOLATIONS.search(line)
+                if match and int(match.group(1)) > 0:
+                    findings.add("flow_route_drc", f"{place}: {line.strip()}")
+                if "drc" in path.name.lower() and DRC_ENTRY.match(line):
+                    findings.add("flow_route_drc", f"{place}: {line.strip()}")
         # slack counts from the last stage that reports it
         if stage_setup:
             setup = stage_setup
