@@ -16,8 +16,8 @@ CHECK_MACROS ?= $(or $(MACROS),fakeram7_2048x39 fakeram7_256x256 fakeram_256x64 
 CHECK_VIEWS = TECH_LEF=$(CHECK_TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)"
 CHECK_LEF_OPTIONS = $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS))
 
-CHECKS := check-x-reset check-scan-shift check-macro-slack check-beam-latency check-slvt
-CHECK_SELFTESTS := $(addsuffix -selftest,$(CHECKS))
+CHECKS := check-x-reset check-scan-shift check-macro-slack check-macro-slack-bist check-beam-latency check-slvt
+CHECK_SELFTESTS := $(addsuffix -selftest,$(filter-out check-macro-slack-bist,$(CHECKS)))
 
 .PHONY: checks checks-selftest $(CHECKS) $(CHECK_SELFTESTS)
 
@@ -32,7 +32,7 @@ checks checks-selftest:
 
 # unknown outputs after reset
 X_RESET_DIR := $(CHECK_DIR)/x-reset
-X_RESET_BENCH := tests/xcheck/clock_gate_cell.sv tests/xcheck/xcheck_tb.sv
+X_RESET_BENCH := $(sort $(wildcard tb/cells/*.sv)) tests/xcheck/xcheck_tb.sv
 
 check-x-reset:
 	@mkdir -p $(X_RESET_DIR)
@@ -105,13 +105,18 @@ define macro_slack
 $(CHECK_VIEWS) SLOW_CELL_LIBS="$(SLOW_CELL_LIBS)" SLOW_EXTRA_LIBS="$(SLOW_EXTRA_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
   PLATFORM_DIR=$(PLATFORM_DIR) MACRO_MASTERS="$(CHECK_MACROS)" TIMING_DESIGN=$(1) TIMING_TOP=$(2) TIMING_SDC=$(3) \
   TIMING_SPEF=$(4) CLOCK_TREE_BUILT=$(CHECK_CLOCK_TREE) \
-  python3 scripts/check_macro_slack.py --macros $(5) --limit $(MACRO_SLACK_LIMIT) --require $(1) --require $(3) \
+  python3 scripts/check_macro_slack.py --macros $(5) --limit $(MACRO_SLACK_LIMIT) --require $(1) --require $(3) $(if $(4),--require $(4)) \
   --log $(6) -- $(CHECK_OPENROAD) scripts/macro_slack.tcl
 endef
 
 check-macro-slack:
 	@mkdir -p $(MACRO_SLACK_DIR)
 	@$(call macro_slack,$(CHECK_DEF),$(DESIGN),$(MACRO_SLACK_SDC),$(MACRO_SLACK_SPEF),40,$(MACRO_SLACK_DIR)/timing.log)
+
+# the same in the bist mode, where the test legs of the collars are timed too
+check-macro-slack-bist:
+	@mkdir -p $(MACRO_SLACK_DIR)-bist
+	@$(call macro_slack,$(CHECK_DEF),$(DESIGN),constraints/bist.sdc,$(MACRO_SLACK_SPEF),40,$(MACRO_SLACK_DIR)-bist/timing.log)
 
 # one macro behind four inverters passes, behind eighty it misses the clock
 check-macro-slack-selftest:
@@ -131,7 +136,7 @@ macro-slack-fixture:
 
 # echo and reference address to beam sum
 LATENCY_DIR := $(CHECK_DIR)/beam-latency
-LATENCY_BENCH := tests/xcheck/clock_gate_cell.sv tests/latency/latency_tb.sv
+LATENCY_BENCH := $(sort $(wildcard tb/cells/*.sv)) tests/latency/latency_tb.sv
 LATENCY_LIMIT ?= 10
 
 check-beam-latency:

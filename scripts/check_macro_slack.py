@@ -46,6 +46,13 @@ def main():
     if unconstrained:
         return failure(NAME, f"no constrained path {unconstrained[0]} ({len(unconstrained)} sides), see {args.log}")
 
+    # worst of each macro kind and side
+    masters = {name: master for name, master, _, _ in rows}
+    for master in sorted(set(masters.values())):
+        for side in ("into", "out of"):
+            kind = [slack for slack, each_side, name in slacks if each_side == side and masters[name] == master]
+            print(f"{NAME}: {master} {side} worst {min(kind):.1f} ps over {len(kind)} macros")
+
     worst_in = min(slack for slack, side, _ in slacks if side == "into")
     worst_out = min(slack for slack, side, _ in slacks if side == "out of")
     worst, side, name = min(slacks)
