@@ -29,7 +29,8 @@ Name                      Value                 Meaning
 
 All are constants in the design package ``bf_pkg``. The choice of C follows the customer's sizing rule: after the
 first synthesis and placement, C is the value that brings the placed standard cells (hold and repair buffers
-included, taps and fill excluded) nearer 82,000. The run records give the counts.
+included, taps and fill excluded) nearer 82,000. The run records give the counts. C = 2 is the lowest legal lane
+count, so the planned size is the one measured at C = 2, about 93,000 placed cells (run 2026-12-21-trial-c2).
 
 Clocks, resets and modes
 ------------------------
@@ -281,8 +282,11 @@ the matching stage and each macro.
 Floorplan
 ---------
 
-The RTL is frozen. The core is 493.8 um by 318.1 um (157,068 um2) at 61.96% starting utilization, as the
-floorplan stage measured it from the frozen RTL's synthesized area (run 2026-12-21-route-c2).
+The RTL is frozen. The core is 493.83 um by 318.06 um (9,145 sites by 1,178 rows, 157,068 um2) at 61.96% starting
+utilization, as the floorplan stage measured it from the frozen RTL's synthesized area (run 2026-12-21-route-c2). The
+die adds a margin of 2.16 um on each side, 498.15 um by 322.38 um. These are fixed settings of the floorplan from
+now on, so a small RTL change moves the starting utilization a little and never the outline. The floorplan check
+fails when the starting utilization leaves the range of 60% to 64%.
 
 The macros cover 85,043 um2 (16 x 20.33 x 166.6 + 8 x 33.25 x 84 + 8 x 16.72 x 42 + 8 x 16.72 x 21.6). With the
 planned 13,500 um2 of cells and 700 um2 of taps at 62% starting utilization the core is about 160,000 um2, or
