@@ -91,7 +91,8 @@
    "+test=reset_core",
    "+test=reset_reg",
    "+test=saturate +stuck_macro=g_lane[0].u_lane.u_echo_store.g_macro[3]. +stuck_bit=38 +stuck_value=1",
-   "+test=marker_hold"
+   "+test=marker_hold",
+   "+test=ready_toggle"
   ],
   "timescale": "1ns/1ps"
  },

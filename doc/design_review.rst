@@ -32,9 +32,9 @@ First review
 6   ``in_tready`` is 1 on the edge where the input         high     ``in_tready`` and ``out_tvalid`` low on every  bench ``reset_core``
     registers reset, so a counted beat is lost                      edge where the logic behind them resets
 7   The voxel output register can neither hold nor advance high     ``out_tready`` drives the output register     bench ``config`` and ``lost_shot``
-                                                                    (random ``out_tready``); sign-off
-    when ``out_tready`` only feeds a flip-flop                      enables and the buffer pop; upstream stall    timing of ``out_tready``
-                                                                    from a registered copy
+    when ``out_tready`` only feeds a flip-flop                      enables and the buffer pop; upstream stall    (random ``out_tready``),
+                                                                    from a registered copy                        ``ready_toggle`` (toggled); sign-off
+                                                                                                                  timing of ``out_tready``
 8   A delay record written beat by beat overwrites 15 of   high     fields staged per lane, one write after the   bench ``workload``
     every word's 16 fields (no write mask)                          last beat
 9   An RVT output flip-flop at SS leaves no slack with the medium   output flip-flops at the east pins, fast      sign-off timing of ``out_*``
