@@ -1,0 +1,213 @@
+iwate-bf integration notes
+==========================
+
+``iwate_bf`` is delivered as one hard block on ASAP7. It is flat, holds its 40 SRAM macros and its own clock
+trees, and is fed through supply bumps on its M9 straps. The parent places it whole, drives its two clocks and
+two resets, meets the port budgets below and ties off the test pins. The ports, records, registers and
+protocols are those of the interface description, and the function, floorplan and budgets are derived in the
+specification.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view of the finished layout into ``build/handoff/``.
+
+====================== ================= =================================================================
+View                   Files             Content
+====================== ================= =================================================================
+GDS                    one               the merged layout, with empty fakeram cells because the kit has
+                                         no layout for them
+LEF                    one               outline, pins and obstructions
+Liberty                SS, FF            timing abstract of the ``func`` mode
+netlist                two               one with the physical cells (taps, fill, decaps) for LVS, and one
+                                         without them for simulation and timing
+SPEF                   SS, FF            the block's parasitics, for flat timing at the parent
+SDC                    func, bist, shift the constraints of each mode
+scan chain description one               every chain element in shift order, as the BIST and scan pin
+                                         description explains
+====================== ================= =================================================================
+
+The Liberty abstract models the ``func`` mode only, with ``scan_en`` and ``test_mode`` at 0. The ``bist``
+mode runs on the same clocks and port budgets, and the block's sign-off times its internal paths. The
+``shift`` mode is the tester's, and its SDC gives its budgets.
+
+Clocks
+------
+
+Every flip-flop of the block is clocked on the rising edge.
+
+=========== ======== ==================================================== =================================
+Clock       Period   Source                                               Pin
+=========== ======== ==================================================== =================================
+``clk``     680 ps   the parent's core clock                              south edge, at the centre, M5
+``reg_clk`` 5 ns     the clock of the register master, asynchronous to    south edge, M5
+                     ``clk``
+=========== ======== ==================================================== =================================
+
+In scan shift the tester drives both clock pins at 10 ns. The jitter of the clocks that the parent delivers
+must fit within the clock uncertainty of the specification's timing budgets.
+
+The block's trees measured the following in run 2026-12-21-route-c2.
+
+=================================== ========= =========
+Figure                              SS        FF
+=================================== ========= =========
+``clk`` mean insertion delay        364 ps    249 ps
+``clk`` skew                        25.1 ps   20.8 ps
+``reg_clk`` mean insertion delay    159 ps    99 ps
+``reg_clk`` skew                    1.7 ps    2.8 ps
+=================================== ========= =========
+
+Resets
+------
+
+============== =========== ====== ==================== =================================================
+Reset          Clock       Active Shortest pulse       Clears
+============== =========== ====== ==================== =================================================
+``rst_n``      ``clk``     low    4 ``clk`` cycles     the core
+``reg_rst_n``  ``reg_clk`` low    4 ``reg_clk`` cycles the register file and the register side of every
+                                                       crossing
+============== =========== ====== ==================== =================================================
+
+The parent may assert and release either reset at any time against its clock. Each pin passes through a
+two-stage synchronizer and one more register inside the block, so the release reaches the logic
+synchronously, and the clock must run while the reset is asserted. The interface description gives the edges
+at which each domain resets and the effect of each reset.
+
+The two resets are independent, and either may be applied alone or released first. Commands are refused until
+the crossing link is up after a reset of either side, which STATUS bit 0 (core_ready) shows.
+
+In the ``func`` and ``bist`` constraints both pins are asynchronous inputs. The wire from each pin to the first
+stage of its synchronizer is bounded to 680 ps and has no hold check.
+
+Port timing
+-----------
+
+Every port budget counts from the mean clock arrival at the block's own rising-edge registers of that clock,
+at each corner, and not from the clock pin. An input delay of 270 ps therefore lets the data reach the pin up
+to 270 ps after the clock edge as it arrives, on average, at the block's registers. The budgets hold for the
+parent's port registers when they are clocked at that point, one mean insertion delay after the block's clock
+pin.
+
+Every input is timed with a ``BUFx4_ASAP7_75t_R`` as its driver. The table gives the largest input and output
+delays. The smallest is 0 on every budgeted port, so an input may change from the edge on, and an output holds
+its value until the edge.
+
+============= ====================================== =========== ========== =========== ============ =====
+Interface     Ports                                  Clock       Modes      Input delay Output delay Load
+============= ====================================== =========== ========== =========== ============ =====
+input stream  ``in_tvalid``, ``in_tdata``,           ``clk``     func, bist 270 ps
+              ``in_tlast``, ``in_tuser``
+input stream  ``in_tready``                          ``clk``     func, bist             270 ps       4 fF
+voxel stream  ``out_tready``                         ``clk``     func, bist 440 ps
+voxel stream  ``out_tvalid``, ``out_tdata``,         ``clk``     func, bist             440 ps       10 fF
+              ``out_tlast``, ``out_tuser``
+register port ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_clk`` func, bist 2.5 ns
+              ``reg_wdata``
+register port ``reg_ack``, ``reg_rdata``             ``reg_clk`` func, bist             2.5 ns       5 fF
+scan          ``scan_in``, ``scan_out``              ``clk``     func, bist static      static       5 fF
+every port    all but the clocks, ``scan_en`` and    both        shift      3 ns        3 ns         5 fF
+              ``test_mode``
+============= ====================================== =========== ========== =========== ============ =====
+
+In ``shift`` the register port counts against ``reg_clk`` and every other port against ``clk``. The scan
+ports carry data only in ``shift``. In the other modes their wires inside the block are bounded to one
+``clk`` period, so the parent need not time them.
+
+The block registers every stream input at the pin except ``out_tready``, which drives only the output
+register enables, and every stream output comes from a register at the pin. ``reg_rdata`` is registered, and
+``reg_ack`` comes from a register through a gate that holds it low while the register domain is in reset.
+Every port has its own buffer inside the block.
+
+Pins
+----
+
+===== ====== =======================================================================================
+Edge  Layer  Ports
+===== ====== =======================================================================================
+west  M4     ``in_tvalid``, ``in_tready``, ``in_tdata``, ``in_tlast``, ``in_tuser``
+east  M4     ``out_tvalid``, ``out_tready``, ``out_tdata``, ``out_tlast``, ``out_tuser``
+south M5     ``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n``, the register port, ``scan_en``,
+             ``test_mode``, ``scan_in``, ``scan_out``
+===== ====== =======================================================================================
+
+The stream pins lie in the middle band of the floorplan, between the top of the south macros and the foot of
+the north strips, each less the 2 um macro halo. ``clk`` sits at the centre of the south edge with a pin of
+0.024 um by 0.4 um. The other pins are 0.084 um deep and one track wide (0.024 um), at least two tracks apart.
+The LEF gives the position of every pin.
+
+Outline and keep-outs
+---------------------
+
+The die is 498.15 um by 322.38 um (160,594 um2), and the core lies 2.16 um inside it on every side (run
+2026-12-21-route-c2). The outline was fixed at RTL freeze. The block's cells and macros stay inside the core.
+
+Signals and clocks use M1 to M7 across the whole block, and the supply mesh covers the core on M8 and M9.
+The parent must therefore route nothing across the block on M1 to M9, and reaches it only at its pins and
+bumps. Whether parent cells may abut the outline has not been checked.
+
+Supply grid and bumps
+---------------------
+
+The mesh has VDD and VSS straps of 1.6 um on M8 and M9, alternating every 4 um, so each rail repeats every
+8 um. Positions are the lower or left edges of the straps in die coordinates.
+
+===== ========== ===================== =====================
+Layer Direction  VSS straps            VDD straps
+===== ========== ===================== =====================
+M8    horizontal y = 2.36 + 8k um      y = 6.36 + 8k um
+M9    vertical   x = 2.36 + 8k um      x = 6.36 + 8k um
+===== ========== ===================== =====================
+
+The supply is assumed to enter at bumps with 16 um pads, each rail on a 50 um pitch in both directions and the
+two rails offset by half a pitch in x and in y. Every M9 strap of the rail that lies under a pad is a feed
+point, at the height of the bump's centre, which gives two feed points a bump.
+
+===== ================================================ ====== ===========
+Rail  Bump centres, die coordinates                    Bumps  Feed points
+===== ================================================ ====== ===========
+VDD   x = 14.66 + 50i (i = 0 to 9), y = 14.66 + 50j     70     140
+      (j = 0 to 6)
+VSS   x = 39.66 + 50i (i = 0 to 9), y = 39.66 + 50j     60     120
+      (j = 0 to 5)
+===== ================================================ ====== ===========
+
+The parent must land its bumps on these sites, or feed the same straps at the same points. Sign-off reads the
+feed points from ``signoff/iwate_bf.sources.toml``, a copy of the table that the supply grid stage writes from
+the core outline.
+
+Static drop and power
+---------------------
+
+The block takes 3% of the supply voltage on each rail as its share of the chip's static drop, from the feed
+points to its cells, with every macro active at the specification's stated power. The drop ahead of the bumps
+must fit in the rest of the chip's budget. Run 2026-12-21-signoff-2 measured 3.008% on VDD and less than 3% on VSS.
+
+The block draws 124.2 mW at TT over the form phase of the workload bench (run 2026-12-21-signoff-2).
+
+Test pins in operation
+----------------------
+
+======================= ========== ===================================================================
+Port                    Tie-off    Note
+======================= ========== ===================================================================
+``scan_en``             0          1 turns every flip-flop into a shift stage and deselects the macros
+``test_mode``           0          1 bypasses both reset synchronizers
+``scan_in``             0          read only while ``scan_en`` is 1
+``scan_out``            open       toggles in operation, because each is the output of a functional
+                                   flip-flop
+``reg_wdata[31:10]``    any value  not stored, since no register field is wider than 10 bits
+======================= ========== ===================================================================
+
+The BIST and scan pin description gives the values of the test pins in each test mode.
+
+Estimates and open items
+------------------------
+
+The fakerams have a typical timing view only, so every macro figure is an estimate. Their arcs carry a 10%
+derate at every corner of the block's timing, their power is their stated figure, and the static drop assumes
+that figure for every macro at once.
+
+The block is not signed off. The open items of the last sign-off run stand in the sign-off pending list
+(``signoff/pending``) with their figures. Those that reach the parent are the setup of the ``out_tready``
+path, the static drop on VDD, and the DRC markers in the supply via stacks from M5 to M8.

@@ -1,0 +1,255 @@
+iwate-bf BIST and scan pin description
+======================================
+
+The block is tested in two ways. A memory BIST tests all 40 SRAM macros at once, at the functional clock, and
+is started and read through the register port. Full scan covers every flip-flop of the logic. Each is a scan
+flip-flop on one of 32 chains, which the tester shifts at 10 ns with every macro deselected.
+
+Test ports
+----------
+
+=============== ==== ===== ========================================================================
+Port            Dir  Width Use
+=============== ==== ===== ========================================================================
+``scan_en``     in   1     shift enable of every scan flip-flop and every clock gate, which also
+                           deselects every macro
+``test_mode``   in   1     makes the reset pins reach the registers directly, past their
+                           synchronizers
+``scan_in``     in   32    chain inputs, bit i for chain i
+``scan_out``    out  32    chain outputs, bit i for chain i
+``clk``         in   1     core clock
+``reg_clk``     in   1     register clock
+``rst_n``       in   1     core reset, active low
+``reg_rst_n``   in   1     register reset, active low
+``reg_*``       both       register port, which starts the BIST and returns its result
+=============== ==== ===== ========================================================================
+
+The test pins and clocks take these values in each mode.
+
+========= =========== ============= ===================== ====================== ==========================
+Mode      ``scan_en`` ``test_mode`` ``clk``, ``reg_clk``  ``rst_n``,             Other inputs
+                                                          ``reg_rst_n``
+========= =========== ============= ===================== ====================== ==========================
+func      0           0             680 ps, 5 ns          released               the parent's traffic
+bist      0           0             680 ps, 5 ns          released               register port in use,
+                                                                                 streams idle
+shift     1           1             one 10 ns clock on    1                      0 in the shift check
+                                    both pins
+========= =========== ============= ===================== ====================== ==========================
+
+Change ``scan_en`` and ``test_mode`` only while both clocks are stopped. They are constants in every timing
+mode, so no path from them is timed.
+
+Memory BIST
+-----------
+
+One March C- controller (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0) drives every collar at once,
+first with a solid and then with a checkerboard background. Each collar ignores the addresses beyond its
+macro's depth, compares the read data with the expected pattern and keeps a sticky fail flag for its macro.
+The run takes 40,960 operations on the deepest macros.
+
+A BIST start is taken only when the core is ready and idle: the parser between records, the form phase off,
+and the forward FFT, the inverse FFT and the voxel output empty. Otherwise it is refused and sets
+command_refused. While the BIST runs, ``in_tready`` is low and a start is refused. The march destroys the
+contents of every store, so at its end the stored-record flags and delays-valid are cleared, and the delays
+and the shot must be loaded again.
+
+Registers
+~~~~~~~~~
+
+======= ================ ====== ============================================================================
+Address Name             Access Fields used by the BIST
+======= ================ ====== ============================================================================
+0x0004  COMMAND          WO     bit 1 BIST start, bit 3 clear command_refused
+0x0008  STATUS           RO     bit 0 core_ready, bit 3 bist_busy, bit 4 bist_done, bit 8 command_refused
+0x0040  BIST_FAIL_LO     RO     bit n is the fail flag of macro n, for macros 0 to 31
+0x0044  BIST_FAIL_HI     RO     [7:0], bit n is the fail flag of macro 32 + n
+0x0048  BIST_CYCLES      RO     [16:0] ``clk`` cycles of the last run, start to done, counting during a run
+======= ================ ====== ============================================================================
+
+A fail flag of 1 means that its macro read at least one word that differed from the pattern. Status and
+results are a snapshot from the core, which the interface description bounds in age. BIST_FAIL_LO and
+BIST_FAIL_HI keep the result of the previous run until the new run ends, and a core reset clears them.
+
+Sequence
+~~~~~~~~
+
+===== ====== ==================== =========== =========================================================
+Step  Access Address              Data        Purpose, or the value to wait for
+===== ====== ==================== =========== =========================================================
+1     write  0x0004 COMMAND       0x00000008  clear command_refused
+2     read   0x0008 STATUS                    repeat until bit 0 (core_ready) is 1 and bit 8
+                                              (command_refused) is 0
+3     write  0x0004 COMMAND       0x00000002  BIST start
+4     read   0x0008 STATUS                    repeat until bits 4:3 are 01 (running, done cleared)
+5     read   0x0008 STATUS                    repeat until bits 4:3 are 10 (done)
+6     read   0x0040 BIST_FAIL_LO              fail flags of macros 0 to 31
+7     read   0x0044 BIST_FAIL_HI              fail flags of macros 32 to 39
+8     read   0x0048 BIST_CYCLES               cycle count of the run
+===== ====== ==================== =========== =========================================================
+
+Done must be seen within the specification's 45,000 ``clk`` cycles of the write of step 3. If STATUS bit 8
+(command_refused) becomes 1 at step 4, the start was refused, and the sequence starts again at step 1 once the
+block is idle.
+
+The controller counts 40,985 cycles from the start to done, which BIST_CYCLES returns: 1 for the start, 4 to
+settle the select, 40,960 operations, 16 to drain the pipeline and 4 to hand the macros back. Done is seen at
+the register port 41,059 ``clk`` cycles after the command write of step 3 (bench ``mbist``, run
+2026-12-21-signoff-2), because the command and the status each cross between the clocks and STATUS is polled.
+
+Fail flags
+~~~~~~~~~~
+
+Each macro is ``SCOPE.u_collar.g_sram.u_sram.u_macro``, with the scope of the table.
+
+============ === ===== ======= ================ ===========================================
+Register     Bit Macro Store   Cell             Scope
+============ === ===== ======= ================ ===========================================
+BIST_FAIL_LO 0   0     echo 0  fakeram7_2048x39 ``g_lane[0].u_lane.u_echo_store.g_macro[0]``
+BIST_FAIL_LO 1   1     echo 1  fakeram7_2048x39 ``g_lane[1].u_lane.u_echo_store.g_macro[0]``
+BIST_FAIL_LO 2   2     echo 2  fakeram7_2048x39 ``g_lane[0].u_lane.u_echo_store.g_macro[1]``
+BIST_FAIL_LO 3   3     echo 3  fakeram7_2048x39 ``g_lane[1].u_lane.u_echo_store.g_macro[1]``
+BIST_FAIL_LO 4   4     echo 4  fakeram7_2048x39 ``g_lane[0].u_lane.u_echo_store.g_macro[2]``
+BIST_FAIL_LO 5   5     echo 5  fakeram7_2048x39 ``g_lane[1].u_lane.u_echo_store.g_macro[2]``
+BIST_FAIL_LO 6   6     echo 6  fakeram7_2048x39 ``g_lane[0].u_lane.u_echo_store.g_macro[3]``
+BIST_FAIL_LO 7   7     echo 7  fakeram7_2048x39 ``g_lane[1].u_lane.u_echo_store.g_macro[3]``
+BIST_FAIL_LO 8   8     ref 0   fakeram7_2048x39 ``g_lane[0].u_lane.u_ref_store.g_macro[0]``
+BIST_FAIL_LO 9   9     ref 1   fakeram7_2048x39 ``g_lane[1].u_lane.u_ref_store.g_macro[0]``
+BIST_FAIL_LO 10  10    ref 2   fakeram7_2048x39 ``g_lane[0].u_lane.u_ref_store.g_macro[1]``
+BIST_FAIL_LO 11  11    ref 3   fakeram7_2048x39 ``g_lane[1].u_lane.u_ref_store.g_macro[1]``
+BIST_FAIL_LO 12  12    ref 4   fakeram7_2048x39 ``g_lane[0].u_lane.u_ref_store.g_macro[2]``
+BIST_FAIL_LO 13  13    ref 5   fakeram7_2048x39 ``g_lane[1].u_lane.u_ref_store.g_macro[2]``
+BIST_FAIL_LO 14  14    ref 6   fakeram7_2048x39 ``g_lane[0].u_lane.u_ref_store.g_macro[3]``
+BIST_FAIL_LO 15  15    ref 7   fakeram7_2048x39 ``g_lane[1].u_lane.u_ref_store.g_macro[3]``
+BIST_FAIL_LO 16  16    delay 0 fakeram7_256x256 ``g_lane[0].u_lane.u_delay_store.g_macro[0]``
+BIST_FAIL_LO 17  17    delay 1 fakeram7_256x256 ``g_lane[0].u_lane.u_delay_store.g_macro[1]``
+BIST_FAIL_LO 18  18    delay 2 fakeram7_256x256 ``g_lane[0].u_lane.u_delay_store.g_macro[2]``
+BIST_FAIL_LO 19  19    delay 3 fakeram7_256x256 ``g_lane[0].u_lane.u_delay_store.g_macro[3]``
+BIST_FAIL_LO 20  20    delay 4 fakeram7_256x256 ``g_lane[1].u_lane.u_delay_store.g_macro[0]``
+BIST_FAIL_LO 21  21    delay 5 fakeram7_256x256 ``g_lane[1].u_lane.u_delay_store.g_macro[1]``
+BIST_FAIL_LO 22  22    delay 6 fakeram7_256x256 ``g_lane[1].u_lane.u_delay_store.g_macro[2]``
+BIST_FAIL_LO 23  23    delay 7 fakeram7_256x256 ``g_lane[1].u_lane.u_delay_store.g_macro[3]``
+BIST_FAIL_LO 24  24    fft 0   fakeram_256x64   ``u_fft.g_memory[0]``
+BIST_FAIL_LO 25  25    fft 1   fakeram_256x64   ``u_fft.g_memory[1]``
+BIST_FAIL_LO 26  26    fft 2   fakeram_256x64   ``u_fft.g_memory[2]``
+BIST_FAIL_LO 27  27    fft 3   fakeram_256x64   ``u_fft.g_memory[3]``
+BIST_FAIL_LO 28  28    fft 4   fakeram_256x64   ``u_fft.g_memory[4]``
+BIST_FAIL_LO 29  29    fft 5   fakeram_256x64   ``u_fft.g_memory[5]``
+BIST_FAIL_LO 30  30    fft 6   fakeram_256x64   ``u_fft.g_memory[6]``
+BIST_FAIL_LO 31  31    fft 7   fakeram_256x64   ``u_fft.g_memory[7]``
+BIST_FAIL_HI 0   32    ifft 0  fakeram7_128x64  ``u_ifft.g_bank[0]``
+BIST_FAIL_HI 1   33    ifft 1  fakeram7_128x64  ``u_ifft.g_bank[1]``
+BIST_FAIL_HI 2   34    ifft 2  fakeram7_128x64  ``u_ifft.g_bank[2]``
+BIST_FAIL_HI 3   35    ifft 3  fakeram7_128x64  ``u_ifft.g_bank[3]``
+BIST_FAIL_HI 4   36    ifft 4  fakeram7_128x64  ``u_ifft.g_bank[4]``
+BIST_FAIL_HI 5   37    ifft 5  fakeram7_128x64  ``u_ifft.g_bank[5]``
+BIST_FAIL_HI 6   38    ifft 6  fakeram7_128x64  ``u_ifft.g_bank[6]``
+BIST_FAIL_HI 7   39    ifft 7  fakeram7_128x64  ``u_ifft.g_bank[7]``
+============ === ===== ======= ================ ===========================================
+
+Worked example
+~~~~~~~~~~~~~~
+
+The bench starts the march this way on a good block (test ``mbist``) and with a stuck bit in the macro models
+(test ``mbist_fault``). In the failing case bit 5 of ref macro 3 (``g_lane[1].u_lane.u_ref_store.g_macro[1]``)
+is stuck at 1, so that macro alone fails. In the last column bit 0 of every macro is stuck at 0.
+
+=============== ============== ===================== =====================
+Register        Passing        Ref macro 3 failing   Every macro failing
+=============== ============== ===================== =====================
+BIST_FAIL_LO    0x00000000     0x00000800            0xFFFFFFFF
+BIST_FAIL_HI    0x00000000     0x00000000            0x000000FF
+BIST_CYCLES     0x0000A019     0x0000A019            0x0000A019
+=============== ============== ===================== =====================
+
+BIST_CYCLES is 40,985 in every case, since the march runs to its end whatever it finds. While the march runs
+the bench reads STATUS 0x009 (core_ready and bist_busy). After the run it expects STATUS 0x111 (core_ready,
+bist_done and command_refused, with config_pending masked), because it writes a second start while the first
+runs and sees it refused.
+
+Scan
+----
+
+Every flip-flop is an ``SDFH`` scan flip-flop, with ``SE`` on ``scan_en``. ``SDFH`` has a QN output only, so
+each flip-flop stores the value at its scan input and drives its complement. The value that a register holds
+in operation is the stored value. In shift every clock gate passes its clock and every macro is deselected,
+and the shift check of run 2026-12-21-route-c2 saw no macro access while shifting.
+
+Chains
+~~~~~~
+
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The 13,414 flip-flops of run 2026-12-21-route-c2, 314 of
+them on ``reg_clk``, are balanced to within one flip-flop a chain.
+
+========= ========== =================================================================
+Chains    Flip-flops Clocks along the chain, from ``scan_in``
+========= ========== =================================================================
+0         420        ``reg_clk`` (positions 0 to 313), the lockup latch (314), ``clk``
+                     (315 to 420)
+1 to 26   419        ``clk``
+27 to 31  420        ``clk``
+========= ========== =================================================================
+
+Each flip-flop inverts, so a chain with no other inversion on its path returns the bit at ``scan_out``
+inverted after an odd number of flip-flops and true after an even number. The scan chain description gives
+the polarity of every element for the layout that it was made from.
+
+The lockup latch of chain 0 is ``scan_lockup_0``, a ``DLLx1_ASAP7_75t_R`` clocked from the ``reg_clk`` tree. It
+is transparent while ``reg_clk`` is low, so it passes the last ``reg_clk`` bit half a cycle after that
+flip-flop launches it and holds it while the ``clk`` flip-flop after it captures. The latch adds no shift
+cycle.
+
+No chain ends on the first stage of a synchronizer. The order of the flip-flops follows their placement and
+changes with every layout, so patterns must be made from the scan chain description of the same layout.
+
+Scan chain description
+~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/write_scan_chains.tcl`` traces every chain in the final database from ``scan_in[i]`` through the
+scan inputs, the buffers and inverters of the layout and the lockup latch to ``scan_out[i]``, and ``make
+handoff`` writes its output with the hand-off views. A comment line opens each chain with its ports, its
+flip-flop count, its clocks and the polarity at ``scan_out``. Then each element has a line of six fields.
+
+========== ====================================================================================
+Field      Content
+========== ====================================================================================
+chain      chain number, 0 to 31
+position   place in shift order, counted from 0 at ``scan_in[i]``, with the lockup latch
+           counted too
+instance   instance name as in the DEF
+cell       cell name
+clock      ``clk`` or ``reg_clk``, the clock port behind the element's clock pin
+polarity   ``true`` or ``inverted``, the value at the element's output against the bit that
+           entered at ``scan_in[i]``
+========== ====================================================================================
+
+A flip-flop stores its scan input, so its stored value has the polarity of the element before it (``true``
+at position 0), and its output the opposite one. The script fails, and writes no file, when a chain does not
+reach its ``scan_out``, forks or changes clock without a latch, or when a scan flip-flop is on no chain or not
+enabled by ``scan_en``.
+
+Shift
+~~~~~
+
+Both clock pins take one tester clock of 10 ns with a 50% duty cycle, in phase, because the shift timing
+times the two clocks as one clock, with the lockup latch between the domains. The shift budgets count from the mean
+clock arrival at the block's registers. The tester applies ``scan_in`` between 0 and 3 ns after each rising
+edge and strobes ``scan_out`` within the last 3 ns before the next rising edge. The longest chain takes 420
+rising edges to load or unload.
+
+To enter shift:
+
+1. Stop both clocks low.
+2. Set ``test_mode`` to 1, and hold ``rst_n`` and ``reg_rst_n`` at 1.
+3. Set ``scan_en`` to 1.
+4. Run both clocks at 10 ns.
+
+To leave shift for operation:
+
+1. Stop both clocks low.
+2. Set ``scan_en`` to 0, then ``test_mode`` to 0.
+3. Run the functional clocks and assert both resets for at least four cycles of their clocks, because every
+   register, the synchronizers included, holds shifted data.
+
+Capture, with ``scan_en`` at 0 and ``test_mode`` at 1, is no mode of the block's sign-off, so its timing at
+the tester clock is not signed off.
