@@ -10,6 +10,8 @@ them, full scan with clock gating, and three timing modes (`func`, `bist`, `shif
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports, records, registers and resets are in
 [doc/interface.rst](doc/interface.rst), and the review cases are in [doc/design_review.rst](doc/design_review.rst).
+What a parent design must provide is in [doc/integration.rst](doc/integration.rst), and the BIST and scan pins
+for the test team are in [doc/test.rst](doc/test.rst).
 
 ## Status
 
@@ -46,9 +48,8 @@ Figures come from the runs named in runs/.
 | DRC | clean | 998 markers of M6.W.2 and V7.M7.EN.1 in the supply via stacks | signoff-2 |
 | LVS, routing, equivalence | clean | clean, 0 router violations, proved | signoff-1 |
 
-Not done yet: the hand-off views (LEF, Liberty timing abstract, SPEF and per-mode SDC as make targets), the
-integration notes and the BIST and scan pin description for the test team, and a fix of the supply via
-stacks.
+Not done yet: the hand-off views (LEF, Liberty timing abstract, SPEF and per-mode SDC as make targets) and a
+fix of the supply via stacks.
 
 The fakerams have a typical timing view only, so every figure on a macro path carries a 10% derate and is an
 estimate, as is the power of the macros (their stated figures).
@@ -84,5 +85,5 @@ Every command of the team tools, with its options, is in tools/.
 | scripts/ | checks, generators and flow utilities |
 | signoff/ | sign-off configuration, the locked limits and the pending list |
 | runs/ | the runs table and a record of each run that decided something |
-| doc/ | specification, interface, design review |
+| doc/ | specification, interface, design review, integration notes, BIST and scan pin description |
 | tools/ | everything that names the team's synthesis, layout, simulation and equivalence tools |
