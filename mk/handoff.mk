@@ -1,0 +1,137 @@
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_WORK ?= $(BUILD)/handoff-work
+HANDOFF_MODES := func bist shift
+HANDOFF_CORNERS := SS FF
+export HANDOFF_DIR
+
+# the final stage as it stands, so the hand-off never starts the layout again; make final builds it
+HANDOFF_STAGE := $(BUILD)/final
+HANDOFF_SOURCE := $(HANDOFF_STAGE)/$(DESIGN).def
+
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v _physical.v \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef _$(corner).lib) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+ifneq ($(wildcard scripts/write_scan_chains.tcl),)
+HANDOFF_VIEWS += $(HANDOFF_DIR)/$(DESIGN)_chains.txt
+endif
+
+.PHONY: handoff handoff-check handoff-check-gds handoff-check-lef handoff-check-netlist handoff-check-spef \
+  handoff-check-timing handoff-check-sdc
+
+handoff: $(HANDOFF_VIEWS)
+
+$(HANDOFF_DIR)/$(DESIGN).gds: $(HANDOFF_SOURCE)
+	@mkdir -p $(dir $@)
+	cp $(HANDOFF_STAGE)/$(DESIGN).gds $@
+
+$(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_physical.v &: $(HANDOFF_SOURCE) \
+  flow/handoff_lef.tcl flow/handoff_common.tcl
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	@echo "hand-off: abstract and netlists"
+	@$(call layout_handoff,flow/handoff_lef.tcl,$(HANDOFF_WORK)/lef.log)
+	@grep '^handoff:' $(HANDOFF_WORK)/lef.log
+
+$(HANDOFF_DIR)/$(DESIGN)_SS.spef $(HANDOFF_DIR)/$(DESIGN)_FF.spef &: $(HANDOFF_SOURCE) flow/handoff_spef.tcl \
+  flow/handoff_common.tcl
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	@echo "hand-off: parasitics"
+	@$(call layout_handoff,flow/handoff_spef.tcl,$(HANDOFF_WORK)/spef.log)
+	@grep '^handoff:' $(HANDOFF_WORK)/spef.log
+
+$(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_SOURCE) $(HANDOFF_DIR)/$(DESIGN)_SS.spef flow/handoff_sdc.tcl constraints/%.sdc \
+  $(CONSTRAINTS)
+	@echo "hand-off: $* constraints"
+	@HANDOFF_MODE=$* $(call layout_handoff,flow/handoff_sdc.tcl,$(HANDOFF_WORK)/sdc_$*.log)
+	@grep '^handoff:\|^figures:' $(HANDOFF_WORK)/sdc_$*.log
+
+# one session a corner, or the fast view takes the slow clock-to-output
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_SOURCE) $(HANDOFF_DIR)/$(DESIGN)_%.spef $(HANDOFF_DIR)/$(DESIGN)_func.sdc \
+  flow/handoff_liberty.tcl
+	@echo "hand-off: $* timing abstract"
+	@HANDOFF_CORNER=$* $(call layout_handoff,flow/handoff_liberty.tcl,$(HANDOFF_WORK)/liberty_$*.log)
+	@grep '^handoff:' $(HANDOFF_WORK)/liberty_$*.log
+
+$(HANDOFF_DIR)/$(DESIGN)_chains.txt: $(HANDOFF_SOURCE) scripts/write_scan_chains.tcl
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	@echo "hand-off: scan chains"
+	@CHAIN_FILE=$@ $(call layout_check,scripts/write_scan_chains.tcl,$(HANDOFF_STAGE)/$(DESIGN).odb) \
+	  > $(HANDOFF_WORK)/chains.log 2>&1 || { tail -20 $(HANDOFF_WORK)/chains.log; exit 1; }
+
+# read-back checks; each view under test can be swapped for another file
+CHECK_GDS ?= $(HANDOFF_DIR)/$(DESIGN).gds
+CHECK_LEF ?= $(HANDOFF_DIR)/$(DESIGN).lef
+CHECK_LIBERTY ?= $(HANDOFF_DIR)/$(DESIGN)_SS.lib
+CHECK_SPEF_SS ?= $(HANDOFF_DIR)/$(DESIGN)_SS.spef
+CHECK_SPEF_FF ?= $(HANDOFF_DIR)/$(DESIGN)_FF.spef
+CHECK_NETLIST ?= $(HANDOFF_DIR)/$(DESIGN).v
+CHECK_PHYSICAL_NETLIST ?= $(HANDOFF_DIR)/$(DESIGN)_physical.v
+CHECK_SDC_DIR ?= $(HANDOFF_DIR)
+HANDOFF_TIMING_LIMIT ?= 3
+HANDOFF_PARENT := $(HANDOFF_WORK)/parent.v
+export CHECK_NETLIST
+
+# every check runs even after one has failed
+handoff-check:
+	@passed=0; failed=0; \
+	for target in gds lef netlist spef timing sdc; do \
+	  if $(MAKE) -s --no-print-directory handoff-check-$$target; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$@: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+$(HANDOFF_PARENT): $(HANDOFF_DIR)/$(DESIGN).v scripts/write_parent_netlist.py
+	@mkdir -p $(dir $@)
+	python3 scripts/write_parent_netlist.py --top $(DESIGN) --instance u_block -o $@ $<
+
+handoff-check-gds:
+	@$(PYTHON_EXE) scripts/check_handoff.py gds --gds $(CHECK_GDS) --lef $(CHECK_LEF) --top $(DESIGN)
+
+handoff-check-lef: $(HANDOFF_PARENT)
+	@mkdir -p $(HANDOFF_WORK)
+	@CHECK_LEF=$(CHECK_LEF) CHECK_PARENT=$(HANDOFF_PARENT) \
+	  $(call layout_handoff,flow/handoff_check_lef.tcl,$(HANDOFF_WORK)/check_lef.log)
+	@python3 scripts/check_handoff.py log --name lef --log $(HANDOFF_WORK)/check_lef.log
+
+handoff-check-netlist:
+	@mkdir -p $(HANDOFF_WORK)
+	@CHECK_NETLIST=$(CHECK_NETLIST) CHECK_PHYSICAL=0 CHECK_DEF=$(HANDOFF_SOURCE) \
+	  $(call layout_handoff,flow/handoff_check_netlist.tcl,$(HANDOFF_WORK)/check_netlist.log)
+	@CHECK_NETLIST=$(CHECK_PHYSICAL_NETLIST) CHECK_PHYSICAL=1 CHECK_DEF=$(HANDOFF_SOURCE) \
+	  $(call layout_handoff,flow/handoff_check_netlist.tcl,$(HANDOFF_WORK)/check_physical_netlist.log)
+	@python3 scripts/check_handoff.py log --name netlist --log $(HANDOFF_WORK)/check_netlist.log \
+	  --log $(HANDOFF_WORK)/check_physical_netlist.log
+
+handoff-check-spef:
+	@mkdir -p $(HANDOFF_WORK)
+	@for corner in $(HANDOFF_CORNERS); do \
+	  spef=$(CHECK_SPEF_SS); test $$corner = FF && spef=$(CHECK_SPEF_FF); \
+	  CHECK_CORNER=$$corner CHECK_SPEF=$$spef \
+	    $(call layout_handoff,flow/handoff_check_spef.tcl,$(HANDOFF_WORK)/check_spef_$$corner.log); \
+	done
+	@python3 scripts/check_handoff.py log --name spef --quiet-reads \
+	  $(foreach corner,$(HANDOFF_CORNERS),--log $(HANDOFF_WORK)/check_spef_$(corner).log)
+
+# the abstract in a parent against flat timing, both on the stream ports at SS
+handoff-check-timing: $(HANDOFF_PARENT)
+	@mkdir -p $(HANDOFF_WORK)
+	@CHECK_SIDE=flat CHECK_SPEF=$(CHECK_SPEF_SS) CHECK_SDC=$(CHECK_SDC_DIR)/$(DESIGN)_func.sdc \
+	  CHECK_SLACKS=$(HANDOFF_WORK)/ports_flat.tsv \
+	  $(call layout_handoff,flow/handoff_check_timing.tcl,$(HANDOFF_WORK)/check_timing_flat.log)
+	@CHECK_SIDE=block CHECK_LIBERTY=$(CHECK_LIBERTY) CHECK_LEF=$(CHECK_LEF) CHECK_PARENT=$(HANDOFF_PARENT) \
+	  CHECK_SDC=$(CHECK_SDC_DIR)/$(DESIGN)_func.sdc CHECK_SLACKS=$(HANDOFF_WORK)/ports_block.tsv \
+	  $(call layout_handoff,flow/handoff_check_timing.tcl,$(HANDOFF_WORK)/check_timing_block.log)
+	@python3 scripts/check_handoff.py ports --flat $(HANDOFF_WORK)/ports_flat.tsv --block $(HANDOFF_WORK)/ports_block.tsv \
+	  --limit $(HANDOFF_TIMING_LIMIT) --table $(HANDOFF_WORK)/port_timing.txt
+
+# each standalone file in a fresh session against the project's constraints
+handoff-check-sdc:
+	@mkdir -p $(HANDOFF_WORK)
+	@for mode in $(HANDOFF_MODES); do \
+	  CHECK_SDC=$(CHECK_SDC_DIR)/$(DESIGN)_$$mode.sdc CHECK_PROJECT=0 \
+	    $(call layout_handoff,flow/handoff_check_sdc.tcl,$(HANDOFF_WORK)/check_sdc_$$mode.log); \
+	  CHECK_SDC=constraints/$$mode.sdc CHECK_PROJECT=1 \
+	    $(call layout_handoff,flow/handoff_check_sdc.tcl,$(HANDOFF_WORK)/check_sdc_$${mode}_project.log); \
+	done
+	@python3 scripts/check_handoff.py sdc $(foreach mode,$(HANDOFF_MODES),--mode $(mode) \
+	  --sdc $(CHECK_SDC_DIR)/$(DESIGN)_$(mode).sdc --standalone $(HANDOFF_WORK)/check_sdc_$(mode).log \
+	  --project $(HANDOFF_WORK)/check_sdc_$(mode)_project.log)

@@ -1,0 +1,185 @@
+#!/usr/bin/env python3
+"""Verdicts of the hand-off read-back checks, from the logs and tables of the sessions that read the views."""
+import argparse
+import re
+import sys
+
+MESSAGE = re.compile(r"^\[(WARNING|ERROR)\s+\S+\]|^Error:")
+
+
+def fail(name, reasons):
+    for reason in reasons:
+        print(f"handoff-check {name}: FAIL {reason}")
+    sys.exit(1)
+
+
+def read(path, name):
+    try:
+        return open(path, errors="replace").read().splitlines()
+    except OSError as error:
+        fail(name, [f"cannot read {path}: {error.strerror}"])
+
+
+# messages between the markers that a session prints around each read of a view
+def read_messages(lines):
+    found = []
+    inside = False
+    for line in lines:
+        if line.startswith("handoff: read begin"):
+            inside = True
+        elif line.startswith("handoff: read end"):
+            inside = False
+        elif inside and MESSAGE.search(line):
+            found.append(line.strip())
+    return found
+
+
+def check_log(args):
+    reasons = []
+    for path in args.log:
+        lines = read(path, args.name)
+        reasons += [f"{path}: {line}" for line in lines if line.startswith("FAIL")]
+        if args.quiet_reads:
+            reasons += [f"{path}: {line}" for line in read_messages(lines)]
+        if not any(line.startswith("handoff-check: PASS") for line in lines):
+            reasons.append(f"{path} does not end in a pass")
+    if reasons:
+        fail(args.name, reasons)
+    print(f"handoff-check {args.name}: PASS ({len(args.log)} sessions)")
+
+
+def check_gds(args):
+    import klayout.db as db
+
+    size = None
+    for line in read(args.lef, "gds"):
+        match = re.match(r"\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", line)
+        if match:
+            size = (float(match.group(1)), float(match.group(2)))
+    if size is None:
+        fail("gds", [f"no SIZE in {args.lef}"])
+    layout = db.Layout()
+    try:
+        layout.read(args.gds)
+    except RuntimeError as error:
+        fail("gds", [f"cannot read {args.gds}: {error}"])
+    tops = [cell.name for cell in layout.top_cells()]
+    reasons = []
+    if tops != [args.top]:
+        reasons.append(f"top cells {tops}, not {args.top} alone")
+    else:
+        top = layout.cell(args.top)
+        box = top.dbbox()
+        if abs(box.width() - size[0]) > 0.5 or abs(box.height() - size[1]) > 0.5:
+            reasons.append(f"{args.top} spans {box.width():.2f} x {box.height():.2f} um, the abstract {size[0]} x {size[1]}")
+        if top.child_instances() == 0:
+            reasons.append(f"{args.top} has no instances")
+    if reasons:
+        fail("gds", reasons)
+    print(f"handoff-check gds: PASS {args.top} {box.width():.2f} x {box.height():.2f} um, "
+          f"{top.child_instances()} instances, {layout.cells()} cells")
+
+
+def port_slacks(path):
+    slacks = {}
+    for line in read(path, "timing"):
+        fields = line.split("\t")
+        if len(fields) != 3:
+            fail("timing", [f"{path}: unparsed line {line!r}"])
+        slacks[fields[0]] = fields[1:]
+    if not slacks:
+        fail("timing", [f"{path} holds no ports"])
+    return slacks
+
+
+def group_of(port):
+    return re.sub(r"\[\d+\]$", "", port)
+
+
+def check_ports(args):
+    flat = port_slacks(args.flat)
+    block = port_slacks(args.block)
+    reasons = [f"{port} is timed flat only" for port in flat if port not in block]
+    reasons += [f"{port} is timed in the parent only" for port in block if port not in flat]
+    groups = {}
+    for port in sorted(set(flat) & set(block)):
+        for index, side in enumerate(("setup", "hold")):
+            values = (flat[port][index], block[port][index])
+            if "none" in values:
+                if values[0] != values[1]:
+                    reasons.append(f"{port} {side}: flat {values[0]}, abstract {values[1]}")
+                continue
+            flat_slack, block_slack = map(float, values)
+            difference = block_slack - flat_slack
+            if abs(difference) > args.limit:
+                reasons.append(f"{port} {side}: flat {flat_slack:.2f} ps, abstract {block_slack:.2f} ps")
+            entry = groups.setdefault((group_of(port), side), [0, None, None, 0.0])
+            entry[0] += 1
+            entry[1] = flat_slack if entry[1] is None else min(entry[1], flat_slack)
+            entry[2] = block_slack if entry[2] is None else min(entry[2], block_slack)
+            entry[3] = max(entry[3], abs(difference), key=abs)
+    rows = ["| Ports | Check | Count | Flat worst (ps) | Abstract worst (ps) | Largest difference (ps) |",
+            "|---|---|---|---|---|---|"]
+    for (group, side), (count, flat_worst, block_worst, largest) in sorted(groups.items()):
+        rows.append(f"| {group} | {side} | {count} | {flat_worst:.2f} | {block_worst:.2f} | {largest:.2f} |")
+    with open(args.table, "w") as out:
+        out.write("\n".join(rows) + "\n")
+    print("\n".join(rows))
+    if not groups:
+        reasons.append("no port has a timed path on both sides")
+    if reasons:
+        fail("timing", reasons)
+    print(f"handoff-check timing: PASS every stream port within {args.limit} ps, table in {args.table}")
+
+
+def slack_figures(lines):
+    return [line for line in lines if line.startswith("figures:")]
+
+
+def check_sdc(args):
+    if not (len(args.mode) == len(args.sdc) == len(args.standalone) == len(args.project)):
+        fail("sdc", ["each mode needs its file and both logs"])
+    reasons = []
+    for mode, sdc, standalone, project in zip(args.mode, args.sdc, args.standalone, args.project):
+        for number, line in enumerate(read(sdc, "sdc"), 1):
+            if re.match(r"\s*(source|read_sdc|include)\b", line) or re.search(r"at_mean_arrival|\$::?env|/opt/", line):
+                reasons.append(f"{sdc}:{number} reaches outside the file: {line.strip()}")
+        standalone_lines = read(standalone, "sdc")
+        reasons += [f"{mode}: {line}" for line in read_messages(standalone_lines)]
+        ours, theirs = slack_figures(standalone_lines), slack_figures(read(project, "sdc"))
+        if len(ours) != 2 or len(theirs) != 2:
+            reasons.append(f"{mode}: slack figures missing ({len(ours)} standalone, {len(theirs)} project)")
+        elif ours != theirs:
+            reasons.append(f"{mode}: standalone {ours} against project {theirs}")
+        else:
+            print(f"{mode}: " + "; ".join(line[len("figures: "):] for line in ours))
+    if reasons:
+        fail("sdc", reasons)
+    print(f"handoff-check sdc: PASS {len(args.mode)} modes read clean with the project's slacks")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+    log = commands.add_parser("log")
+    log.add_argument("--name", required=True)
+    log.add_argument("--log", action="append", required=True)
+    log.add_argument("--quiet-reads", action="store_true")
+    gds = commands.add_parser("gds")
+    gds.add_argument("--gds", required=True)
+    gds.add_argument("--lef", required=True)
+    gds.add_argument("--top", required=True)
+    ports = commands.add_parser("ports")
+    ports.add_argument("--flat", required=True)
+    ports.add_argument("--block", required=True)
+    ports.add_argument("--limit", type=float, required=True)
+    ports.add_argument("--table", required=True)
+    sdc = commands.add_parser("sdc")
+    for option in ("--mode", "--sdc", "--standalone", "--project"):
+        sdc.add_argument(option, action="append", required=True)
+    args = parser.parse_args()
+    {"log": check_log, "gds": check_gds, "ports": check_ports, "sdc": check_sdc}[args.command](args)
+
+
+if __name__ == "__main__":
+    main()
