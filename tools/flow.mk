@@ -45,8 +45,3 @@ define layout_report_script
 @grep -v '^read \|^\[INFO ODB' $(3).log > $(3)
 @grep '^figures:' $(3)
 endef
-
-# a hand-off script on the final database: script, log
-define layout_handoff
-laypnr -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
-endef
