@@ -1,3 +1,5 @@
+include tools/handoff.mk
+
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(BUILD)/handoff-work
 HANDOFF_MODES := func bist shift
