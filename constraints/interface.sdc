@@ -48,14 +48,15 @@ if {$sdc_mode eq "shift"} {
   set_output_delay {*}$register_clock -max 3000 $register_outputs
   set_output_delay {*}$register_clock -min 0 $register_outputs
 
-  # in shift only the scan inputs move, so the functional data pins of the registers that cross between
-  # the two clocks, asynchronous in operation, hold nothing; the lockup latch's path into a scan input
-  # keeps its check
-  set core_data_pins [get_pins -of_objects [all_registers -clock [get_clocks clk] -edge_triggered] -filter "name == D"]
-  set register_data_pins [get_pins -of_objects [all_registers -clock [get_clocks reg_clk] -edge_triggered] -filter "name == D"]
-  set_false_path -hold -from [get_clocks reg_clk] -to $core_data_pins
-  # the same on the register side
-  set_false_path -hold -from [get_clocks clk] -to $register_data_pins
+  # clk registers that take reg_clk data
+  set crossing_core_pins [get_pins {u_reg_sync.u_core_link.u_sync_*.stage1*/D u_reg_sync.u_sync_status_ack.stage1*/D
+    u_reg_sync.u_command.u_sync_request.stage1*/D u_reg_sync.u_config.u_sync_request.stage1*/D
+    u_reg_sync.cfg_first*/D u_reg_sync.cfg_k0*/D u_reg_sync.cfg_last*/D u_reg_sync.cfg_shift*/D
+    u_reg_sync.run_command*/D u_reg_sync.bist_start*/D u_reg_sync.clear_command*/D u_reg_sync.u_command.result*/D}]
+  # in shift every flip-flop takes SI, so these D pins hold nothing, but the timer still checks them with SE held
+  # at 1 and the reg_clk tree arrives well before the clk tree. The lockup latch's path into SI keeps its check,
+  # and so does every path from clk into reg_clk, which that skew favours.
+  set_false_path -hold -from [get_clocks reg_clk] -to $crossing_core_pins
 } else {
   set_input_delay {*}$core_clock -max 270 $core_inputs
   set_input_delay {*}$core_clock -min 0 $core_inputs
