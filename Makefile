@@ -31,7 +31,7 @@ LAYOUT_STAGES := floorplan pins power scan_swap place scan_stitch detail_place c
 FINISH_STAGES := eco final
 LAYOUT_COMMON := flow/settings.tcl flow/setup.tcl $(CONSTRAINTS)
 
-.PHONY: all synth $(LAYOUT_STAGES) $(FINISH_STAGES) reports clock-report congestion-map check-floorplan \
+.PHONY: all synth $(LAYOUT_STAGES) $(FINISH_STAGES) reports exception-reports clock-report congestion-map check-floorplan \
   check-floorplan-selftest clean FORCE
 all: final
 
@@ -114,6 +114,14 @@ $(BUILD)/$(1)/timing_%.txt: $(BUILD)/$(1)/$(DESIGN).odb flow/report.tcl constrai
 	$$(call layout_report,constraints/$$*.sdc,$(1),$$@)
 endef
 $(foreach stage,detail_place clock route eco final,$(eval $(call stage_reports,$(stage))))
+
+# endpoints and hidden slack of each timing exception, in each mode, on the final layout
+EXCEPTION_MODES := func bist shift layout
+exception-reports: $(foreach mode,$(EXCEPTION_MODES),$(BUILD)/final/exceptions_$(mode).txt)
+
+$(BUILD)/final/exceptions_%.txt: export REPORT_SDC = constraints/$*.sdc
+$(BUILD)/final/exceptions_%.txt: $(BUILD)/final/$(DESIGN).odb scripts/exception_report.tcl constraints/%.sdc
+	$(call layout_report_script,scripts/exception_report.tcl,final,$@)
 
 $(BUILD)/detail_place/congestion.txt: $(BUILD)/detail_place/$(DESIGN).odb flow/congestion.tcl
 	$(call layout_script,flow/congestion.tcl,$@)

@@ -349,3 +349,41 @@ RVT. Setup uncertainty is 20 ps and hold uncertainty 8 ps on every clock. Setup 
 Every functional path into or out of a macro keeps 30 ps of setup slack at SS with the test logic in place.
 Synthesis maps to RVT and LVT, SLVT is used only by repair on paths that need it, and at most 35% of cells are
 SLVT.
+
+Timing exceptions
+-----------------
+
+Each mode is set by the case analysis of the mode table in Clocks, resets and modes. Beside it, the constraints
+hold the path exceptions below. A count is the number of endpoints of the paths that the exception matches, with
+a false path lifted while it is counted. The counts were measured with extracted parasitics on the layout of run
+2026-12-21-signoff-2 by ``make exception-reports``. The layout column is the constraint set that the flow
+repairs against, with ``scan_en``, ``test_mode`` and the collar selects free. A dash marks a mode without the
+exception.
+
+================================== ============================================== ===== ===== ===== ======
+Exception                          Reason                                         func  bist  shift layout
+================================== ============================================== ===== ===== ===== ======
+max delay 680 ps from ``scan_in``  scan data moves only in shift, and the bound   32    32    \-    32
+                                   keeps the scan wires short
+max delay 680 ps to ``scan_out``   as for ``scan_in``                             32    32    \-    32
+max delay 680 ps from the resets   the reset pins are asynchronous and reach the  263   263   \-    1,228
+                                   synchronizers, and every register of their
+                                   domain in ``test_mode``
+hold false from the resets         the synchronizer absorbs a hold miss           264   264   \-    1,280
+max delay 680 ps, clk to reg_clk   the clocks are asynchronous, and each          183   183   \-    183
+                                   crossing enters a synchronizer or is held
+                                   data that a synchronized signal qualifies
+max delay 680 ps, reg_clk to clk   as for clk to reg_clk                          43    43    \-    43
+hold false, clk to reg_clk         hold between asynchronous clocks has no        183   183   \-    183
+                                   meaning
+hold false, reg_clk to clk         as for clk to reg_clk                          43    43    \-    43
+hold false, reg_clk to 42 D pins   every flip-flop takes SI in shift, but the     \-    \-    42    \-
+                                   timer still checks D with SE held at 1
+================================== ============================================== ===== ===== ===== ======
+
+The shift exception names the D pins of the ``clk`` registers that take ``reg_clk`` data: the first stages of the
+five synchronizers into ``clk``, the configuration shadow (``cfg_first``, ``cfg_k0``, ``cfg_last``, ``cfg_shift``),
+``run_command``, ``bist_start``, ``clear_command`` and the command result. Their checks would fail by up to 158 ps
+at SS, because the ``reg_clk`` tree arrives about 180 ps before the ``clk`` tree at FF. Every other hold check
+between the clocks stays in shift. The scan path through the lockup latch keeps 59.5 ps of hold into the latch and
+4,975 ps out of it at FF, and the 270 endpoints from ``clk`` into ``reg_clk`` keep at least 137.7 ps.

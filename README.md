@@ -66,6 +66,7 @@ Every command of the team tools, with its options, is in tools/.
 | `make signoff` | the final layout, the whole sign-off, then the project's own checks |
 | `make checks` | the project's own checks of targets that sign-off does not measure |
 | `make reports` | timing of the placed design in each mode at both corners |
+| `make exception-reports` | endpoints and hidden slack of each timing exception in each mode, on the final layout |
 | `tb/run_bench.sh all` | the testbench, every run of `tb/runs.txt` |
 | `python3 model/make_cases.py` | regenerates the testbench cases from the model |
 
