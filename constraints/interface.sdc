@@ -57,6 +57,10 @@ if {$sdc_mode eq "shift"} {
   # at 1 and the reg_clk tree arrives well before the clk tree. The lockup latch's path into SI keeps its check,
   # and so does every path from clk into reg_clk, which that skew favours.
   set_false_path -hold -from [get_clocks reg_clk] -to $crossing_core_pins
+
+  # the reset pins reach the D pins of their synchronizers' first stages with no logic between; in shift those
+  # D pins hold nothing either, for the same reason
+  set_false_path -hold -from $reset_inputs -to [get_pins {u_rst_sync.stage1*/D u_reg_rst_sync.stage1*/D}]
 } else {
   set_input_delay {*}$core_clock -max 270 $core_inputs
   set_input_delay {*}$core_clock -min 0 $core_inputs

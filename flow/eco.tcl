@@ -16,10 +16,8 @@ proc read_extraction {file} {
 proc violations {} {
   set count 0
   foreach corner {slow fast} {
-    foreach side {max min} {
-      if {[worst_slack -$side -corner $corner] < 0} {
-        incr count
-      }
+    if {[worst_slack -max -corner $corner] < 0 || [worst_slack -min -corner $corner] < $::hold_margin} {
+      incr count
     }
   }
   return [expr {$count + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
@@ -49,6 +47,30 @@ if {[violations]} {
   repair_design
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
+
+  # the hold repair leaves a few endpoints inside its margin; each gets a buffer at its pin where the setup
+  # of that pin has room
+  for {set round 0} {$round < 3} {incr round} {
+    set mended 0
+    foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin -group_path_count 200 \
+                  -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set setup [lindex [find_timing_paths -path_delay max -corner slow -to $pin] 0]
+      if {$setup eq "" || [get_property $setup slack] < 3 * $hold_margin} {
+        continue
+      }
+      insert_buffer -buffer_cell $hold_pin_buffer -load_pins [list [get_full_name $pin]] -buffer_name hold_pin \
+        -net_name hold_pin
+      incr mended
+    }
+    puts "eco: round $round, $mended hold endpoints buffered at their pins"
+    if {!$mended} {
+      break
+    }
+  }
 
   # only new and resized cells move
   set changed {}
