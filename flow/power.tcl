@@ -24,8 +24,10 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch \
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
-# the stack from M5 to M8 crosses V6, whose cuts need 78 nm of pitch; M8 to M9 needs 114 nm
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# the stack from M5 to M8 crosses V6, whose cuts need 78 nm of pitch; M8 to M9 needs 114 nm. Six rows
+# keep the M6 and M7 pads of the stack 0.44 um tall, because a pad as tall as the 1.6 um mesh strap breaks
+# the 640 nm width limit of M6 and leaves the end cuts of V7 without M7 enclosure.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # memory supply bars to the straps

@@ -32,7 +32,7 @@ set pin_layer_vertical M5
 set rail_width 0.018
 set rail_pitch 0.54
 set join_strap_width 0.12
-set join_strap_pitch 10.8
+set join_strap_pitch 5.4
 set mesh_width 1.6
 set mesh_pitch 8.0
 set bump_pitch 50.0
