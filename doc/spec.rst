@@ -383,6 +383,8 @@ hold false, clk to reg_clk         hold between asynchronous clocks has no      
 hold false, reg_clk to clk         as for clk to reg_clk                          43    43    \-    43
 hold false, reg_clk to 42 D pins   every flip-flop takes SI in shift, but the     \-    \-    42    \-
                                    timer still checks D with SE held at 1
+hold false, resets to the first    as for the 42 D pins                           \-    \-    2     \-
+stages of their synchronizers
 ================================== ============================================== ===== ===== ===== ======
 
 The shift exception names the D pins of the ``clk`` registers that take ``reg_clk`` data: the first stages of the

@@ -48,8 +48,8 @@ if {[violations]} {
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
 
-  # the hold repair leaves a few endpoints inside its margin; each gets a buffer at its pin where the setup
-  # of that pin has room
+  # the hold repair leaves a few endpoints inside its margin; each gets a buffer at its pin, which is taken out
+  # again where it costs the pin its setup reserve
   for {set round 0} {$round < 3} {incr round} {
     set mended 0
     foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin -group_path_count 200 \
@@ -58,15 +58,29 @@ if {[violations]} {
       if {[get_property $pin is_port]} {
         continue
       }
-      set setup [lindex [find_timing_paths -path_delay max -corner slow -to $pin] 0]
-      if {$setup eq "" || [get_property $setup slack] < 3 * $hold_margin} {
+      set name [get_full_name $pin]
+      set hold [get_property $path slack]
+      set iterm [$block findITerm $name]
+      set net [$iterm getNet]
+      insert_buffer -buffer_cell $hold_pin_buffer -load_pins [list $name] -buffer_name hold_pin -net_name hold_pin
+      set setup [get_property $pin slack_max]
+      if {$setup < $hold_pin_setup_reserve} {
+        set inserted [$iterm getNet]
+        foreach driver [$inserted getITerms] {
+          if {[$driver isOutputSignal]} {
+            set buffer [$driver getInst]
+          }
+        }
+        $iterm disconnect
+        $iterm connect $net
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $inserted
+        puts [format "eco: %s hold %.1f ps left, a buffer would leave setup %.1f ps" $name $hold $setup]
         continue
       }
-      insert_buffer -buffer_cell $hold_pin_buffer -load_pins [list [get_full_name $pin]] -buffer_name hold_pin \
-        -net_name hold_pin
+      puts [format "eco: %s hold %.1f ps, buffered, setup %.1f ps" $name $hold $setup]
       incr mended
     }
-    puts "eco: round $round, $mended hold endpoints buffered at their pins"
     if {!$mended} {
       break
     }

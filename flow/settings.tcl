@@ -58,6 +58,7 @@ set input_clock_advance 15
 set macro_gate_cell ICGx4_ASAP7_75t_L
 set hold_margin 10
 set hold_pin_buffer BUFx2_ASAP7_75t_R
+set hold_pin_setup_reserve 20
 
 # routing; the supply via stacks already take their share of M6 and M7, so those layers keep no reserve
 set route_adjustment {M2-M5 0.25 M6-M7 0.0}

@@ -53,8 +53,11 @@ if {$sdc_mode eq "shift"} {
 
 # false paths hide what they cover, so they are lifted first and their slack is the hidden one
 if {$sdc_mode eq "shift"} {
+  set first_stages [get_pins {u_rst_sync.stage1*/D u_reg_rst_sync.stage1*/D}]
   unset_path_exceptions -hold -from [get_clocks reg_clk] -to $crossing_core_pins
+  unset_path_exceptions -hold -from $reset_inputs -to $first_stages
   covered crossing_core_hold min -from [get_clocks reg_clk] -to $crossing_core_pins
+  covered reset_first_stage_hold min -from $reset_inputs -to $first_stages
 } else {
   unset_path_exceptions -hold -from $reset_inputs
   unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks reg_clk]
