@@ -100,12 +100,12 @@ MACRO_SLACK_SPEF ?= $(basename $(CHECK_DEF)).spef
 # stages before the clock tree run with ideal clocks
 CHECK_CLOCK_TREE ?= $(if $(filter floorplan pins power scan_swap place scan_stitch detail_place,$(CHECK_STAGE)),0,1)
 
-# design, top, constraints, parasitics, macro count, log
+# design, top, constraints, parasitics, macro count, log, name of the check
 define macro_slack
 $(CHECK_VIEWS) SLOW_CELL_LIBS="$(SLOW_CELL_LIBS)" SLOW_EXTRA_LIBS="$(SLOW_EXTRA_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
   PLATFORM_DIR=$(PLATFORM_DIR) MACRO_MASTERS="$(CHECK_MACROS)" TIMING_DESIGN=$(1) TIMING_TOP=$(2) TIMING_SDC=$(3) \
   TIMING_SPEF=$(4) CLOCK_TREE_BUILT=$(CHECK_CLOCK_TREE) \
-  python3 scripts/check_macro_slack.py --macros $(5) --limit $(MACRO_SLACK_LIMIT) --require $(1) --require $(3) $(if $(4),--require $(4)) \
+  python3 scripts/check_macro_slack.py --name $(or $(7),check-macro-slack) --macros $(5) --limit $(MACRO_SLACK_LIMIT) --require $(1) --require $(3) $(if $(4),--require $(4)) \
   --log $(6) -- $(CHECK_OPENROAD) scripts/macro_slack.tcl
 endef
 
@@ -116,7 +116,8 @@ check-macro-slack:
 # the same in the bist mode, where the test legs of the collars are timed too
 check-macro-slack-bist:
 	@mkdir -p $(MACRO_SLACK_DIR)-bist
-	@$(call macro_slack,$(CHECK_DEF),$(DESIGN),constraints/bist.sdc,$(MACRO_SLACK_SPEF),40,$(MACRO_SLACK_DIR)-bist/timing.log)
+	@$(call macro_slack,$(CHECK_DEF),$(DESIGN),constraints/bist.sdc,$(MACRO_SLACK_SPEF),40,$(MACRO_SLACK_DIR)-bist/timing.log,\
+	  check-macro-slack-bist)
 
 # one macro behind four inverters passes, behind eighty it misses the clock
 check-macro-slack-selftest:
