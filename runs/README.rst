@@ -14,6 +14,7 @@ Run                        Stage        Cells         WNS (ps) TNS (ps)  Hold (p
 2026-12-21-signoff-1       sign-off     98,292        +2.9     0         +11.9      1          965   156,801
 2026-12-21-route-c2        final        99,855        -5.9     -5.9      +1.3       1          0     157,068
 2026-12-21-signoff-2       sign-off     99,855        -7.6     -89.8     +7.0       1          998   157,068
+2026-12-21-grid            final        97,621        -25.4    -1113     +6.7       1          0     156,801
 ========================== ============ ============= ======== ========= ========== ========== ===== ===========
 
 n/a: the stage has no such figure yet. n/r: not recorded for that run. The sign-off row's timing is
