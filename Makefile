@@ -1,6 +1,6 @@
 DESIGN := iwate_bf
 BUILD ?= build
-THREADS ?= 4
+THREADS ?= 8
 
 RTL ?= rtl/bf_pkg.sv $(filter-out rtl/bf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SYNTH_SDC ?= constraints/layout.sdc
