@@ -32,8 +32,8 @@ First review
 6   ``in_tready`` is 1 on the edge where the input         high     ``in_tready`` and ``out_tvalid`` low on every  bench ``reset_core``
     registers reset, so a counted beat is lost                      edge where the logic behind them resets
 7   The voxel output register can neither hold nor advance high     ``out_tready`` drives the output register     bench ``config`` and ``lost_shot``
-    when ``out_tready`` only feeds a flip-flop                      enables and the buffer pop; upstream stall    (random ``out_tready``),
-                                                                    from a registered copy                        ``ready_toggle`` (toggled); sign-off
+    when ``out_tready`` only feeds a flip-flop                      and skid register enables; the buffer pops    (random ``out_tready``),
+                                                                    whenever the skid register is free            ``ready_toggle`` (toggled); sign-off
                                                                                                                   timing of ``out_tready``
 8   A delay record written beat by beat overwrites 15 of   high     fields staged per lane, one write after the   bench ``workload``
     every word's 16 fields (no write mask)                          last beat
@@ -79,3 +79,16 @@ Second review
     delays-valid again after a bad record                           rules; valid after 512 in-order good records;
                                                                     a bad one requires a full reload
 === ====================================================== ======== ============================================= ================================
+
+Changes at closure
+------------------
+
+The voxel output stage (a skid register behind the output registers, so that ``out_tready`` no longer reaches the
+buffer) and the reset bypass built from library cells were reviewed in the same way. No failing case was found. The
+cases worked were ``out_tready`` held low with the buffer full, toggled on every cycle, a single beat, a line end
+while the skid register holds the next line's first beat, full rate, either reset in mid-traffic and the first
+cycle after it, ``voxel_empty`` while a beat is held, and the bypass function against the library cell. They ran in
+a random unit bench of ``bf_voxel_out`` behind ``bf_reset_sync`` and a bounded formal check of the stream rules and
+the buffer count, both kept outside the repository; the formal check proved beat order to a depth of 19 cycles
+only. In ``test_mode`` both reset outputs are the raw pin, so ``out_tvalid`` can be high at the first reset edge,
+as before the change; ``test_mode`` is 0 in operation.

@@ -31,6 +31,15 @@ The Liberty abstract models the ``func`` mode only, with ``scan_en`` and ``test_
 mode runs on the same clocks and port budgets, and the block's sign-off times its internal paths. The
 ``shift`` mode is the tester's, and its SDC gives its budgets.
 
+The abstracts are written in one session per corner from the functional constraints without their driving
+cells, which the writer would otherwise count into every arc. Their arcs carry no on-chip derate, so the
+parent applies its own. The kit's extraction rules hold one model, so the SS and FF parasitics are the same
+file content, as they are in the block's sign-off. The port budgets of each standalone SDC name a reference pin
+inside the block, the register nearest the mean clock arrival, which a parent that reads only the abstract
+does not see. ``make handoff-check`` reads every view back once, places the block from its abstract in an
+empty parent, and compares the SS abstract with flat timing on every stream port; the run record of the
+release gives the comparison.
+
 Clocks
 ------
 
@@ -114,10 +123,11 @@ In ``shift`` the register port counts against ``reg_clk`` and every other port a
 ports carry data only in ``shift``. In the other modes their wires inside the block are bounded to one
 ``clk`` period, so the parent need not time them.
 
-The block registers every stream input at the pin except ``out_tready``, which drives only the output
-register enables, and every stream output comes from a register at the pin. ``reg_rdata`` is registered, and
-``reg_ack`` comes from a register through a gate that holds it low while the register domain is in reset.
-Every port has its own buffer inside the block.
+The block registers every stream input at the pin except ``out_tready``, which drives only the load enables
+of the output registers and of one skid register behind them, and every stream output comes from a register
+at the pin. ``reg_rdata`` is registered, and ``reg_ack`` comes from a register through a gate that holds it
+low while the register domain is in reset. Every port that the block reads or drives has its own buffer
+inside the block. The unused inputs ``reg_wdata[31:10]`` have none.
 
 Pins
 ----

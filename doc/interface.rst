@@ -38,7 +38,8 @@ Port           Dir Width Clock       Description
 ============== === ===== =========== ================================================================
 
 Both streams follow AXI4-Stream: a beat moves on a rising edge of ``clk`` where valid and ready are both 1. Every
-stream input is registered at the pin except ``out_tready``, which drives only the output register enables.
+stream input is registered at the pin except ``out_tready``, which drives the load enables of the output registers
+and of one skid register behind them, and the register of the line-sent count.
 
 Input records
 -------------

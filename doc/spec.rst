@@ -359,8 +359,8 @@ Timing exceptions
 
 Each mode is set by the case analysis of the mode table in Clocks, resets and modes. Beside it, the constraints
 hold the path exceptions below. A count is the number of endpoints of the paths that the exception matches, with
-a false path lifted while it is counted. The counts were measured with extracted parasitics on the layout of run
-2026-12-21-signoff-2 by ``make exception-reports``. The layout column is the constraint set that the flow
+a false path lifted while it is counted. The counts were measured with the flow's extraction on the layout of run
+2026-12-21-signoff-3 by ``make exception-reports``. The layout column is the constraint set that the flow
 repairs against, with ``scan_en``, ``test_mode`` and the collar selects free. A dash marks a mode without the
 exception.
 
@@ -370,10 +370,10 @@ Exception                          Reason                                       
 max delay 680 ps from ``scan_in``  scan data moves only in shift, and the bound   32    32    \-    32
                                    keeps the scan wires short
 max delay 680 ps to ``scan_out``   as for ``scan_in``                             32    32    \-    32
-max delay 680 ps from the resets   the reset pins are asynchronous and reach the  263   263   \-    1,228
+max delay 680 ps from the resets   the reset pins are asynchronous and reach the  2     2     \-    1,229
                                    synchronizers, and every register of their
                                    domain in ``test_mode``
-hold false from the resets         the synchronizer absorbs a hold miss           264   264   \-    1,280
+hold false from the resets         the synchronizer absorbs a hold miss           2     2     \-    1,281
 max delay 680 ps, clk to reg_clk   the clocks are asynchronous, and each          183   183   \-    183
                                    crossing enters a synchronizer or is held
                                    data that a synchronized signal qualifies
@@ -389,7 +389,10 @@ stages of their synchronizers
 
 The shift exception names the D pins of the ``clk`` registers that take ``reg_clk`` data: the first stages of the
 five synchronizers into ``clk``, the configuration shadow (``cfg_first``, ``cfg_k0``, ``cfg_last``, ``cfg_shift``),
-``run_command``, ``bist_start``, ``clear_command`` and the command result. Their checks would fail by up to 158 ps
-at SS, because the ``reg_clk`` tree arrives about 180 ps before the ``clk`` tree at FF. Every other hold check
-between the clocks stays in shift. The scan path through the lockup latch keeps 59.5 ps of hold into the latch and
-4,975 ps out of it at FF, and the 270 endpoints from ``clk`` into ``reg_clk`` keep at least 137.7 ps.
+``run_command``, ``bist_start``, ``clear_command`` and the command result. Their checks would fail by up to 113 ps
+at SS, because the ``reg_clk`` tree reaches its registers well before the ``clk`` tree reaches these. Every other
+hold check between the clocks stays in shift. The scan path through the lockup latch keeps 81.8 ps of hold into the
+latch and 5,012 ps out of it at FF, and the 269 endpoints from ``clk`` into ``reg_clk`` keep at least 115.6 ps. In
+``func`` and ``bist`` the reset pins reach only the first stages of their synchronizers, because the test-mode
+bypass is built from library cells whose select is held at 0. In the layout set, with ``test_mode`` free, they
+reach every register of their domain.

@@ -95,7 +95,7 @@ block is idle.
 The controller counts 40,985 cycles from the start to done, which BIST_CYCLES returns: 1 for the start, 4 to
 settle the select, 40,960 operations, 16 to drain the pipeline and 4 to hand the macros back. Done is seen at
 the register port 41,059 ``clk`` cycles after the command write of step 3 (bench ``mbist``, run
-2026-12-21-signoff-2), because the command and the status each cross between the clocks and STATUS is polled.
+2026-12-21-signoff-3, on the RTL and on the final netlist), because the command and the status each cross between the clocks and STATUS is polled.
 
 Fail flags
 ~~~~~~~~~~
@@ -173,21 +173,21 @@ Scan
 Every flip-flop is an ``SDFH`` scan flip-flop, with ``SE`` on ``scan_en``. ``SDFH`` has a QN output only, so
 each flip-flop stores the value at its scan input and drives its complement. The value that a register holds
 in operation is the stored value. In shift every clock gate passes its clock and every macro is deselected,
-and the shift check of run 2026-12-21-route-c2 saw no macro access while shifting.
+and the shift check of run 2026-12-21-signoff-3 saw no macro access while shifting.
 
 Chains
 ~~~~~~
 
-Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The 13,414 flip-flops of run 2026-12-21-route-c2, 314 of
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The 13,489 flip-flops of run 2026-12-21-signoff-3, 314 of
 them on ``reg_clk``, are balanced to within one flip-flop a chain.
 
 ========= ========== =================================================================
 Chains    Flip-flops Clocks along the chain, from ``scan_in``
 ========= ========== =================================================================
-0         420        ``reg_clk`` (positions 0 to 313), the lockup latch (314), ``clk``
-                     (315 to 420)
-1 to 26   419        ``clk``
-27 to 31  420        ``clk``
+0         422        ``reg_clk`` (positions 0 to 313), the lockup latch (314), ``clk``
+                     (315 to 422)
+1 to 15   421        ``clk``
+16 to 31  422        ``clk``
 ========= ========== =================================================================
 
 Each flip-flop inverts, so a chain with no other inversion on its path returns the bit at ``scan_out``
@@ -234,7 +234,7 @@ Shift
 Both clock pins take one tester clock of 10 ns with a 50% duty cycle, in phase, because the shift timing
 times the two clocks as one clock, with the lockup latch between the domains. The shift budgets count from the mean
 clock arrival at the block's registers. The tester applies ``scan_in`` between 0 and 3 ns after each rising
-edge and strobes ``scan_out`` within the last 3 ns before the next rising edge. The longest chain takes 420
+edge and strobes ``scan_out`` within the last 3 ns before the next rising edge. The longest chain takes 422
 rising edges to load or unload.
 
 To enter shift:
