@@ -56,16 +56,19 @@ Clock       Period   Source                                               Pin
 In scan shift the tester drives both clock pins at 10 ns. The jitter of the clocks that the parent delivers
 must fit within the clock uncertainty of the specification's timing budgets.
 
-The block's trees measured the following in run 2026-12-21-route-c2.
+The block's trees measured the following in sign-off's timing of run 2026-12-21-signoff-3.
 
-=================================== ========= =========
-Figure                              SS        FF
-=================================== ========= =========
-``clk`` mean insertion delay        364 ps    249 ps
-``clk`` skew                        25.1 ps   20.8 ps
-``reg_clk`` mean insertion delay    159 ps    99 ps
-``reg_clk`` skew                    1.7 ps    2.8 ps
-=================================== ========= =========
+======================================= ========= =========
+Figure                                  SS        FF
+======================================= ========= =========
+``clk`` mean insertion delay            327 ps    225 ps
+``reg_clk`` mean insertion delay        164 ps    101 ps
+``clk`` port registers from the mean    21.5 ps   18.0 ps
+``reg_clk`` port registers from the     1.1 ps    2.1 ps
+mean
+======================================= ========= =========
+
+The skew of the ``clk`` tree is 33.9 ps, and the worst clock slew at a register is 36.5 ps at TT.
 
 Resets
 ------
@@ -149,8 +152,8 @@ The LEF gives the position of every pin.
 Outline and keep-outs
 ---------------------
 
-The die is 498.15 um by 322.38 um (160,594 um2), and the core lies 2.16 um inside it on every side (run
-2026-12-21-route-c2). The outline was fixed at RTL freeze. The block's cells and macros stay inside the core.
+The die is 498.15 um by 322.38 um (160,594 um2), and the core lies 2.16 um inside it on every side. The outline
+was fixed at RTL freeze and is a setting of the floorplan. The block's cells and macros stay inside the core.
 
 Signals and clocks use M1 to M7 across the whole block, and the supply mesh covers the core on M8 and M9.
 The parent must therefore route nothing across the block on M1 to M9, and reaches it only at its pins and
@@ -191,9 +194,11 @@ Static drop and power
 
 The block takes 3% of the supply voltage on each rail as its share of the chip's static drop, from the feed
 points to its cells, with every macro active at the specification's stated power. The drop ahead of the bumps
-must fit in the rest of the chip's budget. Run 2026-12-21-signoff-2 measured 3.008% on VDD and less than 3% on VSS.
+must fit in the rest of the chip's budget. Run 2026-12-21-signoff-3 measured 1.68% on VDD and 2.15% on VSS, both
+worst at clock buffers in the middle band.
 
-The block draws 124.2 mW at TT over the form phase of the workload bench (run 2026-12-21-signoff-2).
+The block draws 120.1 mW at TT over the form phase of the workload bench, 79.2 mW of it in the macros at their
+stated power (run 2026-12-21-signoff-3).
 
 Test pins in operation
 ----------------------
@@ -218,6 +223,5 @@ The fakerams have a typical timing view only, so every macro figure is an estima
 derate at every corner of the block's timing, their power is their stated figure, and the static drop assumes
 that figure for every macro at once.
 
-The block is not signed off. The open items of the last sign-off run stand in the sign-off pending list
-(``signoff/pending``) with their figures. Those that reach the parent are the setup of the ``out_tready``
-path, the static drop on VDD, and the DRC markers in the supply via stacks from M5 to M8.
+The block is signed off (run 2026-12-21-signoff-3), and the sign-off pending list is empty. The setup of the
+``out_tready`` path keeps only 0.9 ps at SS, so the parent must hold ``out_tready`` to its 440 ps budget.

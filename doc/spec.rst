@@ -79,7 +79,7 @@ Instance                         Function
 ``u_rx_tree``, ``u_ref_tree``    C-input complex adder and accumulator over G groups
 ``u_match``                      complex multiplier B_R x conj(B_H)
 ``u_ifft``                       memory-based 512-point inverse FFT on the eight 128x64 macros
-``u_voxel_out``                  voxel scaling, packing, output buffer and east-pin registers
+``u_voxel_out``                  voxel scaling, packing, output buffer, skid and east-pin registers
 ``u_seq``                        run command, form phase, line and bin loops, store arbitration
 ``u_counters``                   status counters
 ``u_regs``, ``u_reg_sync``       register file (``reg_clk``) and its crossings
@@ -348,7 +348,11 @@ scan ports     3 ns each way on 10 ns (shift)              relaxed
 
 Port budgets count from the mean clock arrival at the registers. The voxel output flip-flops sit at the east pins,
 use the fast flavours and are clocked no later than the mean, because SS clock-to-output alone is 70 to 110 ps in
-RVT. Setup uncertainty is 20 ps and hold uncertainty 8 ps on every clock. Setup is signed off at SS (0.63 V,
+RVT. ``out_tready`` reaches only the load enables of the output registers and of one skid register behind them.
+The four-entry voxel buffer pops into that stage whenever the skid register is free, so its pointers and count
+never see the port. The 5% derates on the two clock paths take about 32 ps of the 220 ps, and the path from
+``out_tready`` keeps 0.9 ps at SS (run 2026-12-21-signoff-3). Setup uncertainty is 20 ps and hold uncertainty 8 ps
+on every clock. Setup is signed off at SS (0.63 V,
 100 C), hold at SS and FF, with 5% OCV. The fakerams have a typical view only, so their arcs carry a 10% derate.
 Every functional path into or out of a macro keeps 30 ps of setup slack at SS with the test logic in place.
 Synthesis maps to RVT and LVT, SLVT is used only by repair on paths that need it, and at most 35% of cells are

@@ -39,7 +39,8 @@ pointer increment, and missed setup by 7.6 ps. A first restructure with a one-ho
 gave -27.3 ps in the flow after routing, because synthesis still put ``out_tready`` five gates deep. The stage now
 ends in the output registers and one skid register. The buffer pops whenever the skid register is free, so the
 pointers and the count never see ``out_tready``, which reaches only the load enables of the output and skid
-registers. The critical path of snapshot c at SS with sign-off's parasitics (``out_tready`` to a skid register)::
+registers. The critical path of snapshot c at SS, as OpenROAD's timer reports it from the DEF with sign-off's
+parasitics (``out_tready`` to a skid register)::
 
     440.0  787.7 ^ input external delay
       5.6  793.3 ^ out_tready (in)
@@ -53,10 +54,11 @@ registers. The critical path of snapshot c at SS with sign-off's parasitics (``o
                       -36.8   library setup time
                         4.7   slack (MET)
 
-The logic from the port takes 116 ps. The rest of the budget goes to the clock: the register is clocked 63 ps
-before the reference register of the port budget, of which the 5% derates on the two clock paths take about
-32 ps and the flow's 15 ps advance of the input registers most of the rest. The aim of 20 ps on every voxel
-port path is missed on this path (it was met at +20.2 ps on snapshot b, before the grid change). A trial that
+Sign-off's own timer gives the same path +0.9 ps. The logic from the port takes 116 ps. The rest of the budget
+goes to the clock: the register is clocked 63 ps before the reference register of the port budget, of which the
+5% derates on the two clock paths take about 32 ps and the flow's 15 ps advance of the input registers most of
+the rest. The aim of 20 ps on every voxel port path is missed on this path (sign-off gave +7.6 ps on snapshot b,
+before the grid change). A trial that
 clocked the registers behind ``out_tready`` 10 ps after the mean instead raised the flow's setup estimate by
 3.8 ps and lowered its hold at FF by 2.0 ps to +2.5 ps, so it was not kept: the same registers' short paths
 from the port, whose minimum delay is 0, bound how late they can be clocked.
@@ -97,7 +99,7 @@ Results
 Figure                         signoff-2           b                   c
 ============================== =================== =================== ===================
 setup, func and bist SS        -7.6 ps             pass                pass
-``out_tready`` setup at SS     -7.6 ps             +20.2 ps            +4.7 ps
+``out_tready`` setup at SS     -7.6 ps             +7.6 ps             +0.9 ps
 hold, func and bist FF         +7.0 ps             -2.8 ps             +7.7 ps
 hold, shift                    pass                -13.4 ps            pass
 electrical                     pass                pass                pass
@@ -106,8 +108,7 @@ flow after ECO, SS setup       -5.9 ps             +8.2 ps             +3.3 ps
 flow after ECO, FF hold        +1.3 ps             -0.1 ps             +4.5 ps
 ============================== =================== =================== ===================
 
-The flow's figures come from its own extraction with both corners loaded. The ``out_tready`` figures were
-timed from the DEF of each snapshot with sign-off's SS parasitics. Not run on these snapshots: drc, ir, lvs,
+The flow's figures come from its own extraction with both corners loaded; the others are sign-off's. Not run on these snapshots: drc, ir, lvs,
 gatesim and the other layout checks, which the whole run of record covers.
 
 The 22 unused inputs ``reg_wdata[31:10]`` have no port buffer (``buffer_ports`` leaves an input without a load

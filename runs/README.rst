@@ -15,6 +15,8 @@ Run                        Stage        Cells         WNS (ps) TNS (ps)  Hold (p
 2026-12-21-route-c2        final        99,855        -5.9     -5.9      +1.3       1          0     157,068
 2026-12-21-signoff-2       sign-off     99,855        -7.6     -89.8     +7.0       1          998   157,068
 2026-12-21-grid            final        97,621        -25.4    -1113     +6.7       1          0     156,801
+2026-12-21-closure         sign-off     99,667        +0.9     0         +7.7       1          n/r   157,068
+2026-12-21-signoff-3       sign-off     99,667        +0.9     0         +7.7       1          0     157,068
 ========================== ============ ============= ======== ========= ========== ========== ===== ===========
 
 n/a: the stage has no such figure yet. n/r: not recorded for that run. The sign-off row's timing is
