@@ -64,20 +64,18 @@ fakeram7_128x64    224.6 ps 86.0 ps  86.4 ps  86.0 ps
 March test in sign-off's netlist simulation of the final netlist (gatesim, from three random starts and from all
 ones), beside the RTL bench of the same run:
 
-======================================== ==================== ============ ============ ===========
-Run                                      Netlist              BIST_FAIL_HI BIST_FAIL_LO Cycles
-======================================== ==================== ============ ============ ===========
-``mbist``                                RTL and final        0x00000000   0x00000000   41,059
-``mbist_fault``, bit 5 of reference      RTL and final        0x00000000   0x00000800   41,059
-macro 1 of lane 1 stuck at 1
-``mbist_fault``, bit 0 of every macro    RTL and final        0x000000ff   0xffffffff   41,059
-stuck at 0
-======================================== ==================== ============ ============ ===========
+================================================ ============= ============ ============ ======
+Run                                              Netlist       BIST_FAIL_HI BIST_FAIL_LO Cycles
+================================================ ============= ============ ============ ======
+``mbist``                                        RTL and final 0x00000000   0x00000000   41,059
+``mbist_fault``, bit 5 of ref macro 3 stuck at 1 RTL and final 0x00000000   0x00000800   41,059
+``mbist_fault``, bit 0 of every macro stuck at 0 RTL and final 0x000000ff   0xffffffff   41,059
+================================================ ============= ============ ============ ======
 
-Bit 11 of BIST_FAIL_LO is that macro, and no other bit is set. BIST_CYCLES reads 40,985 in every run. Scan:
-``make checks`` shifted all 32 chains (421 to 422 flip-flops, 13,489 in all) through the final netlist in 908
-cycles with no macro access. Coverage was 97.99% of lines and 96.73% of branches, and every mutant (30 of 30,
-20 of 20 in control) was caught.
+Bit 11 of BIST_FAIL_LO is ref macro 3 (``g_lane[1].u_lane.u_ref_store.g_macro[1]``), and no other bit is set.
+BIST_CYCLES reads 40,985 in every run. Scan: ``make checks`` shifted all 32 chains (421 to 422 flip-flops, 13,489
+in all) through the final netlist in 908 cycles with no macro access. Coverage was 97.99% of lines and 96.73% of
+branches, and every mutant (30 of 30, 20 of 20 in control) was caught.
 
 What the run left out or estimated
 ----------------------------------
