@@ -25,8 +25,9 @@ View                       Size         Note
 ``iwate_bf_physical.v``
 ``iwate_bf_SS.spef``,      140 MB each  extracted from the final database with the kit's rules,
 ``iwate_bf_FF.spef``                    which hold one model
-``iwate_bf_{func,bist,     3.6, 3.6,    standalone constraints of each mode
-shift}.sdc``               0.16 MB
+``iwate_bf_func.sdc``,     3.6, 3.6,    standalone constraints of each mode
+``iwate_bf_bist.sdc``,     0.16 MB
+``iwate_bf_shift.sdc``
 ``iwate_bf_chains.txt``    1.2 MB       the 32 chains in shift order with polarity, too large to
                                         commit, so it is built only
 ========================== ============ ==========================================================

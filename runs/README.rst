@@ -17,6 +17,7 @@ Run                        Stage        Cells         WNS (ps) TNS (ps)  Hold (p
 2026-12-21-grid            final        97,621        -25.4    -1113     +6.7       1          0     156,801
 2026-12-21-closure         sign-off     99,667        +0.9     0         +7.7       1          n/r   157,068
 2026-12-21-signoff-3       sign-off     99,667        +0.9     0         +7.7       1          0     157,068
+2026-12-21-release         sign-off     99,667        +0.9     0         +7.7       1          0     157,068
 ========================== ============ ============= ======== ========= ========== ========== ===== ===========
 
 n/a: the stage has no such figure yet. n/r: not recorded for that run. The sign-off row's timing is
