@@ -1,5 +1,5 @@
 2026-12-21-handoff: hand-off views of the signed-off layout
-==========================================================
+===========================================================
 
 ``make handoff`` and ``make handoff-check`` ran on 4 threads in the checkout and build folder of run
 2026-12-21-signoff-3 (commit 472e84b), after that run, so the views are those of the signed-off database. The
