@@ -113,4 +113,6 @@ gatesim and the other layout checks, which the whole run of record covers.
 
 The 22 unused inputs ``reg_wdata[31:10]`` have no port buffer (``buffer_ports`` leaves an input without a load
 alone); the timer lists such a port as an unconstrained endpoint. The timing report now names every input that
-nothing reads, and the flow's report check fails on any other unconstrained endpoint.
+nothing reads, and the flow's report check fails on any other unconstrained endpoint. It was seen to do so on a
+copy of a routed build with one added report that lists ``reg_wdata[31]`` as unread and two unconstrained
+endpoints, ``reg_wdata[31]`` and a register pin: it failed ``flow_unconstrained`` on the register pin alone.
