@@ -1,0 +1,199 @@
+--- a/rtl/bf_mbist.sv
++++ b/rtl/bf_mbist.sv
+@@ -8,7 +8,8 @@
+   input  logic [39:0] bist_fail_in,
+   output logic [39:0] bist_result,
+   output logic        bist_done,
+-  output logic [16:0] bist_cycles
++  output logic [16:0] bist_cycles,
++  output logic [21:0] bist_first_fail
+ );
+ 
+   import bf_pkg::*;
+@@ -17,6 +18,12 @@
+   localparam int DRAIN_CYCLES = 16;
+   localparam int LAST_ELEMENT = 5;
+ 
++  // a read's fail flag is seen five cycles after the sequencer issues it: bus register, unit entry register,
++  // macro, partial compare and sticky flag
++  localparam int ROUND_TRIP = 5;
++  localparam int MARCH_FIRST_CYCLE = BIST_SETTLE + 1;
++  localparam int BACKGROUND_OPERATIONS = 10 * 2048;
++
+   typedef enum logic [2:0] {
+     PHASE_IDLE,
+     PHASE_SETTLE,
+@@ -185,6 +192,91 @@
+     end
+   end
+ 
++  // first failing read, decoded from the cycle count since every march cycle issues one operation
++  logic [16:0] fail_operation;
++  logic        fail_checker;
++  logic [14:0] fail_step;
++  logic [2:0]  fail_element;
++  logic [11:0] fail_offset;
++  logic [10:0] fail_address;
++
++  assign fail_operation = bist_cycles - 17'(MARCH_FIRST_CYCLE + ROUND_TRIP);
++  assign fail_checker = fail_operation >= 17'(BACKGROUND_OPERATIONS);
++  assign fail_step = fail_checker ? 15'(fail_operation - 17'(BACKGROUND_OPERATIONS)) : fail_operation[14:0];
++
++  always_comb begin
++    if (fail_step < 15'd2048) begin
++      fail_element = 3'd0;
++      fail_offset = 12'(fail_step);
++    end else if (fail_step < 15'd6144) begin
++      fail_element = 3'd1;
++      fail_offset = 12'(fail_step - 15'd2048);
++    end else if (fail_step < 15'd10240) begin
++      fail_element = 3'd2;
++      fail_offset = 12'(fail_step - 15'd6144);
++    end else if (fail_step < 15'd14336) begin
++      fail_element = 3'd3;
++      fail_offset = 12'(fail_step - 15'd10240);
++    end else if (fail_step < 15'd18432) begin
++      fail_element = 3'd4;
++      fail_offset = 12'(fail_step - 15'd14336);
++    end else begin
++      fail_element = 3'd5;
++      fail_offset = 12'(fail_step - 15'd18432);
++    end
++  end
++
++  always_comb begin
++    case (fail_element)
++      3'd0, 3'd5: fail_address = fail_offset[10:0];
++      3'd1, 3'd2: fail_address = fail_offset[11:1];
++      default: fail_address = 11'd2047 - fail_offset[11:1];
++    endcase
++  end
++
++  // lowest failing macro
++  logic       fail_any;
++  logic [5:0] fail_macro;
++
++  assign fail_any = |bist_fail_in;
++
++  always_comb begin
++    fail_macro = '0;
++    for (int macro = BIST_MACROS - 1; macro >= 0; macro--) begin
++      if (bist_fail_in[macro]) begin
++        fail_macro = 6'(macro);
++      end
++    end
++  end
++
++  // flags are cleared while the march settles, so any flag seen from the first march cycle on is this run's
++  logic        first_valid;
++  logic [20:0] first_record;
++  logic        first_watch;
++
++  assign first_watch = (phase == PHASE_MARCH) | (phase == PHASE_DRAIN);
++
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      first_valid <= 1'b0;
++      first_record <= '0;
++    end else if (bist_start & (phase == PHASE_IDLE)) begin
++      first_valid <= 1'b0;
++      first_record <= '0;
++    end else if (first_watch & fail_any & ~first_valid) begin
++      first_valid <= 1'b1;
++      first_record <= {fail_macro, fail_checker, fail_element, fail_address};
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      bist_first_fail <= '0;
++    end else if (capture) begin
++      bist_first_fail <= {first_valid, first_record};
++    end
++  end
++
+   // settle check on the bus
+   logic       select_last;
+   logic [2:0] select_age_q;
+--- a/rtl/bf_pkg.sv
++++ b/rtl/bf_pkg.sv
+@@ -53,6 +53,10 @@
+   localparam int STATUS_LINES_DONE = 103;
+   localparam int STATUS_BIST_RESULT = 119;
+   localparam int STATUS_BIST_CYCLES = 159;
+-  localparam int STATUS_BITS = 176;
++  localparam int STATUS_BIST_FIRST = 176;
++  localparam int STATUS_BITS = 198;
++
++  // first failing read of a BIST run: valid, macro, background, element, address
++  localparam int BIST_FIRST_BITS = 22;
+ 
+ endpackage
+--- a/rtl/bf_regs.sv
++++ b/rtl/bf_regs.sv
+@@ -38,8 +38,10 @@
+   localparam logic [15:0] ADDRESS_BIST_FAIL_LO = 16'h0040;
+   localparam logic [15:0] ADDRESS_BIST_FAIL_HI = 16'h0044;
+   localparam logic [15:0] ADDRESS_BIST_CYCLES = 16'h0048;
++  localparam logic [15:0] ADDRESS_BIST_FIRST_FAIL = 16'h004C;
+ 
+-  localparam logic [31:0] IDENTITY = 32'h1BF0_0000 + 32'(LANES);
++  localparam int REVISION = 1;
++  localparam logic [31:0] IDENTITY = 32'h1BF0_0000 + 32'(REVISION << 8) + 32'(LANES);
+ 
+   localparam logic [1:0] STATE_IDLE = 2'd0;
+   localparam logic [1:0] STATE_COMMAND = 2'd1;
+@@ -54,6 +56,7 @@
+   logic [8:0]  line_last;
+   logic [31:0] status_value;
+   logic [31:0] read_value;
++  logic [BIST_FIRST_BITS-1:0] first_fail;
+   logic        access;
+   logic        write_command;
+   logic        command_send;
+@@ -73,6 +76,8 @@
+                          core_ready};
+ 
+   // read multiplexer
++  assign first_fail = status_word[STATUS_BIST_FIRST +: BIST_FIRST_BITS];
++
+   always_comb begin
+     case (reg_addr)
+       ADDRESS_ID: read_value = IDENTITY;
+@@ -91,6 +96,8 @@
+       ADDRESS_BIST_FAIL_LO: read_value = status_word[STATUS_BIST_RESULT +: 32];
+       ADDRESS_BIST_FAIL_HI: read_value = {24'd0, status_word[STATUS_BIST_RESULT + 32 +: 8]};
+       ADDRESS_BIST_CYCLES: read_value = {15'd0, status_word[STATUS_BIST_CYCLES +: 17]};
++      ADDRESS_BIST_FIRST_FAIL: read_value = {first_fail[21], 1'b0, first_fail[20:15], 3'd0, first_fail[14:11], 6'd0,
++                                             first_fail[10:0]};
+       default: read_value = 32'd0;
+     endcase
+   end
+--- a/rtl/iwate_bf.sv
++++ b/rtl/iwate_bf.sv
+@@ -170,6 +170,7 @@
+   logic [BIST_MACROS-1:0]   bist_result;
+   logic                     bist_done;
+   logic [16:0]              bist_cycles;
++  logic [BIST_FIRST_BITS-1:0] bist_first_fail;
+ 
+   // counters and status
+   logic [15:0]            lost_shots;
+@@ -460,7 +461,8 @@
+     .bist_fail_in    (bist_fail_in),
+     .bist_result     (bist_result),
+     .bist_done       (bist_done),
+-    .bist_cycles     (bist_cycles)
++    .bist_cycles     (bist_cycles),
++    .bist_first_fail (bist_first_fail)
+   );
+ 
+   // event counters
+@@ -501,6 +503,7 @@
+   assign core_status[STATUS_LINES_DONE +: 16] = lines_done;
+   assign core_status[STATUS_BIST_RESULT +: BIST_MACROS] = bist_result;
+   assign core_status[STATUS_BIST_CYCLES +: 17] = bist_cycles;
++  assign core_status[STATUS_BIST_FIRST +: BIST_FIRST_BITS] = bist_first_fail;
+ 
+   // register port and crossings
+   bf_regs u_regs (

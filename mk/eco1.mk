@@ -1,0 +1,59 @@
+include tools/eco.mk
+
+# release 1.1: the first-failure record of the memory BIST, made as a functional change on the final layout of
+# release 1.0; rtl/ and tb/ stay as released and eco/*.patch is applied to copies of them
+ECO1_DIR := $(BUILD)/eco1
+ECO1_SOURCES := $(ECO1_DIR)/src
+ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO1_RTL := $(patsubst rtl/%,$(ECO1_SOURCES)/rtl/%,$(RTL))
+ECO1_START ?= $(BUILD)/final/$(DESIGN).odb
+ECO1_CONFIG := signoff/$(DESIGN)_eco1.toml
+
+.PHONY: eco1-sources eco1-synth eco1 eco1-final
+
+$(ECO1_SOURCES)/inputs.sha: $(RTL) $(sort $(wildcard tb/*.sv tb/*.svh tb/*.f tb/*.sh tb/*.txt tb/models/*.sv tb/cells/*.sv)) \
+  $(ECO1_PATCHES) FORCE
+	@scripts/stage_hash $@ "" $(filter-out FORCE,$^)
+
+$(ECO1_SOURCES)/applied: $(ECO1_SOURCES)/inputs.sha
+	@rm -rf $(ECO1_SOURCES)/rtl $(ECO1_SOURCES)/tb
+	@cp -r rtl tb $(ECO1_SOURCES)/
+	@for patch in $(ECO1_PATCHES); do \
+	  patch -d $(ECO1_SOURCES) -p1 -s --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@echo "eco1: $(words $(ECO1_PATCHES)) patches applied" | tee $@
+
+eco1-sources: $(ECO1_SOURCES)/applied
+
+$(ECO1_RTL): $(ECO1_SOURCES)/applied
+
+# the patched RTL is synthesized whole, with the same script and constraints as release 1.0
+$(ECO1_DIR)/synth/inputs.sha: $(ECO1_SOURCES)/applied $(CONSTRAINTS) FORCE
+	@scripts/stage_hash $@ "$(SYNTH_SDC) $(SLOW_CELL_LIBS) $(MACRO_LIBS)" $(ECO1_RTL) $(CONSTRAINTS) $(SYNTHESIS_INPUTS)
+
+$(ECO1_DIR)/synth/$(DESIGN).v: $(ECO1_DIR)/synth/inputs.sha
+	$(call synthesize,$(ECO1_DIR)/synth,$(ECO1_RTL),$(SYNTH_SDC))
+
+eco1-synth: $(ECO1_DIR)/synth/$(DESIGN).v
+
+# fan-in cones of the new registers and of the released registers whose logic changed
+ECO1_CHANGED := u_regs.reg_rdata*
+
+$(ECO1_DIR)/cones.tcl: $(ECO1_DIR)/synth/$(DESIGN).v $(BUILD)/synth/$(DESIGN).v scripts/eco_cones.py
+	python3 scripts/eco_cones.py --netlist $< --old $(BUILD)/synth/$(DESIGN).v \
+	  $(addprefix --changed ,$(ECO1_CHANGED)) --out $@
+
+# the ECO stage on the routed database: cones in, dead gates out, new cells legalized with the rest locked,
+# clock leaves and scan chains joined, changed nets routed again, fill
+$(ECO1_DIR)/final/inputs.sha: $(ECO1_START) $(ECO1_DIR)/cones.tcl flow/eco1.tcl $(LAYOUT_COMMON) tools/eco.mk FORCE
+	@scripts/stage_hash $@ "$(LAYOUT_SDC) $(CELL_LEFS) $(MACRO_LEFS)" $(filter-out FORCE,$^) $(LAYOUT_INPUTS)
+
+$(ECO1_DIR)/final/$(DESIGN).odb: export ECO1_START := $(ECO1_START)
+$(ECO1_DIR)/final/$(DESIGN).odb: export ECO1_CONES := $(ECO1_DIR)/cones.tcl
+$(ECO1_DIR)/final/$(DESIGN).odb: export ECO1_OUT := $(ECO1_DIR)/final
+$(ECO1_DIR)/final/$(DESIGN).odb: $(ECO1_DIR)/final/inputs.sha
+	@echo "layout: eco1"
+	@mkdir -p $(ECO1_DIR)/final
+	$(call layout_run,flow/eco1.tcl,$(ECO1_DIR)/final/eco1.log)
+
+eco1: $(ECO1_DIR)/final/$(DESIGN).odb
