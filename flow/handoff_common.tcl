@@ -1,6 +1,7 @@
 source flow/setup.tcl
 
 set handoff $::env(HANDOFF_DIR)
+set handoff_database $::env(HANDOFF_STAGE)/$design.odb
 set corner_name [dict create SS slow FF fast]
 
 proc read_physical_views {} {

@@ -1,7 +1,7 @@
 source flow/handoff_common.tcl
 
 read_physical_views
-read_db [stage_file final odb]
+read_db $handoff_database
 set block [ord::get_db_block]
 
 # netlists with and without the physical-only cells

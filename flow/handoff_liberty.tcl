@@ -3,7 +3,7 @@ source flow/handoff_common.tcl
 set corner $::env(HANDOFF_CORNER)
 read_physical_views
 read_corner_libs $corner
-read_db [stage_file final odb]
+read_db $handoff_database
 read_spef $handoff/${design}_$corner.spef
 
 # the functional constraints without the driving cells, which the model would count into every arc

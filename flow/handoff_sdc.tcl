@@ -2,7 +2,7 @@ source flow/handoff_common.tcl
 
 set mode $::env(HANDOFF_MODE)
 read_views
-read_db [stage_file final odb]
+read_db $handoff_database
 
 # parasitics before the constraints, because the port budgets take the registers' mean clock arrival
 foreach corner {SS FF} {

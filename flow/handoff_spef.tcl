@@ -1,7 +1,7 @@
 source flow/handoff_common.tcl
 
 read_physical_views
-read_db [stage_file final odb]
+read_db $handoff_database
 
 # the kit's extraction rules hold one model, so both corners get the same parasitics
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

@@ -1,14 +1,13 @@
 include tools/handoff.mk
 
+# the final stage as it stands, so the hand-off never starts the layout again; make final builds it
+HANDOFF_STAGE ?= $(BUILD)/final
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(BUILD)/handoff-work
+HANDOFF_SOURCE := $(HANDOFF_STAGE)/$(DESIGN).def
 HANDOFF_MODES := func bist shift
 HANDOFF_CORNERS := SS FF
-export HANDOFF_DIR
-
-# the final stage as it stands, so the hand-off never starts the layout again; make final builds it
-HANDOFF_STAGE := $(BUILD)/final
-HANDOFF_SOURCE := $(HANDOFF_STAGE)/$(DESIGN).def
+export HANDOFF_STAGE HANDOFF_DIR
 
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v _physical.v \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef _$(corner).lib) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
@@ -17,7 +16,7 @@ HANDOFF_VIEWS += $(HANDOFF_DIR)/$(DESIGN)_chains.txt
 endif
 
 .PHONY: handoff handoff-check handoff-check-gds handoff-check-lef handoff-check-netlist handoff-check-spef \
-  handoff-check-timing handoff-check-sdc
+  handoff-check-timing handoff-check-sdc handoff-eco1 handoff-check-eco1
 
 handoff: $(HANDOFF_VIEWS)
 
@@ -69,7 +68,6 @@ CHECK_PHYSICAL_NETLIST ?= $(HANDOFF_DIR)/$(DESIGN)_physical.v
 CHECK_SDC_DIR ?= $(HANDOFF_DIR)
 HANDOFF_TIMING_LIMIT ?= 3
 HANDOFF_PARENT := $(HANDOFF_WORK)/parent.v
-export CHECK_NETLIST
 
 # every check runs even after one has failed
 handoff-check:
@@ -107,7 +105,7 @@ handoff-check-spef:
 	@mkdir -p $(HANDOFF_WORK)
 	@for corner in $(HANDOFF_CORNERS); do \
 	  spef=$(CHECK_SPEF_SS); test $$corner = FF && spef=$(CHECK_SPEF_FF); \
-	  CHECK_CORNER=$$corner CHECK_SPEF=$$spef \
+	  CHECK_CORNER=$$corner CHECK_NETLIST=$(CHECK_NETLIST) CHECK_SPEF=$$spef \
 	    $(call layout_handoff,flow/handoff_check_spef.tcl,$(HANDOFF_WORK)/check_spef_$$corner.log); \
 	done
 	@python3 scripts/check_handoff.py log --name spef --quiet-reads \
@@ -116,7 +114,8 @@ handoff-check-spef:
 # the abstract in a parent against flat timing, both on the stream ports at SS
 handoff-check-timing: $(HANDOFF_PARENT)
 	@mkdir -p $(HANDOFF_WORK)
-	@CHECK_SIDE=flat CHECK_SPEF=$(CHECK_SPEF_SS) CHECK_SDC=$(CHECK_SDC_DIR)/$(DESIGN)_func.sdc \
+	@CHECK_SIDE=flat CHECK_NETLIST=$(CHECK_NETLIST) CHECK_SPEF=$(CHECK_SPEF_SS) \
+	  CHECK_SDC=$(CHECK_SDC_DIR)/$(DESIGN)_func.sdc \
 	  CHECK_SLACKS=$(HANDOFF_WORK)/ports_flat.tsv \
 	  $(call layout_handoff,flow/handoff_check_timing.tcl,$(HANDOFF_WORK)/check_timing_flat.log)
 	@CHECK_SIDE=block CHECK_LIBERTY=$(CHECK_LIBERTY) CHECK_LEF=$(CHECK_LEF) CHECK_PARENT=$(HANDOFF_PARENT) \
@@ -129,11 +128,20 @@ handoff-check-timing: $(HANDOFF_PARENT)
 handoff-check-sdc:
 	@mkdir -p $(HANDOFF_WORK)
 	@for mode in $(HANDOFF_MODES); do \
-	  CHECK_SDC=$(CHECK_SDC_DIR)/$(DESIGN)_$$mode.sdc CHECK_PROJECT=0 \
+	  CHECK_NETLIST=$(CHECK_NETLIST) CHECK_SDC=$(CHECK_SDC_DIR)/$(DESIGN)_$$mode.sdc CHECK_PROJECT=0 \
 	    $(call layout_handoff,flow/handoff_check_sdc.tcl,$(HANDOFF_WORK)/check_sdc_$$mode.log); \
-	  CHECK_SDC=constraints/$$mode.sdc CHECK_PROJECT=1 \
+	  CHECK_NETLIST=$(CHECK_NETLIST) CHECK_SDC=constraints/$$mode.sdc CHECK_PROJECT=1 \
 	    $(call layout_handoff,flow/handoff_check_sdc.tcl,$(HANDOFF_WORK)/check_sdc_$${mode}_project.log); \
 	done
 	@python3 scripts/check_handoff.py sdc $(foreach mode,$(HANDOFF_MODES),--mode $(mode) \
 	  --sdc $(CHECK_SDC_DIR)/$(DESIGN)_$(mode).sdc --standalone $(HANDOFF_WORK)/check_sdc_$(mode).log \
 	  --project $(HANDOFF_WORK)/check_sdc_$(mode)_project.log)
+
+# a second layout of the same top, ports and constraints, with views and checks of its own
+ECO1_HANDOFF := HANDOFF_STAGE=$(BUILD)/eco1/final HANDOFF_DIR=$(BUILD)/handoff-eco1 HANDOFF_WORK=$(BUILD)/handoff-eco1-work
+
+handoff-eco1:
+	@$(MAKE) --no-print-directory handoff $(ECO1_HANDOFF)
+
+handoff-check-eco1:
+	@$(MAKE) --no-print-directory handoff-check $(ECO1_HANDOFF)
