@@ -21,7 +21,7 @@ write_commands $constraints $commands
 
 if {$side eq "flat"} {
   read_physical_views
-  read_corner_libs SS
+  read_corner_libs $::env(CHECK_CORNER)
   read_verilog $::env(CHECK_NETLIST)
   link_design $design
   read_spef $::env(CHECK_SPEF)
@@ -36,5 +36,5 @@ if {$side eq "flat"} {
 }
 read_sdc $constraints
 write_port_slacks $::env(CHECK_SLACKS)
-report_checks -path_delay max -format end
+report_checks -path_delay min_max -format end
 puts "handoff-check: PASS"

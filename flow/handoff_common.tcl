@@ -43,22 +43,22 @@ proc write_commands {file commands} {
   close $channel
 }
 
-# stream ports by direction
+# stream and register ports by direction
 proc port_sides {} {
   set inputs {}
   set outputs {}
   foreach port [get_ports *] {
     set name [get_full_name $port]
-    if {[regexp {^(in_t(valid|data|last|user)|out_tready)} $name]} {
+    if {[regexp {^(in_t(valid|data|last|user)|out_tready|reg_(req|we|addr|wdata))} $name]} {
       lappend inputs $name
-    } elseif {[regexp {^(out_t(valid|data|last|user)|in_tready)} $name]} {
+    } elseif {[regexp {^(out_t(valid|data|last|user)|in_tready|reg_(ack|rdata))} $name]} {
       lappend outputs $name
     }
   }
   return [list [lsort -dictionary $inputs] [lsort -dictionary $outputs]]
 }
 
-# worst setup and hold slack of each stream port, in ps
+# worst setup and hold slack of each port, in ps
 proc write_port_slacks {file} {
   lassign [port_sides] inputs outputs
   set channel [open $file w]

@@ -60,14 +60,20 @@ $(HANDOFF_DIR)/$(DESIGN)_chains.txt: $(HANDOFF_SOURCE) scripts/write_scan_chains
 # read-back checks; each view under test can be swapped for another file
 CHECK_GDS ?= $(HANDOFF_DIR)/$(DESIGN).gds
 CHECK_LEF ?= $(HANDOFF_DIR)/$(DESIGN).lef
-CHECK_LIBERTY ?= $(HANDOFF_DIR)/$(DESIGN)_SS.lib
+CHECK_LIBERTY_SS ?= $(HANDOFF_DIR)/$(DESIGN)_SS.lib
+CHECK_LIBERTY_FF ?= $(HANDOFF_DIR)/$(DESIGN)_FF.lib
 CHECK_SPEF_SS ?= $(HANDOFF_DIR)/$(DESIGN)_SS.spef
 CHECK_SPEF_FF ?= $(HANDOFF_DIR)/$(DESIGN)_FF.spef
 CHECK_NETLIST ?= $(HANDOFF_DIR)/$(DESIGN).v
 CHECK_PHYSICAL_NETLIST ?= $(HANDOFF_DIR)/$(DESIGN)_physical.v
 CHECK_SDC_DIR ?= $(HANDOFF_DIR)
-HANDOFF_TIMING_LIMIT ?= 3
 HANDOFF_PARENT := $(HANDOFF_WORK)/parent.v
+
+# abstract against flat port slack, in ps: setup and hold at SS, hold at FF, where the parent closes it
+HANDOFF_TIMING_CHECKS_SS := setup,hold
+HANDOFF_TIMING_CHECKS_FF := hold
+HANDOFF_TIMING_LIMIT_SS ?= 3
+HANDOFF_TIMING_LIMIT_FF ?= 2
 
 # every check runs even after one has failed
 handoff-check:
@@ -111,18 +117,25 @@ handoff-check-spef:
 	@python3 scripts/check_handoff.py log --name spef --quiet-reads \
 	  $(foreach corner,$(HANDOFF_CORNERS),--log $(HANDOFF_WORK)/check_spef_$(corner).log)
 
-# the abstract in a parent against flat timing, both on the stream ports at SS
+# the abstract in a parent against flat timing, one corner loaded in each session
 handoff-check-timing: $(HANDOFF_PARENT)
 	@mkdir -p $(HANDOFF_WORK)
-	@CHECK_SIDE=flat CHECK_NETLIST=$(CHECK_NETLIST) CHECK_SPEF=$(CHECK_SPEF_SS) \
-	  CHECK_SDC=$(CHECK_SDC_DIR)/$(DESIGN)_func.sdc \
-	  CHECK_SLACKS=$(HANDOFF_WORK)/ports_flat.tsv \
-	  $(call layout_handoff,flow/handoff_check_timing.tcl,$(HANDOFF_WORK)/check_timing_flat.log)
-	@CHECK_SIDE=block CHECK_LIBERTY=$(CHECK_LIBERTY) CHECK_LEF=$(CHECK_LEF) CHECK_PARENT=$(HANDOFF_PARENT) \
-	  CHECK_SDC=$(CHECK_SDC_DIR)/$(DESIGN)_func.sdc CHECK_SLACKS=$(HANDOFF_WORK)/ports_block.tsv \
-	  $(call layout_handoff,flow/handoff_check_timing.tcl,$(HANDOFF_WORK)/check_timing_block.log)
-	@python3 scripts/check_handoff.py ports --flat $(HANDOFF_WORK)/ports_flat.tsv --block $(HANDOFF_WORK)/ports_block.tsv \
-	  --limit $(HANDOFF_TIMING_LIMIT) --table $(HANDOFF_WORK)/port_timing.txt
+	@for corner in $(HANDOFF_CORNERS); do \
+	  spef=$(CHECK_SPEF_SS); liberty=$(CHECK_LIBERTY_SS); \
+	  if test $$corner = FF; then spef=$(CHECK_SPEF_FF); liberty=$(CHECK_LIBERTY_FF); fi; \
+	  CHECK_CORNER=$$corner CHECK_SIDE=flat CHECK_NETLIST=$(CHECK_NETLIST) CHECK_SPEF=$$spef \
+	    CHECK_SDC=$(CHECK_SDC_DIR)/$(DESIGN)_func.sdc \
+	    CHECK_SLACKS=$(HANDOFF_WORK)/ports_flat_$$corner.tsv \
+	    $(call layout_handoff,flow/handoff_check_timing.tcl,$(HANDOFF_WORK)/check_timing_flat_$$corner.log); \
+	  CHECK_CORNER=$$corner CHECK_SIDE=block CHECK_LIBERTY=$$liberty CHECK_LEF=$(CHECK_LEF) \
+	    CHECK_PARENT=$(HANDOFF_PARENT) CHECK_SDC=$(CHECK_SDC_DIR)/$(DESIGN)_func.sdc \
+	    CHECK_SLACKS=$(HANDOFF_WORK)/ports_block_$$corner.tsv \
+	    $(call layout_handoff,flow/handoff_check_timing.tcl,$(HANDOFF_WORK)/check_timing_block_$$corner.log); \
+	done
+	@python3 scripts/check_handoff.py ports $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) \
+	  --flat $(HANDOFF_WORK)/ports_flat_$(corner).tsv --block $(HANDOFF_WORK)/ports_block_$(corner).tsv \
+	  --checks $(HANDOFF_TIMING_CHECKS_$(corner)) --limit $(HANDOFF_TIMING_LIMIT_$(corner))) \
+	  --table $(HANDOFF_WORK)/port_timing.txt
 
 # each standalone file in a fresh session against the project's constraints
 handoff-check-sdc:

@@ -97,39 +97,48 @@ def group_of(port):
 
 
 def check_ports(args):
-    flat = port_slacks(args.flat)
-    block = port_slacks(args.block)
-    reasons = [f"{port} is timed flat only" for port in flat if port not in block]
-    reasons += [f"{port} is timed in the parent only" for port in block if port not in flat]
+    if not (len(args.corner) == len(args.flat) == len(args.block) == len(args.checks) == len(args.limit)):
+        fail("timing", ["each corner needs both tables, its checks and its limit"])
+    reasons = []
     groups = {}
-    for port in sorted(set(flat) & set(block)):
-        for index, side in enumerate(("setup", "hold")):
-            values = (flat[port][index], block[port][index])
-            if "none" in values:
-                if values[0] != values[1]:
-                    reasons.append(f"{port} {side}: flat {values[0]}, abstract {values[1]}")
-                continue
-            flat_slack, block_slack = map(float, values)
-            difference = block_slack - flat_slack
-            if abs(difference) > args.limit:
-                reasons.append(f"{port} {side}: flat {flat_slack:.2f} ps, abstract {block_slack:.2f} ps")
-            entry = groups.setdefault((group_of(port), side), [0, None, None, 0.0])
-            entry[0] += 1
-            entry[1] = flat_slack if entry[1] is None else min(entry[1], flat_slack)
-            entry[2] = block_slack if entry[2] is None else min(entry[2], block_slack)
-            entry[3] = max(entry[3], abs(difference), key=abs)
-    rows = ["| Ports | Check | Count | Flat worst (ps) | Abstract worst (ps) | Largest difference (ps) |",
-            "|---|---|---|---|---|---|"]
-    for (group, side), (count, flat_worst, block_worst, largest) in sorted(groups.items()):
-        rows.append(f"| {group} | {side} | {count} | {flat_worst:.2f} | {block_worst:.2f} | {largest:.2f} |")
+    for corner, flat_path, block_path, checks, limit in zip(args.corner, args.flat, args.block, args.checks,
+                                                            args.limit):
+        flat = port_slacks(flat_path)
+        block = port_slacks(block_path)
+        reasons += [f"{corner}: {port} is timed flat only" for port in flat if port not in block]
+        reasons += [f"{corner}: {port} is timed in the parent only" for port in block if port not in flat]
+        for port in sorted(set(flat) & set(block)):
+            for index, side in enumerate(("setup", "hold")):
+                if side not in checks.split(","):
+                    continue
+                values = (flat[port][index], block[port][index])
+                if "none" in values:
+                    if values[0] != values[1]:
+                        reasons.append(f"{corner} {port} {side}: flat {values[0]}, abstract {values[1]}")
+                    continue
+                flat_slack, block_slack = map(float, values)
+                difference = block_slack - flat_slack
+                if abs(difference) > limit:
+                    reasons.append(f"{corner} {port} {side}: flat {flat_slack:.2f} ps, abstract {block_slack:.2f} ps")
+                entry = groups.setdefault((corner, group_of(port), side), [0, None, None, 0.0])
+                entry[0] += 1
+                entry[1] = flat_slack if entry[1] is None else min(entry[1], flat_slack)
+                entry[2] = block_slack if entry[2] is None else min(entry[2], block_slack)
+                entry[3] = max(entry[3], difference, key=abs)
+        if not any(key[0] == corner for key in groups):
+            reasons.append(f"{corner}: no port has a timed path on both sides")
+    rows = ["| Corner | Ports | Check | Count | Flat worst (ps) | Abstract worst (ps) | Largest difference (ps) |",
+            "|---|---|---|---|---|---|---|"]
+    for (corner, group, side), (count, flat_worst, block_worst, largest) in groups.items():
+        rows.append(f"| {corner} | {group} | {side} | {count} | {flat_worst:.2f} | {block_worst:.2f} | {largest:.2f} |")
     with open(args.table, "w") as out:
         out.write("\n".join(rows) + "\n")
     print("\n".join(rows))
-    if not groups:
-        reasons.append("no port has a timed path on both sides")
     if reasons:
         fail("timing", reasons)
-    print(f"handoff-check timing: PASS every stream port within {args.limit} ps, table in {args.table}")
+    limits = ", ".join(f"{corner} {checks.replace(',', ' and ')} within {limit} ps"
+                       for corner, checks, limit in zip(args.corner, args.checks, args.limit))
+    print(f"handoff-check timing: PASS every port, {limits}, table in {args.table}")
 
 
 def slack_figures(lines):
@@ -170,9 +179,9 @@ def main():
     gds.add_argument("--lef", required=True)
     gds.add_argument("--top", required=True)
     ports = commands.add_parser("ports")
-    ports.add_argument("--flat", required=True)
-    ports.add_argument("--block", required=True)
-    ports.add_argument("--limit", type=float, required=True)
+    for option in ("--corner", "--flat", "--block", "--checks"):
+        ports.add_argument(option, action="append", required=True)
+    ports.add_argument("--limit", type=float, action="append", required=True)
     ports.add_argument("--table", required=True)
     sdc = commands.add_parser("sdc")
     for option in ("--mode", "--sdc", "--standalone", "--project"):
