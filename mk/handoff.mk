@@ -89,8 +89,10 @@ $(HANDOFF_PARENT): $(HANDOFF_DIR)/$(DESIGN).v scripts/write_parent_netlist.py
 	@mkdir -p $(dir $@)
 	python3 scripts/write_parent_netlist.py --top $(DESIGN) --instance u_block -o $@ $<
 
+# the kit has no layout for the fakerams, so the merged GDS only places them
 handoff-check-gds:
-	@$(PYTHON_EXE) scripts/check_handoff.py gds --gds $(CHECK_GDS) --lef $(CHECK_LEF) --top $(DESIGN)
+	@$(PYTHON_EXE) scripts/check_handoff.py gds --gds $(CHECK_GDS) --lef $(CHECK_LEF) --top $(DESIGN) \
+	  --allow-empty 'fakeram.*'
 
 handoff-check-lef: $(HANDOFF_PARENT)
 	@mkdir -p $(HANDOFF_WORK)

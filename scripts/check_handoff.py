@@ -74,6 +74,14 @@ def check_gds(args):
             reasons.append(f"{args.top} spans {box.width():.2f} x {box.height():.2f} um, the abstract {size[0]} x {size[1]}")
         if top.child_instances() == 0:
             reasons.append(f"{args.top} has no instances")
+        for index in top.called_cells():
+            cell = layout.cell(index)
+            if re.fullmatch(args.allow_empty, cell.name):
+                continue
+            if cell.is_ghost_cell():
+                reasons.append(f"{cell.name} is placed but not defined")
+            elif cell.is_empty():
+                reasons.append(f"{cell.name} is empty")
     if reasons:
         fail("gds", reasons)
     print(f"handoff-check gds: PASS {args.top} {box.width():.2f} x {box.height():.2f} um, "
@@ -178,6 +186,7 @@ def main():
     gds.add_argument("--gds", required=True)
     gds.add_argument("--lef", required=True)
     gds.add_argument("--top", required=True)
+    gds.add_argument("--allow-empty", default="", help="cells that may be empty or undefined, as a pattern")
     ports = commands.add_parser("ports")
     for option in ("--corner", "--flat", "--block", "--checks"):
         ports.add_argument(option, action="append", required=True)
