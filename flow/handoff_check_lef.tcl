@@ -63,6 +63,69 @@ foreach mterm [$master getMTerms] {
     fail "$name is on the $edge edge, not $wanted"
   }
 }
+
+# signal pin shapes against the layout's, in die coordinates
+set def $::env(CHECK_DEF)
+set channel [open $def]
+set units ""
+set layout {}
+set inside 0
+while {[gets $channel line] >= 0} {
+  if {!$inside} {
+    regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units
+    regexp {^DIEAREA \( (-?\d+) (-?\d+) \)} $line -> die_x die_y
+    set inside [regexp {^PINS \d+} $line]
+    continue
+  }
+  if {[string match "END PINS*" $line]} {
+    break
+  }
+  if {[regexp {^\s*- (\S+) } $line -> name]} {
+    set shapes {}
+  } elseif {[regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer a b c d]} {
+    lappend shapes [list $layer $a $b $c $d]
+  } elseif {[regexp {\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)} $line -> status x y orient]} {
+    if {$orient ne "N"} {
+      error "$def: pin $name placed $orient, only N is read"
+    }
+    foreach shape $shapes {
+      lassign $shape layer a b c d
+      dict lappend layout $name [format "%s %.3f %.3f %.3f %.3f" $layer [expr {double($x + $a - $die_x) / $units}] \
+        [expr {double($y + $b - $die_y) / $units}] [expr {double($x + $c - $die_x) / $units}] \
+        [expr {double($y + $d - $die_y) / $units}]]
+    }
+  }
+}
+close $channel
+if {$units eq "" || ![info exists die_x] || [dict size $layout] == 0} {
+  error "$def: no units, die area or pins"
+}
+
+set abstract {}
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      dict lappend abstract [$mterm getName] [format "%s %.3f %.3f %.3f %.3f" [[$box getTechLayer] getName] \
+        [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+    }
+  }
+}
+dict for {name shapes} $abstract {
+  if {![dict exists $layout $name]} {
+    fail "$name is not a pin of the layout"
+  } elseif {[lsort [dict get $layout $name]] ne [lsort $shapes]} {
+    fail "$name at [lsort $shapes], the layout at [lsort [dict get $layout $name]]"
+  }
+}
+foreach name [dict keys $layout] {
+  if {![dict exists $abstract $name]} {
+    fail "$name is a pin of the layout, not of the abstract"
+  }
+}
+
 foreach supply {VDD VSS} {
   if {[$master findMTerm $supply] eq "NULL"} {
     fail "no supply pin $supply"
@@ -78,17 +141,17 @@ if {[lsort [dict keys $obstructed]] ne {M1 M2 M3 M4 M5 M6 M7}} {
 }
 puts "handoff: $design [format %.2f $width] x [format %.2f $height] um, $signal_pins signal pins"
 
-# the block as a macro in an empty parent
-set margin 20
-initialize_floorplan -die_area [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]] \
-  -core_area [list 2 2 [expr {$width + 2 * $margin - 2}] [expr {$height + 2 * $margin - 2}]] -site $site_name
-source $platform/openRoad/make_tracks.tcl
-place_macro -macro_name u_block -location [list $margin $margin]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
-check_placement -verbose
-pin_access
-
+# the block as a macro in an empty parent, once the abstract itself holds no fault
 if {$failures} {
-  error "$failures faults in the abstract"
+  puts "handoff: $failures faults in the abstract"
+} else {
+  set margin 20
+  initialize_floorplan -die_area [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]] \
+    -core_area [list 2 2 [expr {$width + 2 * $margin - 2}] [expr {$height + 2 * $margin - 2}]] -site $site_name
+  source $platform/openRoad/make_tracks.tcl
+  place_macro -macro_name u_block -location [list $margin $margin]
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+  check_placement -verbose
+  pin_access
+  puts "handoff-check: PASS"
 }
-puts "handoff-check: PASS"

@@ -96,7 +96,7 @@ handoff-check-gds:
 
 handoff-check-lef: $(HANDOFF_PARENT)
 	@mkdir -p $(HANDOFF_WORK)
-	@CHECK_LEF=$(CHECK_LEF) CHECK_PARENT=$(HANDOFF_PARENT) \
+	@CHECK_LEF=$(CHECK_LEF) CHECK_PARENT=$(HANDOFF_PARENT) CHECK_DEF=$(HANDOFF_SOURCE) \
 	  $(call layout_handoff,flow/handoff_check_lef.tcl,$(HANDOFF_WORK)/check_lef.log)
 	@python3 scripts/check_handoff.py log --name lef --log $(HANDOFF_WORK)/check_lef.log
 
