@@ -80,3 +80,19 @@ proc write_port_slacks {file} {
   }
   close $channel
 }
+
+# signal connections of every instance pin, as {instance pin net} lines
+proc connections {} {
+  set lines {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      lappend lines [list $name [[$iterm getMTerm] getName] [$net getName]]
+    }
+  }
+  return $lines
+}

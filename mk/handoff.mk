@@ -100,11 +100,16 @@ handoff-check-lef: $(HANDOFF_PARENT)
 	  $(call layout_handoff,flow/handoff_check_lef.tcl,$(HANDOFF_WORK)/check_lef.log)
 	@python3 scripts/check_handoff.py log --name lef --log $(HANDOFF_WORK)/check_lef.log
 
+# instance counts against the layout's DEF, connections against its database
 handoff-check-netlist:
 	@mkdir -p $(HANDOFF_WORK)
+	@CHECK_CONNECTIONS=$(HANDOFF_WORK)/connections.txt \
+	  $(call layout_handoff,flow/handoff_connections.tcl,$(HANDOFF_WORK)/connections.log)
 	@CHECK_NETLIST=$(CHECK_NETLIST) CHECK_PHYSICAL=0 CHECK_DEF=$(HANDOFF_SOURCE) \
+	  CHECK_CONNECTIONS=$(HANDOFF_WORK)/connections.txt \
 	  $(call layout_handoff,flow/handoff_check_netlist.tcl,$(HANDOFF_WORK)/check_netlist.log)
 	@CHECK_NETLIST=$(CHECK_PHYSICAL_NETLIST) CHECK_PHYSICAL=1 CHECK_DEF=$(HANDOFF_SOURCE) \
+	  CHECK_CONNECTIONS=$(HANDOFF_WORK)/connections.txt \
 	  $(call layout_handoff,flow/handoff_check_netlist.tcl,$(HANDOFF_WORK)/check_physical_netlist.log)
 	@python3 scripts/check_handoff.py log --name netlist --log $(HANDOFF_WORK)/check_netlist.log \
 	  --log $(HANDOFF_WORK)/check_physical_netlist.log
