@@ -14,4 +14,5 @@ puts "handoff: read begin"
 read_sdc $::env(CHECK_SDC)
 puts "handoff: read end"
 report_slack_figures
+write_port_slacks $::env(CHECK_SLACKS) every
 puts "handoff-check: PASS"

@@ -35,6 +35,6 @@ if {$side eq "flat"} {
   link_design ${design}_parent
 }
 read_sdc $constraints
-write_port_slacks $::env(CHECK_SLACKS)
+write_port_slacks $::env(CHECK_SLACKS) interface
 report_checks -path_delay min_max -format end
 puts "handoff-check: PASS"

@@ -43,13 +43,17 @@ proc write_commands {file commands} {
   close $channel
 }
 
-# stream and register ports by direction
-proc port_sides {} {
+# ports by direction, the stream and register ports or every port but the clocks
+proc port_sides {which} {
   set inputs {}
   set outputs {}
   foreach port [get_ports *] {
     set name [get_full_name $port]
-    if {[regexp {^(in_t(valid|data|last|user)|out_tready|reg_(req|we|addr|wdata))} $name]} {
+    if {$which eq "every"} {
+      if {$name ni {clk reg_clk}} {
+        lappend [expr {[get_property $port direction] eq "input" ? "inputs" : "outputs"}] $name
+      }
+    } elseif {[regexp {^(in_t(valid|data|last|user)|out_tready|reg_(req|we|addr|wdata))} $name]} {
       lappend inputs $name
     } elseif {[regexp {^(out_t(valid|data|last|user)|in_tready|reg_(ack|rdata))} $name]} {
       lappend outputs $name
@@ -59,8 +63,8 @@ proc port_sides {} {
 }
 
 # worst setup and hold slack of each port, in ps
-proc write_port_slacks {file} {
-  lassign [port_sides] inputs outputs
+proc write_port_slacks {file which} {
+  lassign [port_sides $which] inputs outputs
   set channel [open $file w]
   foreach {direction names} [list from $inputs to $outputs] {
     foreach name $names {

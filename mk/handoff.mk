@@ -144,18 +144,22 @@ handoff-check-timing: $(HANDOFF_PARENT)
 	  --checks $(HANDOFF_TIMING_CHECKS_$(corner)) --limit $(HANDOFF_TIMING_LIMIT_$(corner))) \
 	  --table $(HANDOFF_WORK)/port_timing.txt
 
-# each standalone file in a fresh session against the project's constraints
+# each standalone file in a fresh session against the project's constraints, in worst and total slack and in
+# the slack of every port
 handoff-check-sdc:
 	@mkdir -p $(HANDOFF_WORK)
 	@for mode in $(HANDOFF_MODES); do \
 	  CHECK_NETLIST=$(CHECK_NETLIST) CHECK_SDC=$(CHECK_SDC_DIR)/$(DESIGN)_$$mode.sdc CHECK_PROJECT=0 \
+	    CHECK_SLACKS=$(HANDOFF_WORK)/sdc_ports_$$mode.tsv \
 	    $(call layout_handoff,flow/handoff_check_sdc.tcl,$(HANDOFF_WORK)/check_sdc_$$mode.log); \
 	  CHECK_NETLIST=$(CHECK_NETLIST) CHECK_SDC=constraints/$$mode.sdc CHECK_PROJECT=1 \
+	    CHECK_SLACKS=$(HANDOFF_WORK)/sdc_ports_$${mode}_project.tsv \
 	    $(call layout_handoff,flow/handoff_check_sdc.tcl,$(HANDOFF_WORK)/check_sdc_$${mode}_project.log); \
 	done
 	@python3 scripts/check_handoff.py sdc $(foreach mode,$(HANDOFF_MODES),--mode $(mode) \
 	  --sdc $(CHECK_SDC_DIR)/$(DESIGN)_$(mode).sdc --standalone $(HANDOFF_WORK)/check_sdc_$(mode).log \
-	  --project $(HANDOFF_WORK)/check_sdc_$(mode)_project.log)
+	  --project $(HANDOFF_WORK)/check_sdc_$(mode)_project.log --standalone-ports $(HANDOFF_WORK)/sdc_ports_$(mode).tsv \
+	  --project-ports $(HANDOFF_WORK)/sdc_ports_$(mode)_project.tsv)
 
 # a second layout of the same top, ports and constraints, with views and checks of its own
 ECO1_HANDOFF := HANDOFF_STAGE=$(BUILD)/eco1/final HANDOFF_DIR=$(BUILD)/handoff-eco1 HANDOFF_WORK=$(BUILD)/handoff-eco1-work

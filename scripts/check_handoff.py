@@ -88,15 +88,15 @@ def check_gds(args):
           f"{top.child_instances()} instances, {layout.cells()} cells")
 
 
-def port_slacks(path):
+def port_slacks(path, name="timing"):
     slacks = {}
-    for line in read(path, "timing"):
+    for line in read(path, name):
         fields = line.split("\t")
         if len(fields) != 3:
-            fail("timing", [f"{path}: unparsed line {line!r}"])
+            fail(name, [f"{path}: unparsed line {line!r}"])
         slacks[fields[0]] = fields[1:]
     if not slacks:
-        fail("timing", [f"{path} holds no ports"])
+        fail(name, [f"{path} holds no ports"])
     return slacks
 
 
@@ -154,10 +154,11 @@ def slack_figures(lines):
 
 
 def check_sdc(args):
-    if not (len(args.mode) == len(args.sdc) == len(args.standalone) == len(args.project)):
-        fail("sdc", ["each mode needs its file and both logs"])
+    files = (args.mode, args.sdc, args.standalone, args.project, args.standalone_ports, args.project_ports)
+    if len(set(map(len, files))) != 1:
+        fail("sdc", ["each mode needs its file, both logs and both port tables"])
     reasons = []
-    for mode, sdc, standalone, project in zip(args.mode, args.sdc, args.standalone, args.project):
+    for mode, sdc, standalone, project, standalone_ports, project_ports in zip(*files):
         for number, line in enumerate(read(sdc, "sdc"), 1):
             if re.match(r"\s*(source|read_sdc|include)\b", line) or re.search(r"at_mean_arrival|\$::?env|/opt/", line):
                 reasons.append(f"{sdc}:{number} reaches outside the file: {line.strip()}")
@@ -168,8 +169,15 @@ def check_sdc(args):
             reasons.append(f"{mode}: slack figures missing ({len(ours)} standalone, {len(theirs)} project)")
         elif ours != theirs:
             reasons.append(f"{mode}: standalone {ours} against project {theirs}")
-        else:
-            print(f"{mode}: " + "; ".join(line[len("figures: "):] for line in ours))
+        our_ports, their_ports = port_slacks(standalone_ports, "sdc"), port_slacks(project_ports, "sdc")
+        differing = [f"{port} setup/hold {'/'.join(our_ports.get(port, ['-']))}, project "
+                     f"{'/'.join(their_ports.get(port, ['-']))} ps"
+                     for port in sorted(set(our_ports) | set(their_ports)) if our_ports.get(port) != their_ports.get(port)]
+        if differing:
+            reasons.append(f"{mode}: port slack differs ({len(differing)} of {len(their_ports)}): "
+                           + "; ".join(differing[:5]))
+        if ours == theirs and not differing:
+            print(f"{mode}: " + "; ".join(line[len("figures: "):] for line in ours) + f"; {len(our_ports)} ports alike")
     if reasons:
         fail("sdc", reasons)
     print(f"handoff-check sdc: PASS {len(args.mode)} modes read clean with the project's slacks")
@@ -193,7 +201,7 @@ def main():
     ports.add_argument("--limit", type=float, action="append", required=True)
     ports.add_argument("--table", required=True)
     sdc = commands.add_parser("sdc")
-    for option in ("--mode", "--sdc", "--standalone", "--project"):
+    for option in ("--mode", "--sdc", "--standalone", "--project", "--standalone-ports", "--project-ports"):
         sdc.add_argument(option, action="append", required=True)
     args = parser.parse_args()
     {"log": check_log, "gds": check_gds, "ports": check_ports, "sdc": check_sdc}[args.command](args)
