@@ -15,8 +15,10 @@ ifneq ($(wildcard scripts/write_scan_chains.tcl),)
 HANDOFF_VIEWS += $(HANDOFF_DIR)/$(DESIGN)_chains.txt
 endif
 
-.PHONY: handoff handoff-check handoff-check-gds handoff-check-lef handoff-check-netlist handoff-check-spef \
-  handoff-check-timing handoff-check-sdc handoff-eco1 handoff-check-eco1
+HANDOFF_CHECKS := gds lef netlist spef timing sdc
+
+.PHONY: handoff handoff-check $(addprefix handoff-check-,$(HANDOFF_CHECKS)) handoff-check-selftest \
+  $(addprefix handoff-check-selftest-,$(HANDOFF_CHECKS)) handoff-eco1 handoff-check-eco1
 
 handoff: $(HANDOFF_VIEWS)
 
@@ -76,10 +78,10 @@ HANDOFF_TIMING_LIMIT_SS ?= 3
 HANDOFF_TIMING_LIMIT_FF ?= 2
 
 # every check runs even after one has failed
-handoff-check:
+handoff-check handoff-check-selftest:
 	@passed=0; failed=0; \
-	for target in gds lef netlist spef timing sdc; do \
-	  if $(MAKE) -s --no-print-directory handoff-check-$$target; then passed=$$((passed + 1)); \
+	for check in $(HANDOFF_CHECKS); do \
+	  if $(MAKE) -s --no-print-directory $@-$$check; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "$@: $$passed passed, $$failed failed"; \
@@ -160,6 +162,59 @@ handoff-check-sdc:
 	  --sdc $(CHECK_SDC_DIR)/$(DESIGN)_$(mode).sdc --standalone $(HANDOFF_WORK)/check_sdc_$(mode).log \
 	  --project $(HANDOFF_WORK)/check_sdc_$(mode)_project.log --standalone-ports $(HANDOFF_WORK)/sdc_ports_$(mode).tsv \
 	  --project-ports $(HANDOFF_WORK)/sdc_ports_$(mode)_project.tsv)
+
+# each check on a damaged copy of its view must fail with its own message
+HANDOFF_SELFTEST ?= $(BUILD)/handoff-selftest
+comma := ,
+expect_handoff_failure = python3 scripts/expect_verdict.py --name $@ --check 'handoff-check $(1)' --reason '$(2)' \
+  --log $(HANDOFF_SELFTEST)/$(1)/check.log -- $(MAKE) -s --no-print-directory handoff-check-$(1) \
+  HANDOFF_WORK=$(HANDOFF_SELFTEST)/$(1)
+
+handoff-check-selftest-gds:
+	@mkdir -p $(HANDOFF_SELFTEST)/gds
+	@$(PYTHON_EXE) scripts/damage_view.py gds --cell BUFx2_ASAP7_75t_R $(HANDOFF_DIR)/$(DESIGN).gds \
+	  $(HANDOFF_SELFTEST)/gds/$(DESIGN).gds
+	@$(call expect_handoff_failure,gds,BUFx2_ASAP7_75t_R is placed but not defined) \
+	  CHECK_GDS=$(HANDOFF_SELFTEST)/gds/$(DESIGN).gds
+
+# moved along its own edge, where only the comparison with the layout sees it
+handoff-check-selftest-lef:
+	@mkdir -p $(HANDOFF_SELFTEST)/lef
+	@python3 scripts/damage_view.py lef --pin 'in_tdata[5]' --dy -0.96 $(HANDOFF_DIR)/$(DESIGN).lef \
+	  $(HANDOFF_SELFTEST)/lef/$(DESIGN).lef
+	@$(call expect_handoff_failure,lef,FAIL: in_tdata\[5\] at .*103\.920) CHECK_LEF=$(HANDOFF_SELFTEST)/lef/$(DESIGN).lef
+
+# one input buffer moved to the next bit, with every instance in place
+handoff-check-selftest-netlist:
+	@mkdir -p $(HANDOFF_SELFTEST)/netlist
+	@python3 scripts/mutate_file.py --pattern '\(in_tdata\[5\]\)' --replacement '(in_tdata[6])' \
+	  $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_SELFTEST)/netlist/$(DESIGN).v
+	@$(call expect_handoff_failure,netlist,is on in_tdata\[6\]$(comma) in the layout on in_tdata\[5\]) \
+	  CHECK_NETLIST=$(HANDOFF_SELFTEST)/netlist/$(DESIGN).v
+
+handoff-check-selftest-spef:
+	@mkdir -p $(HANDOFF_SELFTEST)/spef
+	@python3 scripts/damage_view.py spef --net 'in_tdata[5]' $(HANDOFF_DIR)/$(DESIGN)_FF.spef \
+	  $(HANDOFF_SELFTEST)/spef/$(DESIGN)_FF.spef
+	@$(call expect_handoff_failure,spef,in_tdata\[5\] has loads and no parasitics) \
+	  CHECK_SPEF_FF=$(HANDOFF_SELFTEST)/spef/$(DESIGN)_FF.spef
+
+# a hold check of the FF abstract 10 ps later, five times the limit
+handoff-check-selftest-timing:
+	@mkdir -p $(HANDOFF_SELFTEST)/timing
+	@python3 scripts/damage_view.py liberty --pin 'in_tdata[5]' --timing-type hold_rising --shift 10 \
+	  $(HANDOFF_DIR)/$(DESIGN)_FF.lib $(HANDOFF_SELFTEST)/timing/$(DESIGN)_FF.lib
+	@$(call expect_handoff_failure,timing,^FF in_tdata\[5\] hold: ) \
+	  CHECK_LIBERTY_FF=$(HANDOFF_SELFTEST)/timing/$(DESIGN)_FF.lib
+
+# the func file without the load of one output, which moves neither worst nor total slack; the other modes are
+# left out to save time
+handoff-check-selftest-sdc:
+	@mkdir -p $(HANDOFF_SELFTEST)/sdc
+	@python3 scripts/mutate_file.py --pattern '^set_load -pin_load \S+ \[get_ports \{out_tdata\[3\]\}\]\n' --replacement '' \
+	  $(HANDOFF_DIR)/$(DESIGN)_func.sdc $(HANDOFF_SELFTEST)/sdc/$(DESIGN)_func.sdc
+	@$(call expect_handoff_failure,sdc,^func: port slack differs \(1 of [0-9]+\): out_tdata\[3\]) \
+	  CHECK_SDC_DIR=$(HANDOFF_SELFTEST)/sdc HANDOFF_MODES=func
 
 # a second layout of the same top, ports and constraints, with views and checks of its own
 ECO1_HANDOFF := HANDOFF_STAGE=$(BUILD)/eco1/final HANDOFF_DIR=$(BUILD)/handoff-eco1 HANDOFF_WORK=$(BUILD)/handoff-eco1-work
