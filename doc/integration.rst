@@ -36,9 +36,56 @@ cells, which the writer would otherwise count into every arc. Their arcs carry n
 parent applies its own. The kit's extraction rules hold one model, so the SS and FF parasitics are the same
 file content, as they are in the block's sign-off. The port budgets of each standalone SDC name a reference pin
 inside the block, the register nearest the mean clock arrival, which a parent that reads only the abstract
-does not see. ``make handoff-check`` reads every view back once, places the block from its abstract in an
-empty parent, and compares the SS abstract with flat timing on every stream port; the run record of the
-release gives the comparison.
+does not see.
+
+``make handoff-check`` reads every view back once and compares it with the layout that it came from. ``make
+handoff-check-selftest`` gives each check a damaged copy of its view in ``build/handoff-selftest/`` and passes
+only if the check fails on it with the expected message.
+
+======= ================================================================ ==============================================
+Check   Comparison                                                       Damage that must fail it
+======= ================================================================ ==============================================
+gds     one top cell, of the abstract's size, and every cell that it     ``BUFx2_ASAP7_75t_R`` placed but not defined
+        places defined and holding shapes, except the fakerams
+lef     every signal pin on its edge and at the layout's place, supply   ``in_tdata[5]`` moved 0.96 um along its edge
+        pins on M8 and M9, obstructions on M1 to M7, and the block
+        placed in an empty parent with access to every pin
+netlist instance counts against the layout's DEF, with and without the   the input buffer of ``in_tdata[5]`` connected
+        physical cells, and every signal connection as in the layout     to ``in_tdata[6]``
+        database
+spef    parasitics on every net with loads, at both corners              the FF parasitics of ``in_tdata[5]`` dropped
+timing  the abstract in an empty parent against flat timing, port by     the FF hold check of ``in_tdata[5]`` 10 ps
+        port                                                             later
+sdc     each standalone file read without messages, with the worst and   the ``func`` file without the load of
+        total slack and the slack of every port that the project's       ``out_tdata[3]``
+        constraints give, in each mode
+======= ================================================================ ==============================================
+
+The timing check loads one corner in each session, with the flat netlist and that corner's SPEF and libraries
+on one side and the abstract on the other. It compares the worst setup and hold slack of every stream and
+register port at SS, and the worst hold slack at FF, where the parent closes hold on the FF abstract. The
+abstract must agree with flat timing within 3 ps at SS and within 2 ps at FF, a quarter of the 8 ps hold
+uncertainty. Both sides drop the reference pins and driving cells of the port budgets, so the slacks count
+from the clock at the pin and compare the two models only. For release 1.0 the abstracts differ from flat
+timing by at most 0.68 ps at SS and 0.22 ps in hold at FF (run 2026-12-21-handoff-2).
+
+The views of another layout with the same top, ports and constraints are built from its stage folder into
+folders of their own, for example ``make handoff HANDOFF_STAGE=build/eco1/final HANDOFF_DIR=build/handoff-eco1
+HANDOFF_WORK=build/handoff-eco1-work`` and ``make handoff-check`` with the same settings. ``make handoff-eco1``
+and ``make handoff-check-eco1`` do exactly that for the functional ECO and leave release 1.0's views alone. That
+layout did not exist when the targets were written, so neither has run on it.
+
+The checks leave these open:
+
+- The abstract is compared at the loads of the block's constraints and with no driving cell, so each arc is
+  checked at one point of its tables. FF setup and the scan, reset and test ports are not compared.
+- The GDS check finds missing and empty cells, not wrong shapes, since nothing compares the GDS with the
+  layout database.
+- The SDC check sees a lost exception only where it changes the worst or total slack or the slack of a port.
+- The scan chain description is not read back.
+- The self-test damages named ports and cells of this design (``in_tdata[5]``, ``out_tdata[3]``,
+  ``BUFx2_ASAP7_75t_R``), and fails at the damage step on a layout without them.
+- No CI step runs the hand-off checks or their self-test.
 
 Clocks
 ------

@@ -201,6 +201,8 @@ cycle.
 
 No chain ends on the first stage of a synchronizer. The order of the flip-flops follows their placement and
 changes with every layout, so patterns must be made from the scan chain description of the same layout.
+``make handoff-eco1`` writes the description of the functional ECO with that layout's views, in
+``build/handoff-eco1/``.
 
 Scan chain description
 ~~~~~~~~~~~~~~~~~~~~~~

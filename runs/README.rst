@@ -18,8 +18,10 @@ Run                        Stage        Cells         WNS (ps) TNS (ps)  Hold (p
 2026-12-21-closure         sign-off     99,667        +0.9     0         +7.7       1          n/r   157,068
 2026-12-21-signoff-3       sign-off     99,667        +0.9     0         +7.7       1          0     157,068
 2026-12-21-release         sign-off     99,667        +0.9     0         +7.7       1          0     157,068
+2026-12-21-handoff-2       hand-off     99,667        +0.4     0         +5.3       n/r        n/r   157,068
 ========================== ============ ============= ======== ========= ========== ========== ===== ===========
 
 n/a: the stage has no such figure yet. n/r: not recorded for that run. The sign-off row's timing is
 sign-off's own, extracted, and its DRC count is the kit deck's markers in the sampled windows; the other
-rows give the flow's estimates and the router's violations. Area is the core.
+rows give the flow's estimates and the router's violations, the hand-off row those of its standalone SDC
+with the flow's extraction. Area is the core.

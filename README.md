@@ -59,16 +59,21 @@ Known weaknesses, each in its run record:
 - The rtl check proves 12,145 of 13,529 register next states of the synthesized netlist against the RTL, and
   holds the rest to 20,000 random cycles. DRC samples 330 of 1,650 windows, and LVS traces metal to pins without
   device extraction, because the kit has no LVS deck.
-- The hand-off checks were seen to fail on broken views by hand, through their `CHECK_*` variables; no target
-  repeats that. The exception report lists the constraints' exceptions in its own script, so it must follow the
-  constraints by hand.
+- The hand-off checks leave the scan chain description and the shapes of the GDS unchecked, and compare each arc
+  of the timing abstracts at one load only; the integration notes list what they leave open (run
+  2026-12-21-handoff-2). The exception report lists the constraints' exceptions in its own script, so it must
+  follow the constraints by hand.
 
 ## Hand-off views
 
 `make handoff` builds every view of the final layout into `build/handoff/` (GDS, LEF abstract, Liberty timing
 abstracts at SS and FF for `func`, the netlist with and without physical cells, SPEF per corner, one
-standalone SDC per mode, and the scan chain description), and `make handoff-check` reads each back once. The
-integration notes describe them, and run 2026-12-21-handoff records the views of the signed-off layout.
+standalone SDC per mode, and the scan chain description), and `make handoff-check` reads each back once and
+compares it with the layout, the SS and FF abstracts with flat timing among them. `make handoff-check-selftest`
+runs each check on a damaged copy of its view and passes only if the check fails. `make handoff-eco1` and
+`make handoff-check-eco1` do the same for the functional ECO in `build/eco1/final/`, in folders of its own. The
+integration notes describe the views and checks, run 2026-12-21-handoff records the views of the signed-off
+layout, and run 2026-12-21-handoff-2 the comparison at both corners and the self-test.
 
 ## Using the repository
 
@@ -82,6 +87,8 @@ Every command of the team tools, with its options, is in tools/.
 | `make final` | synthesis and layout to `build/final/iwate_bf.gds`, the netlist, DEF and picture; each stage saves `build/STAGE/iwate_bf.odb` and `.def` |
 | `make signoff` | the final layout, the whole sign-off, then the project's own checks (`SIGNOFF_OPTIONS=--record` writes runs/signoff.csv) |
 | `make handoff`, `make handoff-check` | the hand-off views of the final layout, and their read-back checks |
+| `make handoff-check-selftest` | each read-back check on a damaged view, where it must fail |
+| `make handoff-eco1`, `make handoff-check-eco1` | the same views and checks for the layout in `build/eco1/final/` |
 | `make checks` | the project's own checks of targets that sign-off does not measure |
 | `make reports` | timing of the placed design in each mode at both corners |
 | `make exception-reports` | endpoints and hidden slack of each timing exception in each mode, on the final layout |
