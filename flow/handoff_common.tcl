@@ -1,6 +1,7 @@
 source flow/setup.tcl
 
 set handoff $::env(HANDOFF_DIR)
+set handoff_database $::env(HANDOFF_STAGE)/$design.odb
 set corner_name [dict create SS slow FF fast]
 
 proc read_physical_views {} {
@@ -42,24 +43,28 @@ proc write_commands {file commands} {
   close $channel
 }
 
-# stream ports by direction
-proc port_sides {} {
+# ports by direction, the stream and register ports or every port but the clocks
+proc port_sides {which} {
   set inputs {}
   set outputs {}
   foreach port [get_ports *] {
     set name [get_full_name $port]
-    if {[regexp {^(in_t(valid|data|last|user)|out_tready)} $name]} {
+    if {$which eq "every"} {
+      if {$name ni {clk reg_clk}} {
+        lappend [expr {[get_property $port direction] eq "input" ? "inputs" : "outputs"}] $name
+      }
+    } elseif {[regexp {^(in_t(valid|data|last|user)|out_tready|reg_(req|we|addr|wdata))} $name]} {
       lappend inputs $name
-    } elseif {[regexp {^(out_t(valid|data|last|user)|in_tready)} $name]} {
+    } elseif {[regexp {^(out_t(valid|data|last|user)|in_tready|reg_(ack|rdata))} $name]} {
       lappend outputs $name
     }
   }
   return [list [lsort -dictionary $inputs] [lsort -dictionary $outputs]]
 }
 
-# worst setup and hold slack of each stream port, in ps
-proc write_port_slacks {file} {
-  lassign [port_sides] inputs outputs
+# worst setup and hold slack of each port, in ps
+proc write_port_slacks {file which} {
+  lassign [port_sides $which] inputs outputs
   set channel [open $file w]
   foreach {direction names} [list from $inputs to $outputs] {
     foreach name $names {
@@ -78,4 +83,20 @@ proc write_port_slacks {file} {
     }
   }
   close $channel
+}
+
+# signal connections of every instance pin, as {instance pin net} lines
+proc connections {} {
+  set lines {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      lappend lines [list $name [[$iterm getMTerm] getName] [$net getName]]
+    }
+  }
+  return $lines
 }

@@ -74,21 +74,29 @@ def check_gds(args):
             reasons.append(f"{args.top} spans {box.width():.2f} x {box.height():.2f} um, the abstract {size[0]} x {size[1]}")
         if top.child_instances() == 0:
             reasons.append(f"{args.top} has no instances")
+        for index in top.called_cells():
+            cell = layout.cell(index)
+            if re.fullmatch(args.allow_empty, cell.name):
+                continue
+            if cell.is_ghost_cell():
+                reasons.append(f"{cell.name} is placed but not defined")
+            elif cell.is_empty():
+                reasons.append(f"{cell.name} is empty")
     if reasons:
         fail("gds", reasons)
     print(f"handoff-check gds: PASS {args.top} {box.width():.2f} x {box.height():.2f} um, "
           f"{top.child_instances()} instances, {layout.cells()} cells")
 
 
-def port_slacks(path):
+def port_slacks(path, name="timing"):
     slacks = {}
-    for line in read(path, "timing"):
+    for line in read(path, name):
         fields = line.split("\t")
         if len(fields) != 3:
-            fail("timing", [f"{path}: unparsed line {line!r}"])
+            fail(name, [f"{path}: unparsed line {line!r}"])
         slacks[fields[0]] = fields[1:]
     if not slacks:
-        fail("timing", [f"{path} holds no ports"])
+        fail(name, [f"{path} holds no ports"])
     return slacks
 
 
@@ -97,39 +105,48 @@ def group_of(port):
 
 
 def check_ports(args):
-    flat = port_slacks(args.flat)
-    block = port_slacks(args.block)
-    reasons = [f"{port} is timed flat only" for port in flat if port not in block]
-    reasons += [f"{port} is timed in the parent only" for port in block if port not in flat]
+    if not (len(args.corner) == len(args.flat) == len(args.block) == len(args.checks) == len(args.limit)):
+        fail("timing", ["each corner needs both tables, its checks and its limit"])
+    reasons = []
     groups = {}
-    for port in sorted(set(flat) & set(block)):
-        for index, side in enumerate(("setup", "hold")):
-            values = (flat[port][index], block[port][index])
-            if "none" in values:
-                if values[0] != values[1]:
-                    reasons.append(f"{port} {side}: flat {values[0]}, abstract {values[1]}")
-                continue
-            flat_slack, block_slack = map(float, values)
-            difference = block_slack - flat_slack
-            if abs(difference) > args.limit:
-                reasons.append(f"{port} {side}: flat {flat_slack:.2f} ps, abstract {block_slack:.2f} ps")
-            entry = groups.setdefault((group_of(port), side), [0, None, None, 0.0])
-            entry[0] += 1
-            entry[1] = flat_slack if entry[1] is None else min(entry[1], flat_slack)
-            entry[2] = block_slack if entry[2] is None else min(entry[2], block_slack)
-            entry[3] = max(entry[3], abs(difference), key=abs)
-    rows = ["| Ports | Check | Count | Flat worst (ps) | Abstract worst (ps) | Largest difference (ps) |",
-            "|---|---|---|---|---|---|"]
-    for (group, side), (count, flat_worst, block_worst, largest) in sorted(groups.items()):
-        rows.append(f"| {group} | {side} | {count} | {flat_worst:.2f} | {block_worst:.2f} | {largest:.2f} |")
+    for corner, flat_path, block_path, checks, limit in zip(args.corner, args.flat, args.block, args.checks,
+                                                            args.limit):
+        flat = port_slacks(flat_path)
+        block = port_slacks(block_path)
+        reasons += [f"{corner}: {port} is timed flat only" for port in flat if port not in block]
+        reasons += [f"{corner}: {port} is timed in the parent only" for port in block if port not in flat]
+        for port in sorted(set(flat) & set(block)):
+            for index, side in enumerate(("setup", "hold")):
+                if side not in checks.split(","):
+                    continue
+                values = (flat[port][index], block[port][index])
+                if "none" in values:
+                    if values[0] != values[1]:
+                        reasons.append(f"{corner} {port} {side}: flat {values[0]}, abstract {values[1]}")
+                    continue
+                flat_slack, block_slack = map(float, values)
+                difference = block_slack - flat_slack
+                if abs(difference) > limit:
+                    reasons.append(f"{corner} {port} {side}: flat {flat_slack:.2f} ps, abstract {block_slack:.2f} ps")
+                entry = groups.setdefault((corner, group_of(port), side), [0, None, None, 0.0])
+                entry[0] += 1
+                entry[1] = flat_slack if entry[1] is None else min(entry[1], flat_slack)
+                entry[2] = block_slack if entry[2] is None else min(entry[2], block_slack)
+                entry[3] = max(entry[3], difference, key=abs)
+        if not any(key[0] == corner for key in groups):
+            reasons.append(f"{corner}: no port has a timed path on both sides")
+    rows = ["| Corner | Ports | Check | Count | Flat worst (ps) | Abstract worst (ps) | Largest difference (ps) |",
+            "|---|---|---|---|---|---|---|"]
+    for (corner, group, side), (count, flat_worst, block_worst, largest) in groups.items():
+        rows.append(f"| {corner} | {group} | {side} | {count} | {flat_worst:.2f} | {block_worst:.2f} | {largest:.2f} |")
     with open(args.table, "w") as out:
         out.write("\n".join(rows) + "\n")
     print("\n".join(rows))
-    if not groups:
-        reasons.append("no port has a timed path on both sides")
     if reasons:
         fail("timing", reasons)
-    print(f"handoff-check timing: PASS every stream port within {args.limit} ps, table in {args.table}")
+    limits = ", ".join(f"{corner} {checks.replace(',', ' and ')} within {limit} ps"
+                       for corner, checks, limit in zip(args.corner, args.checks, args.limit))
+    print(f"handoff-check timing: PASS every port, {limits}, table in {args.table}")
 
 
 def slack_figures(lines):
@@ -137,10 +154,11 @@ def slack_figures(lines):
 
 
 def check_sdc(args):
-    if not (len(args.mode) == len(args.sdc) == len(args.standalone) == len(args.project)):
-        fail("sdc", ["each mode needs its file and both logs"])
+    files = (args.mode, args.sdc, args.standalone, args.project, args.standalone_ports, args.project_ports)
+    if len(set(map(len, files))) != 1:
+        fail("sdc", ["each mode needs its file, both logs and both port tables"])
     reasons = []
-    for mode, sdc, standalone, project in zip(args.mode, args.sdc, args.standalone, args.project):
+    for mode, sdc, standalone, project, standalone_ports, project_ports in zip(*files):
         for number, line in enumerate(read(sdc, "sdc"), 1):
             if re.match(r"\s*(source|read_sdc|include)\b", line) or re.search(r"at_mean_arrival|\$::?env|/opt/", line):
                 reasons.append(f"{sdc}:{number} reaches outside the file: {line.strip()}")
@@ -151,8 +169,15 @@ def check_sdc(args):
             reasons.append(f"{mode}: slack figures missing ({len(ours)} standalone, {len(theirs)} project)")
         elif ours != theirs:
             reasons.append(f"{mode}: standalone {ours} against project {theirs}")
-        else:
-            print(f"{mode}: " + "; ".join(line[len("figures: "):] for line in ours))
+        our_ports, their_ports = port_slacks(standalone_ports, "sdc"), port_slacks(project_ports, "sdc")
+        differing = [f"{port} setup/hold {'/'.join(our_ports.get(port, ['-']))}, project "
+                     f"{'/'.join(their_ports.get(port, ['-']))} ps"
+                     for port in sorted(set(our_ports) | set(their_ports)) if our_ports.get(port) != their_ports.get(port)]
+        if differing:
+            reasons.append(f"{mode}: port slack differs ({len(differing)} of {len(their_ports)}): "
+                           + "; ".join(differing[:5]))
+        if ours == theirs and not differing:
+            print(f"{mode}: " + "; ".join(line[len("figures: "):] for line in ours) + f"; {len(our_ports)} ports alike")
     if reasons:
         fail("sdc", reasons)
     print(f"handoff-check sdc: PASS {len(args.mode)} modes read clean with the project's slacks")
@@ -169,13 +194,14 @@ def main():
     gds.add_argument("--gds", required=True)
     gds.add_argument("--lef", required=True)
     gds.add_argument("--top", required=True)
+    gds.add_argument("--allow-empty", default="", help="cells that may be empty or undefined, as a pattern")
     ports = commands.add_parser("ports")
-    ports.add_argument("--flat", required=True)
-    ports.add_argument("--block", required=True)
-    ports.add_argument("--limit", type=float, required=True)
+    for option in ("--corner", "--flat", "--block", "--checks"):
+        ports.add_argument(option, action="append", required=True)
+    ports.add_argument("--limit", type=float, action="append", required=True)
     ports.add_argument("--table", required=True)
     sdc = commands.add_parser("sdc")
-    for option in ("--mode", "--sdc", "--standalone", "--project"):
+    for option in ("--mode", "--sdc", "--standalone", "--project", "--standalone-ports", "--project-ports"):
         sdc.add_argument(option, action="append", required=True)
     args = parser.parse_args()
     {"log": check_log, "gds": check_gds, "ports": check_ports, "sdc": check_sdc}[args.command](args)
