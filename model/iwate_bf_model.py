@@ -405,6 +405,80 @@ def beat_hex(beat):
     return format(data | (last << 64) | (user << 65), "019x")
 
 
+# memory test march
+
+MARCH_WORDS = 2048
+BACKGROUND_OPERATIONS = 10 * MARCH_WORDS
+MARCH_FIRST_COUNT = 5
+FAIL_ROUND_TRIP = 5
+
+# macro number to (depth, width): echo, reference, delay, fft, ifft
+BIST_MACROS = [(2048, 39)] * 16 + [(256, 256)] * 8 + [(256, 64)] * 8 + [(128, 64)] * 8
+
+# march c-, each element as (descending, its operations as (write, value))
+MARCH_ELEMENTS = (
+    (False, ((True, 0),)),
+    (False, ((False, 0), (True, 1))),
+    (False, ((False, 1), (True, 0))),
+    (True, ((False, 0), (True, 1))),
+    (True, ((False, 1), (True, 0))),
+    (False, ((False, 0),)),
+)
+
+
+def march_operations():
+    operations = []
+    for background in range(2):
+        for element, (descending, steps) in enumerate(MARCH_ELEMENTS):
+            addresses = range(MARCH_WORDS - 1, -1, -1) if descending else range(MARCH_WORDS)
+            for address in addresses:
+                for write, value in steps:
+                    operations.append((background, element, address, write, value))
+    return operations
+
+
+def march_pattern(background, value, address, width):
+    word = 0
+    for bit in range(width):
+        word |= (value ^ (background & ((bit + address) & 1))) << bit
+    return word
+
+
+def march_decode(index):
+    background, step = divmod(index, BACKGROUND_OPERATIONS)
+    if step < MARCH_WORDS:
+        return background, 0, step, True
+    element, offset = divmod(step - MARCH_WORDS, 2 * MARCH_WORDS)
+    element += 1
+    if element == 5:
+        return background, element, offset, False
+    word = offset >> 1
+    address = MARCH_WORDS - 1 - word if element in (3, 4) else word
+    return background, element, address, offset & 1 == 1
+
+
+# the flag of operation n is first set while the cycle count reads n + 10
+def failing_operation(count):
+    return count - MARCH_FIRST_COUNT - FAIL_ROUND_TRIP
+
+
+def first_fail_word(macro, background, element, address):
+    return (1 << 31) | (macro << 24) | (background << 20) | (element << 17) | address
+
+
+def march_first_failure(depth, width, stuck_bit, stuck_value):
+    memory = [0] * depth
+    for index, (background, _, address, write, value) in enumerate(march_operations()):
+        if address >= depth:
+            continue
+        pattern = march_pattern(background, value, address, width)
+        if write:
+            memory[address] = (pattern & ~(1 << stuck_bit)) | (stuck_value << stuck_bit)
+        elif memory[address] != pattern:
+            return index
+    return None
+
+
 # stream behaviour of the whole block
 
 # the testbench gives a run command for every shot, so the model forms a shot as soon as it is

@@ -325,3 +325,68 @@ def test_cases_are_current(tmp_path):
         assert meta[0] == len((cases / name / "stream.hex").read_text().split())
         assert meta[1] == len((cases / name / "expected.hex").read_text().split())
         assert meta[1] == 256 * len(model.line_list(meta[4], meta[5]))
+
+
+# memory test march
+
+def test_march_length():
+    operations = model.march_operations()
+    assert len(operations) == 2 * model.BACKGROUND_OPERATIONS == 40960
+    assert sum(1 for operation in operations if not operation[3]) == 2 * 5 * model.MARCH_WORDS
+
+
+def test_march_decode_of_every_operation():
+    for index, (background, element, address, write, _) in enumerate(model.march_operations()):
+        assert model.march_decode(index) == (background, element, address, write), index
+
+
+@pytest.mark.parametrize("depth", [128, 256, 2048])
+def test_march_decode_of_every_read(depth):
+    reads = 0
+    for index, (background, element, address, write, _) in enumerate(model.march_operations()):
+        if write or address >= depth:
+            continue
+        # issued at count index + 5, flag set five edges later
+        count = index + 10
+        decoded = model.march_decode(model.failing_operation(count))
+        assert decoded == (background, element, address, False), count
+        reads += 1
+    assert reads == 2 * 5 * depth
+
+
+def test_round_trip_error_is_caught():
+    operations = model.march_operations()
+    reads = [index for index, operation in enumerate(operations) if not operation[3]]
+    early = [index for index in reads if model.march_decode(index - 1)[:3] != operations[index][:3]]
+    late = [index for index in reads if model.march_decode(index + 1)[:3] != operations[index][:3]]
+    assert early == reads
+
+    # one cycle late lands on the write of the same word in elements 1 to 4
+    assert {operations[index][1] for index in late} == {5}
+    assert all(model.march_decode(index + 1)[3] for index in reads if operations[index][1] != 5)
+
+
+def test_pattern():
+    assert model.march_pattern(0, 1, 7, 39) == (1 << 39) - 1
+    assert model.march_pattern(1, 0, 0, 8) == 0b10101010
+    assert model.march_pattern(1, 0, 1, 8) == 0b01010101
+    assert model.march_pattern(1, 1, 1, 8) == 0b10101010
+
+
+@pytest.mark.parametrize("depth, width", sorted(set(model.BIST_MACROS)))
+def test_stuck_bit_first_failure(depth, width):
+    assert model.march_decode(model.march_first_failure(depth, width, 5, 1)) == (0, 1, 0, False)
+    assert model.march_decode(model.march_first_failure(depth, width, 0, 0)) == (0, 2, 0, False)
+
+
+def test_first_fail_records():
+    index = model.march_first_failure(2048, 39, 5, 1)
+    assert model.first_fail_word(11, *model.march_decode(index)[:3]) == 0x8B020000
+
+    # every macro fails in the same read, and the lowest number is recorded
+    first = min((model.march_first_failure(depth, width, 0, 0), macro)
+                for macro, (depth, width) in enumerate(model.BIST_MACROS))
+    assert first == (6144, 0)
+    assert model.first_fail_word(0, *model.march_decode(first[0])[:3]) == 0x80040000
+
+    assert model.first_fail_word(39, 1, 5, 2047) == 0xA71A07FF
