@@ -114,7 +114,7 @@ the block lowers ``reg_ack``. ``reg_ack`` stays low while the register domain is
 ======= ================= ====== ===================================================================================
 Address Name              Access Fields
 ======= ================= ====== ===================================================================================
-0x0000  ID                RO     0x1BF00000 + C
+0x0000  ID                RO     0x1BF00000 + 0x100 x revision + C (0x1BF00102 at C = 2 in release 1.1)
 0x0004  COMMAND           WO     bit 0 run, bit 1 BIST start, bit 2 clear counters, bit 3 clear command_refused
 0x0008  STATUS            RO     bit 0 core_ready, 1 run_pending, 2 form_busy, 3 bist_busy, 4 bist_done,
                                  5 delays_valid, 6 shot_open, 7 shot_complete, 8 command_refused, 9 config_pending
@@ -132,10 +132,14 @@ Address Name              Access Fields
 0x0040  BIST_FAIL_LO      RO     fail flags of macros 0 to 31
 0x0044  BIST_FAIL_HI      RO     [7:0] fail flags of macros 32 to 39
 0x0048  BIST_CYCLES       RO     [16:0] core cycles of the last BIST run, start to done
+0x004C  BIST_FIRST_FAIL   RO     first failing read of the last BIST run, as in Memory BIST results
 ======= ================= ====== ===================================================================================
 
 The counters saturate at 65,535 and clear on reset of the core or on the clear command. Macros are numbered echo
 0 to 7 (0 to 7), ref 0 to 7 (8 to 15), delay 0 to 7 (16 to 23), fft 0 to 7 (24 to 31) and ifft 0 to 7 (32 to 39).
+
+The revision in ID bits [11:8] is 0 in release 1.0 and 1 in release 1.1. Release 1.0 has no BIST_FIRST_FAIL, and
+0x004C reads 0 there as an unknown address.
 
 The register file lives in the ``reg_clk`` domain and works while the core is in reset. Status and counters are a
 snapshot taken in the core, carried across as held data with a synchronized toggle, and renewed continuously, so
@@ -155,6 +159,32 @@ every link-up, so the core never sees a mix of old and new bits. config_pending 
 written word. The core uses the configuration it holds when a shot marker is taken, so a write during a shot
 takes effect at the next shot.
 
+Memory BIST results
+-------------------
+
+A BIST run tests all 40 macros with the March C- sequence of the specification (Memory BIST). When the run ends,
+BIST_FAIL_LO and BIST_FAIL_HI take the fail flag of every macro and BIST_FIRST_FAIL takes the first failing read.
+The three hold these values until the next run ends, so a read during a run returns the previous run's results,
+and a core reset clears them. BIST_CYCLES counts during the run and holds its final count after it.
+
+The first failing read is the earliest read of the march whose data differs from the expected pattern in any
+macro. Where several macros fail in that read, the lowest macro number is recorded. A macro of fewer than 2,048
+words skips the addresses beyond its depth, so the address always lies inside the macro named. After a run in
+which no macro failed, BIST_FIRST_FAIL reads 0.
+
+===== ========== ===================================================================
+Bits  Field      Value
+===== ========== ===================================================================
+31    valid      1 when the run found a failing read
+29:24 macro      0 to 39, numbered as in BIST_FAIL_LO and BIST_FAIL_HI
+20    background 0 solid, 1 checkerboard
+19:17 element    march element 1 to 5 (element 0 only writes)
+10:0  address    word address of the failing read in that macro
+===== ========== ===================================================================
+
+The other bits read 0. The record reaches the register side in the status snapshot, so it may be as old as
+the rest of the status.
+
 Resets
 ------
 
@@ -162,14 +192,17 @@ Resets
 Reset                            Effect
 ================================ ===============================================================================
 ``rst_n`` (core alone)           clears the core: shot state, stored flags, delays-valid, run-pending, the form
-                                 phase, FFT and inverse-FFT state, voxel output, counters and BIST results.
+                                 phase, FFT and inverse-FFT state, voxel output, counters and BIST results,
+                                 the first-failure record included.
                                  Store contents are kept but unusable until reloaded. The register file keeps
                                  its values, core_ready reads 0 until the link is up again, and status reads its
                                  reset values. After the link is up the configuration is sent again.
 ``reg_rst_n`` (register alone)   clears the register file to its reset values and the register side of every
-                                 crossing. The core carries on (a form phase in progress completes); commands
-                                 are refused until the link is up again, and the configuration defaults are then
-                                 sent.
+                                 crossing. The core carries on (a form phase or a BIST run in progress
+                                 completes); commands are refused until the link is up again, and the
+                                 configuration defaults are then sent. The core's status bits and the BIST
+                                 results read 0 until the first snapshot after the link is up, and then show
+                                 the core's values.
 both                             everything above
 ================================ ===============================================================================
 
@@ -205,5 +238,14 @@ Record after an error in the shot                 echo and reference records dis
 Delay record while delays are being loaded        stored; advances the load only if its index is the next
 out of order                                      expected one
 Echo and reference records of one shot            order free
+Core reset during a BIST run                      the run stops; the fail flags, BIST_CYCLES and
+                                                  BIST_FIRST_FAIL read 0 once the link is up again
+Register reset during a BIST run                  the run completes in the core; its fail flags and record
+                                                  are read after the link is up
+BIST start refused                                the previous run's fail flags and record stay as they were
+BIST_FIRST_FAIL read during a run                 the previous run's record, or 0 if no run has ended since
+                                                  the core reset
+Two BIST runs back to back                        the first run's record reads until the second run ends,
+                                                  then the second's (0 if it found no failure)
 Register reads and writes on the register port    one at a time by the four-phase protocol; order free
 ================================================= ===============================================================
