@@ -10,9 +10,12 @@ block's own.
 
 The block is one level, ``iwate_bf``, implemented and signed off flat on ASAP7 at 680 ps. It holds 40 SRAM macros,
 memory BIST across all of them, full scan with clock gating, and three timing modes. The ports, record formats,
-registers and the behaviour at every port are given in the interface description (doc/interface.rst). This
-document gives the function, the arithmetic, the memories, the pipeline, the test logic, the floorplan and the
-budgets, and derives the main sizes.
+registers and the behaviour at every port are given in the interface description. This document gives the
+function, the arithmetic, the memories, the pipeline, the test logic, the floorplan and the budgets, and derives
+the main sizes.
+
+Release 1.1 adds a record of the first failing read of a memory BIST run, made as a functional change on the final
+layout of release 1.0. Everything else is as in release 1.0.
 
 Parameters
 ----------
@@ -270,6 +273,75 @@ and the collar's comparator in parallel. The multiplexer select is the collar's 
 and the BIST-side ``ce_in`` is gated by ``scan_en``, so in scan shift every macro is deselected without a gate on
 the functional leg.
 
+First-failure record
+~~~~~~~~~~~~~~~~~~~~
+
+From release 1.1 the controller also records the first failing read of a run (BIST_FIRST_FAIL in the interface
+description). It watches the 40 sticky fail flags through the march and the drain. The first cycle in which any
+flag is set loads the record: the macro number from a priority encoder, which gives the lowest set flag, and the
+failing read decoded from the controller's cycle count. The record passes to its output register with the fail
+flags at the end of the drain. The settle cycles before the march clear every flag, so a flag seen from the first
+march cycle on belongs to the current run. A start clears the record, and the output register keeps the previous
+run's record until the capture.
+
+The decode rests on two properties: the march issues one operation every cycle, and every collar returns a read's
+result after the same number of cycles. A read's fail flag is set on the fifth edge after the controller issues
+the read.
+
+==== ===========================================================================
+Edge Register
+==== ===========================================================================
+1    bus register at the controller
+2    bus entry register of the unit (lane, forward FFT or inverse FFT)
+3    macro read, with the compare enable and expected pattern registered beside it
+4    partial compare register, one OR of 16 bits a part
+5    sticky fail flag
+==== ===========================================================================
+
+Every unit has exactly one bus entry register and every macro the same collar, so the round trip is 5 cycles for
+all 40 macros. The flags of one read therefore reach the OR and the priority encoder in the same cycle, and none
+needs a delay register. A change to the bus or collar pipeline must keep the round trip equal for every collar and
+change the decode with it.
+
+The cycle count (BIST_CYCLES) is loaded with 1 as the start is taken and reads 1 to 4 during the four settle
+cycles. Operation n of the run, counted from 0, is therefore issued while the count reads n + 5, and its flag is
+first set while the count reads n + 10. The failing operation is n = count - 10. Each background takes
+B = 20,480 operations, so the background is n / B rounded down, and the step s = n mod B gives the element and
+the address.
+
+======= ========== ==================== ========== ===============================================
+Element Operations Steps s              Count      Address, with o = s less the element's first step
+======= ========== ==================== ========== ===============================================
+0       w          0 to 2,047           2,048      o
+1       r, w       2,048 to 6,143       4,096      o / 2 rounded down, read at even o
+2       r, w       6,144 to 10,239      4,096      o / 2 rounded down, read at even o
+3       r, w       10,240 to 14,335     4,096      2,047 less o / 2 rounded down, read at even o
+4       r, w       14,336 to 18,431     4,096      2,047 less o / 2 rounded down, read at even o
+5       r          18,432 to 20,479     2,048      o
+======= ========== ==================== ========== ===============================================
+
+A macro of fewer than 2,048 words ignores the operations at addresses beyond its depth, but each still takes its
+cycle. The decode is then the same for every macro, and the recorded address is a word address of the macro that
+failed.
+
+If the decode took the operation after the failing read (a round trip one cycle longer than assumed), it would
+name the write of the same word in elements 1 to 4, so only a first failure in element 5 shows that error. A
+decode one cycle early names another word in every element. The reference model enumerates the march and checks
+the decode of every read at depths 128, 256 and 2,048, and its test fails on a decode one cycle early or late.
+
+The record fits the existing budgets:
+
+- The last read of the march (n = 40,959) sets its flag while the count reads 40,969. The record must be loaded
+  by the end of count 40,979 to be captured at the end of the drain (count 40,980), which leaves 10 cycles.
+- The count and the march are unchanged: 40,985 cycles from start to done, and 41,059 cycles from the command
+  write to done seen at the register port, within the limit of 45,000.
+- The record has 22 bits: valid, the macro (6 bits), the background, the element (3 bits) and the address
+  (11 bits). The controller holds it twice (the running record and its output register), the status snapshot
+  once more on ``clk``, and the register side once on ``reg_clk``, 66 ``clk`` and 22 ``reg_clk`` flip-flops.
+- The record joins the status word as bits 176 to 197, which grows from 176 to 198 bits. It crosses to
+  ``reg_clk`` in the status snapshot as held data behind the synchronized toggle, like the rest of the status,
+  so no new crossing scheme is added.
+
 Scan and clock gating
 ---------------------
 
@@ -400,3 +472,7 @@ latch and 5,012 ps out of it at FF, and the 269 endpoints from ``clk`` into ``re
 ``func`` and ``bist`` the reset pins reach only the first stages of their synchronizers, because the test-mode
 bypass is built from library cells whose select is held at 0. In the layout set, with ``test_mode`` free, they
 reach every register of their domain.
+
+The counts are those of release 1.0. Release 1.1 adds the 22 ``reg_clk`` copies of the first-failure record as
+endpoints of the exceptions between ``clk`` and ``reg_clk``, and its counts come from its run record
+(figures: runs/2026-12-21-eco1).
