@@ -60,33 +60,43 @@ Registers
 ======= ================ ====== ============================================================================
 Address Name             Access Fields used by the BIST
 ======= ================ ====== ============================================================================
+0x0000  ID               RO     [11:8] revision, 0 in release 1.0 and 1 in release 1.1
 0x0004  COMMAND          WO     bit 1 BIST start, bit 3 clear command_refused
 0x0008  STATUS           RO     bit 0 core_ready, bit 3 bist_busy, bit 4 bist_done, bit 8 command_refused
 0x0040  BIST_FAIL_LO     RO     bit n is the fail flag of macro n, for macros 0 to 31
 0x0044  BIST_FAIL_HI     RO     [7:0], bit n is the fail flag of macro 32 + n
 0x0048  BIST_CYCLES      RO     [16:0] ``clk`` cycles of the last run, start to done, counting during a run
+0x004C  BIST_FIRST_FAIL  RO     bit 31 valid, [29:24] macro, bit 20 background, [19:17] element, [10:0]
+                                word address of the first failing read (release 1.1)
 ======= ================ ====== ============================================================================
 
 A fail flag of 1 means that its macro read at least one word that differed from the pattern. Status and
 results are a snapshot from the core, which the interface description bounds in age. BIST_FAIL_LO and
 BIST_FAIL_HI keep the result of the previous run until the new run ends, and a core reset clears them.
 
+In release 1.1 BIST_FIRST_FAIL names the first read of the run that failed in any macro, by its macro, background
+(0 solid, 1 checkerboard), march element (0 to 5, in the order above) and word address in that macro. Where
+several macros fail first in the same read, it names the lowest macro number. It follows the fail flags' rules,
+reads 0 after a run without a failure, and is defined fully in the interface description (Memory BIST results).
+In release 1.0, 0x004C reads 0.
+
 Sequence
 ~~~~~~~~
 
-===== ====== ==================== =========== =========================================================
-Step  Access Address              Data        Purpose, or the value to wait for
-===== ====== ==================== =========== =========================================================
-1     write  0x0004 COMMAND       0x00000008  clear command_refused
-2     read   0x0008 STATUS                    repeat until bit 0 (core_ready) is 1 and bit 8
-                                              (command_refused) is 0
-3     write  0x0004 COMMAND       0x00000002  BIST start
-4     read   0x0008 STATUS                    repeat until bits 4:3 are 01 (running, done cleared)
-5     read   0x0008 STATUS                    repeat until bits 4:3 are 10 (done)
-6     read   0x0040 BIST_FAIL_LO              fail flags of macros 0 to 31
-7     read   0x0044 BIST_FAIL_HI              fail flags of macros 32 to 39
-8     read   0x0048 BIST_CYCLES               cycle count of the run
-===== ====== ==================== =========== =========================================================
+===== ====== ====================== =========== =========================================================
+Step  Access Address                Data        Purpose, or the value to wait for
+===== ====== ====================== =========== =========================================================
+1     write  0x0004 COMMAND         0x00000008  clear command_refused
+2     read   0x0008 STATUS                      repeat until bit 0 (core_ready) is 1 and bit 8
+                                                (command_refused) is 0
+3     write  0x0004 COMMAND         0x00000002  BIST start
+4     read   0x0008 STATUS                      repeat until bits 4:3 are 01 (running, done cleared)
+5     read   0x0008 STATUS                      repeat until bits 4:3 are 10 (done)
+6     read   0x0040 BIST_FAIL_LO                fail flags of macros 0 to 31
+7     read   0x0044 BIST_FAIL_HI                fail flags of macros 32 to 39
+8     read   0x0048 BIST_CYCLES                 cycle count of the run
+9     read   0x004C BIST_FIRST_FAIL             first failing read, release 1.1
+===== ====== ====================== =========== =========================================================
 
 Done must be seen within the specification's 45,000 ``clk`` cycles of the write of step 3. If STATUS bit 8
 (command_refused) becomes 1 at step 4, the start was refused, and the sequence starts again at step 1 once the
@@ -160,12 +170,17 @@ Register        Passing        Ref macro 3 failing   Every macro failing
 BIST_FAIL_LO    0x00000000     0x00000800            0xFFFFFFFF
 BIST_FAIL_HI    0x00000000     0x00000000            0x000000FF
 BIST_CYCLES     0x0000A019     0x0000A019            0x0000A019
+BIST_FIRST_FAIL 0x00000000     0x8B020000            0x80040000
 =============== ============== ===================== =====================
 
 BIST_CYCLES is 40,985 in every case, since the march runs to its end whatever it finds. While the march runs
 the bench reads STATUS 0x009 (core_ready and bist_busy). After the run it expects STATUS 0x111 (core_ready,
 bist_done and command_refused, with config_pending masked), because it writes a second start while the first
 runs and sees it refused.
+
+BIST_FIRST_FAIL is the release 1.1 value, which the reference model's march gives for the same faults. Ref macro 3
+is macro 11 and fails first at the read of word 0 in element 1 of the solid background. With bit 0 stuck at 0
+every macro fails first at the read of word 0 in element 2, and macro 0 is named.
 
 Scan
 ----
@@ -178,8 +193,8 @@ and the shift check of run 2026-12-21-signoff-3 saw no macro access while shifti
 Chains
 ~~~~~~
 
-Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The 13,489 flip-flops of run 2026-12-21-signoff-3, 314 of
-them on ``reg_clk``, are balanced to within one flip-flop a chain.
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. In release 1.0 the 13,489 flip-flops of run
+2026-12-21-signoff-3, 314 of them on ``reg_clk``, are balanced to within one flip-flop a chain.
 
 ========= ========== =================================================================
 Chains    Flip-flops Clocks along the chain, from ``scan_in``
@@ -189,6 +204,22 @@ Chains    Flip-flops Clocks along the chain, from ``scan_in``
 1 to 15   421        ``clk``
 16 to 31  422        ``clk``
 ========= ========== =================================================================
+
+Release 1.1 adds 88 flip-flops to the same layout, 22 of them on ``reg_clk``, for 13,577 in all and 336 on
+``reg_clk``. The 22 ``reg_clk`` copies of the first-failure record are placed at the head of chain 0, ahead of
+release 1.0's ``reg_clk`` flip-flops and its lockup latch. Chain 0's ``clk`` tail and the 66 new ``clk``
+flip-flops are then restitched to the ends of the chains, so that every chain holds 424 or 425 flip-flops.
+
+========= ========== =================================================================
+Chains    Flip-flops Clocks along the chain, from ``scan_in``, release 1.1
+========= ========== =================================================================
+0         424 or 425 ``reg_clk`` (positions 0 to 335, the record's copies at 0 to 21),
+                     the lockup latch (336), ``clk`` (337 on)
+1 to 31   424 or 425 ``clk``, nine of the 32 chains holding 425
+========= ========== =================================================================
+
+The scan chain description of the release 1.1 layout gives the length of each chain (figures:
+runs/2026-12-21-eco1).
 
 Each flip-flop inverts, so a chain with no other inversion on its path returns the bit at ``scan_out``
 inverted after an odd number of flip-flops and true after an even number. The scan chain description gives
@@ -237,7 +268,7 @@ Both clock pins take one tester clock of 10 ns with a 50% duty cycle, in phase, 
 times the two clocks as one clock, with the lockup latch between the domains. The shift budgets count from the mean
 clock arrival at the block's registers. The tester applies ``scan_in`` between 0 and 3 ns after each rising
 edge and strobes ``scan_out`` within the last 3 ns before the next rising edge. The longest chain takes 422
-rising edges to load or unload.
+rising edges to load or unload in release 1.0 and 425 in release 1.1.
 
 To enter shift:
 
