@@ -208,14 +208,15 @@ Chains    Flip-flops Clocks along the chain, from ``scan_in``
 Release 1.1 adds 88 flip-flops to the same layout, 22 of them on ``reg_clk``, for 13,577 in all and 336 on
 ``reg_clk``. The 22 ``reg_clk`` copies of the first-failure record are placed at the head of chain 0, ahead of
 release 1.0's ``reg_clk`` flip-flops and its lockup latch. Chain 0's ``clk`` tail and the 66 new ``clk``
-flip-flops are then restitched to the ends of the chains, so that every chain holds 424 or 425 flip-flops.
+flip-flops are then restitched to the ends of the other chains, so that nine chains hold 425 flip-flops and 23
+hold 424.
 
 ========= ========== =================================================================
 Chains    Flip-flops Clocks along the chain, from ``scan_in``, release 1.1
 ========= ========== =================================================================
 0         424 or 425 ``reg_clk`` (positions 0 to 335, the record's copies at 0 to 21),
                      the lockup latch (336), ``clk`` (337 on)
-1 to 31   424 or 425 ``clk``, nine of the 32 chains holding 425
+1 to 31   424 or 425 ``clk``
 ========= ========== =================================================================
 
 The scan chain description of the release 1.1 layout gives the length of each chain (figures:
