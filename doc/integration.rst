@@ -7,6 +7,22 @@ two resets, meets the port budgets below and ties off the test pins. The ports, 
 protocols are those of the interface description, and the function, floorplan and budgets are derived in the
 specification.
 
+Releases
+--------
+
+Release 1.1 adds one register to release 1.0, BIST_FIRST_FAIL at 0x004C, which records the first failing read of
+a memory BIST run, and sets the revision in bits [11:8] of ID to 1. The interface description gives both
+(Register port, Memory BIST results). The ports, the port budgets and the BIST length are unchanged.
+
+The change is made as a functional ECO on the final layout of release 1.0. The cones of the 88 new registers
+(66 on ``clk`` and 22 on ``reg_clk``) and of the 32 read-data registers are added and 175 dead gates removed. The
+new cells are legalized with every released cell locked, the new flip-flops join the nearest leaves of the
+existing clock trees, and the changed nets are routed again. The 22 ``reg_clk`` copies of the record go at the
+head of scan chain 0, ahead of its lockup latch, and the chains are rebalanced to 424 or 425 flip-flops. The
+outline, pins, supply grid, bump sites and clock trees are those of release 1.0, so these notes hold for both
+releases except where a release is named. The figures of the change come from its run record (figures:
+runs/2026-12-21-eco1).
+
 Hand-off views
 --------------
 
@@ -72,8 +88,10 @@ timing by at most 0.68 ps at SS and 0.22 ps in hold at FF (run 2026-12-21-handof
 The views of another layout with the same top, ports and constraints are built from its stage folder into
 folders of their own, for example ``make handoff HANDOFF_STAGE=build/eco1/final HANDOFF_DIR=build/handoff-eco1
 HANDOFF_WORK=build/handoff-eco1-work`` and ``make handoff-check`` with the same settings. ``make handoff-eco1``
-and ``make handoff-check-eco1`` do exactly that for the functional ECO and leave release 1.0's views alone. That
-layout did not exist when the targets were written, so neither has run on it.
+and ``make handoff-check-eco1`` do exactly that for release 1.1 and leave release 1.0's views alone. The release
+1.1 views are therefore a separate set, built from ``build/eco1/final`` into ``build/handoff-eco1/``, and its
+scan chain description belongs to that layout alone. Their check results come from the run record of the ECO
+(figures: runs/2026-12-21-eco1).
 
 The checks leave these open:
 
@@ -103,7 +121,9 @@ Clock       Period   Source                                               Pin
 In scan shift the tester drives both clock pins at 10 ns. The jitter of the clocks that the parent delivers
 must fit within the clock uncertainty of the specification's timing budgets.
 
-The block's trees measured the following in sign-off's timing of run 2026-12-21-signoff-3.
+The block's trees measured the following in sign-off's timing of release 1.0 (run 2026-12-21-signoff-3).
+Release 1.1 keeps the trees and hangs its new flip-flops on their nearest leaves (figures:
+runs/2026-12-21-eco1).
 
 ======================================= ========= =========
 Figure                                  SS        FF
@@ -261,7 +281,9 @@ Port                    Tie-off    Note
 ``reg_wdata[31:10]``    any value  not stored, since no register field is wider than 10 bits
 ======================= ========== ===================================================================
 
-The BIST and scan pin description gives the values of the test pins in each test mode.
+The BIST and scan pin description gives the values of the test pins in each test mode. Release 1.0 has chains
+of 421 and 422 flip-flops, and release 1.1 chains of 424 and 425, with the record's 22 ``reg_clk`` copies at the
+head of chain 0. Scan patterns must be made from the scan chain description of the release that is tested.
 
 Estimates and open items
 ------------------------
@@ -270,5 +292,8 @@ The fakerams have a typical timing view only, so every macro figure is an estima
 derate at every corner of the block's timing, their power is their stated figure, and the static drop assumes
 that figure for every macro at once.
 
-The block is signed off (run 2026-12-21-signoff-3), and the sign-off pending list is empty. The setup of the
+Release 1.0 is signed off (run 2026-12-21-signoff-3), and the sign-off pending list is empty. Release 1.1 has a
+sign-off configuration of its own, ``iwate_bf_eco1``, with the same limits and a frozen table that holds the
+ports, pins, outline, clock tree and placement of the released cells of release 1.0. Its result comes from the
+run record of the ECO (figures: runs/2026-12-21-eco1). The setup of the
 ``out_tready`` path keeps only 0.9 ps at SS, so the parent must hold ``out_tready`` to its 440 ps budget.
