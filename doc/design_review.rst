@@ -92,3 +92,33 @@ a random unit bench of ``bf_voxel_out`` behind ``bf_reset_sync`` and a bounded f
 the buffer count, both kept outside the repository; the formal check proved beat order to a depth of 19 cycles
 only. In ``test_mode`` both reset outputs are the raw pin, so ``out_tvalid`` can be high at the first reset edge,
 as before the change; ``test_mode`` is 0 in operation.
+
+Change 1
+--------
+
+Release 1.1 adds the first-failure record of the memory BIST as a functional ECO on the final layout of release
+1.0. The change and its ECO were reviewed in the same way, in one round, and the cases below failed on the first
+plan for it.
+
+=== ====================================================== ======== ============================================= ================================
+#   Failing case                                           Severity Fix                                           Covered by
+=== ====================================================== ======== ============================================= ================================
+18  The record's register-side copies are ``reg_clk``      high     copies on the nearest ``reg_clk`` leaf, at    ECO sign-off (``iwate_bf_eco1``)
+    flip-flops. Hung on a ``clk`` leaf they break                   the head of chain 0 ahead of the lockup       equivalence, crossings, shift
+    equivalence and add crossings. Stitched into a ``clk``          latch; chain 0's ``clk`` tail and the new     timing and frozen checks; scan
+    chain they fail scan-input hold in shift, and the               ``clk`` flip-flops restitched, so that the 32 shift simulation of every chain
+    chain description stops at the clock change. At the             chains stay within one flip-flop              on the ECO netlist
+    head of chain 0 alone they make chain 0 22 flip-flops
+    longer than the rest
+19  With the round trip corrected per macro kind after the medium   all 40 flags aligned to one read before the   bench ``mbist_fault`` with a
+    trigger, a faster kind's flags arrive a cycle early,            OR and the priority encoder; every collar has stuck bit in one macro of each
+    and two kinds failing on consecutive reads land in one          the same 5-cycle round trip, so no delay      kind and with every macro
+    cycle                                                           register is needed; one round-trip figure in  failing in the same read (macro
+                                                                    the specification (Memory BIST)               0 recorded), on the RTL and in
+                                                                                                                  sign-off's netlist simulation
+20  A delay line of the operation fields, about 15         medium   the failing read decoded from the             reference model's decode of
+    flip-flops for each cycle of round trip and about 240           controller's cycle count at the trigger, less every read at depths 128, 256
+    in all, loads the leaves of the frozen clock tree               the cycles before the first operation and the and 2,048; bench
+                                                                    round trip                                    ``mbist_fault``; ECO sign-off
+                                                                                                                  frozen check
+=== ====================================================== ======== ============================================= ================================
