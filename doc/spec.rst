@@ -304,13 +304,13 @@ needs a delay register. A change to the bus or collar pipeline must keep the rou
 change the decode with it.
 
 The cycle count (BIST_CYCLES) is loaded with 1 as the start is taken and reads 1 to 4 during the four settle
-cycles. Operation n of the run, counted from 0, is therefore issued while the count reads n + 5, and its flag is
-first set while the count reads n + 10. The failing operation is n = count - 10. Each background takes
+cycles. Operation n of the run, counted from 0, is therefore issued while the count reads n + 5, and the
+controller first sees its flag set while the count reads n + 10. The failing operation is n = count - 10. Each background takes
 B = 20,480 operations, so the background is n / B rounded down, and the step s = n mod B gives the element and
 the address.
 
 ======= ========== ==================== ========== ===============================================
-Element Operations Steps s              Count      Address, with o = s less the element's first step
+Element Order      Steps s              Length     Address, with o = s less the element's first step
 ======= ========== ==================== ========== ===============================================
 0       w          0 to 2,047           2,048      o
 1       r, w       2,048 to 6,143       4,096      o / 2 rounded down, read at even o
@@ -331,10 +331,11 @@ the decode of every read at depths 128, 256 and 2,048, and its test fails on a d
 
 The record fits the existing budgets:
 
-- The last read of the march (n = 40,959) sets its flag while the count reads 40,969. The record must be loaded
-  by the end of count 40,979 to be captured at the end of the drain (count 40,980), which leaves 10 cycles.
-- The count and the march are unchanged: 40,985 cycles from start to done, and 41,059 cycles from the command
-  write to done seen at the register port, within the limit of 45,000.
+- The controller sees the flag of the last read of the march (n = 40,959) while the count reads 40,969. The
+  record must be loaded by the end of count 40,979 to be captured at the end of the drain (count 40,980), which
+  leaves 10 cycles.
+- The record does not change the march or its count: 40,985 cycles from start to done, and 41,059 cycles from
+  the command write to done seen at the register port (run 2026-12-21-signoff-3), within the limit of 45,000.
 - The record has 22 bits: valid, the macro (6 bits), the background, the element (3 bits) and the address
   (11 bits). The controller holds it twice (the running record and its output register), the status snapshot
   once more on ``clk``, and the register side once on ``reg_clk``, 66 ``clk`` and 22 ``reg_clk`` flip-flops.
