@@ -93,15 +93,24 @@ OPENROAD ?= openroad -exit -no_splash -threads $(THREADS)
 
 final: $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).png
 
+# layout folder, output
+define merge_gds
+$(PYTHON_EXE) scripts/merge_gds.py --def $(1)/$(DESIGN).def --top $(DESIGN) --tech $(KLAYOUT_TECH) \
+  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) \
+  $(addprefix --gds ,$(CELL_GDS)) --allow-empty 'fakeram.*' -o $(2) > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+@tail -1 $(2).log
+endef
+
+define layout_image
+QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(1)/$(DESIGN).def IMAGE_FILE=$(2) $(OPENROAD) scripts/layout_image.tcl \
+  > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+endef
+
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb scripts/merge_gds.py
-	$(PYTHON_EXE) scripts/merge_gds.py --def $(BUILD)/final/$(DESIGN).def --top $(DESIGN) --tech $(KLAYOUT_TECH) \
-	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) \
-	  $(addprefix --gds ,$(CELL_GDS)) --allow-empty 'fakeram.*' -o $@ > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
-	@tail -1 $@.log
+	$(call merge_gds,$(BUILD)/final,$@)
 
 $(BUILD)/final/$(DESIGN).png: $(BUILD)/final/$(DESIGN).odb scripts/layout_image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/final/$(DESIGN).def IMAGE_FILE=$@ $(OPENROAD) scripts/layout_image.tcl \
-	  > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	$(call layout_image,$(BUILD)/final,$@)
 
 # timing of a stage in each mode, at both corners; the placed design by default
 REPORT_MODES := func bist shift

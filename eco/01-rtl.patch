@@ -14,72 +14,92 @@
    localparam int DRAIN_CYCLES = 16;
    localparam int LAST_ELEMENT = 5;
  
-+  // a read's fail flag is seen five cycles after the sequencer issues it: bus register, unit entry register,
-+  // macro, partial compare and sticky flag
-+  localparam int ROUND_TRIP = 5;
++  // a read's fail flag is registered here six cycles after the sequencer issues it: bus register, unit entry
++  // register, macro, partial compare, sticky flag and the flag register below. Every collar has the same depth,
++  // so the 40 flags of one read arrive together.
++  localparam int ROUND_TRIP = 6;
 +  localparam int MARCH_FIRST_CYCLE = BIST_SETTLE + 1;
-+  localparam int BACKGROUND_OPERATIONS = 10 * 2048;
 +
    typedef enum logic [2:0] {
      PHASE_IDLE,
      PHASE_SETTLE,
-@@ -185,6 +192,91 @@
+@@ -185,6 +192,111 @@
      end
    end
  
-+  // first failing read, decoded from the cycle count since every march cycle issues one operation
++  // first failing read, decoded from the cycle count since every march cycle issues one operation. Each
++  // background takes ten blocks of 2,048 operations: element 0, two blocks each for elements 1 to 4 (a read and a
++  // write a word), and element 5.
 +  logic [16:0] fail_operation;
++  logic [5:0]  fail_block_count;
 +  logic        fail_checker;
-+  logic [14:0] fail_step;
++  logic [3:0]  fail_block;
 +  logic [2:0]  fail_element;
-+  logic [11:0] fail_offset;
 +  logic [10:0] fail_address;
 +
 +  assign fail_operation = bist_cycles - 17'(MARCH_FIRST_CYCLE + ROUND_TRIP);
-+  assign fail_checker = fail_operation >= 17'(BACKGROUND_OPERATIONS);
-+  assign fail_step = fail_checker ? 15'(fail_operation - 17'(BACKGROUND_OPERATIONS)) : fail_operation[14:0];
++  assign fail_block_count = fail_operation[16:11];
++  assign fail_checker = fail_block_count >= 6'd10;
++  assign fail_block = fail_checker ? 4'(fail_block_count - 6'd10) : fail_block_count[3:0];
 +
 +  always_comb begin
-+    if (fail_step < 15'd2048) begin
-+      fail_element = 3'd0;
-+      fail_offset = 12'(fail_step);
-+    end else if (fail_step < 15'd6144) begin
-+      fail_element = 3'd1;
-+      fail_offset = 12'(fail_step - 15'd2048);
-+    end else if (fail_step < 15'd10240) begin
-+      fail_element = 3'd2;
-+      fail_offset = 12'(fail_step - 15'd6144);
-+    end else if (fail_step < 15'd14336) begin
-+      fail_element = 3'd3;
-+      fail_offset = 12'(fail_step - 15'd10240);
-+    end else if (fail_step < 15'd18432) begin
-+      fail_element = 3'd4;
-+      fail_offset = 12'(fail_step - 15'd14336);
++    case (fail_block)
++      4'd0: fail_element = 3'd0;
++      4'd1, 4'd2: fail_element = 3'd1;
++      4'd3, 4'd4: fail_element = 3'd2;
++      4'd5, 4'd6: fail_element = 3'd3;
++      4'd7, 4'd8: fail_element = 3'd4;
++      default: fail_element = 3'd5;
++    endcase
++  end
++
++  // elements 1 and 2 go up a word every two operations and elements 3 and 4 down
++  always_comb begin
++    case (fail_element)
++      3'd0, 3'd5: fail_address = fail_operation[10:0];
++      3'd1, 3'd2: fail_address = {~fail_block[0], fail_operation[10:1]};
++      default: fail_address = {fail_block[0], ~fail_operation[10:1]};
++    endcase
++  end
++
++  // lowest failing macro, by groups of eight; the flags come from all over the die, so they are registered
++  // before the encoder
++  localparam int GROUP = 8;
++  localparam int GROUPS = BIST_MACROS / GROUP;
++
++  logic [BIST_MACROS-1:0] fail_flags;
++  logic [GROUPS-1:0]      group_fail;
++  logic [2:0]             group_low [GROUPS];
++  logic                   fail_any;
++  logic [5:0]             fail_macro;
++
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      fail_flags <= '0;
 +    end else begin
-+      fail_element = 3'd5;
-+      fail_offset = 12'(fail_step - 15'd18432);
++      fail_flags <= bist_fail_in;
 +    end
 +  end
 +
 +  always_comb begin
-+    case (fail_element)
-+      3'd0, 3'd5: fail_address = fail_offset[10:0];
-+      3'd1, 3'd2: fail_address = fail_offset[11:1];
-+      default: fail_address = 11'd2047 - fail_offset[11:1];
-+    endcase
++    for (int group = 0; group < GROUPS; group++) begin
++      group_fail[group] = |fail_flags[group*GROUP +: GROUP];
++      group_low[group] = '0;
++      for (int bit_index = GROUP - 1; bit_index >= 0; bit_index--) begin
++        if (fail_flags[group*GROUP + bit_index]) begin
++          group_low[group] = 3'(bit_index);
++        end
++      end
++    end
 +  end
 +
-+  // lowest failing macro
-+  logic       fail_any;
-+  logic [5:0] fail_macro;
-+
-+  assign fail_any = |bist_fail_in;
++  assign fail_any = |group_fail;
 +
 +  always_comb begin
 +    fail_macro = '0;
-+    for (int macro = BIST_MACROS - 1; macro >= 0; macro--) begin
-+      if (bist_fail_in[macro]) begin
-+        fail_macro = 6'(macro);
++    for (int group = GROUPS - 1; group >= 0; group--) begin
++      if (group_fail[group]) begin
++        fail_macro = 6'(group * GROUP) + 6'(group_low[group]);
 +      end
 +    end
 +  end

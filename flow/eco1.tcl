@@ -18,6 +18,24 @@ proc find_inst {name} {
   return $inst
 }
 
+# the tree's nets are marked do-not-touch, which also bars new sinks
+proc attach {term net} {
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $term connect $net
+  $net setDoNotTouch $held
+}
+proc detach {term} {
+  set net [$term getNet]
+  if {$net eq "NULL"} {
+    return
+  }
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $term disconnect
+  $net setDoNotTouch $held
+}
+
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -33,10 +51,6 @@ proc output_net {inst pin} {
   return $net
 }
 
-proc is_fill {master} {
-  return [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]
-}
-
 # the start, cell by cell and net by net
 foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -44,31 +58,29 @@ foreach inst [$block getInsts] {
 foreach net [$block getNets] {
   set pins_before([$net getName]) [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
 }
-set fill_before {}
 foreach inst [$block getInsts] {
-  if {[is_fill [$inst getMaster]] && ![string match TAPCELL* [[$inst getMaster] getName]]} {
-    lappend fill_before [$inst getName]
+  if {[[$inst getMaster] getName] in $fill_cells} {
+    odb::dbInst_destroy $inst
   }
 }
-remove_fillers
 global_route -start_incremental
 
-# cone inputs: a released register's output, or a port behind its input buffer
+# cone inputs: a released register's or instantiated cell's output, or a port behind its input buffer
 foreach entry $eco_boundary {
   lassign $entry name kind source pin
-  if {$kind eq "register"} {
+  if {$kind eq "cell"} {
     set inst [find_inst $source]
     if {$inst eq "NULL"} {
-      error "eco: register $source is not in the layout"
+      error "eco: cell $source is not in the layout"
     }
     set net_of($name) [output_net $inst $pin]
   } else {
     set port_net [[$block findBTerm $source] getNet]
     set loads [$port_net getITerms]
-    if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
       error "eco: port $source does not enter through one buffer"
     }
-    set net_of($name) [[[lindex $loads 0] getInst] findITerm Y] getNet]
+    set net_of($name) [[[[lindex $loads 0] getInst] findITerm Y] getNet]
   }
 }
 
@@ -86,7 +98,7 @@ foreach entry $eco_cells {
   set master [[ord::get_db] findMaster $master_name]
   set inst [odb::dbInst_create $block $master $name]
   foreach {pin net} $connections {
-    [$inst findITerm $pin] connect [eco_net $net]
+    attach [$inst findITerm $pin] [eco_net $net]
   }
   lappend added $inst
 }
@@ -100,8 +112,8 @@ foreach entry $eco_new_registers {
     error "eco: $name is a $master_name, which has no scan twin"
   }
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavour] $name]
-  [$inst findITerm D] connect [eco_net $data]
-  [$inst findITerm QN] connect [eco_net $output]
+  attach [$inst findITerm D] [eco_net $data]
+  attach [$inst findITerm QN] [eco_net $output]
   set domain_of_new($inst) $clock
   lappend new_flops $inst
   lappend added $inst
@@ -117,8 +129,8 @@ foreach entry $eco_changed_registers {
   }
   set iterm [$inst findITerm D]
   lappend old_data [$iterm getNet]
-  $iterm disconnect
-  $iterm connect [eco_net $data]
+  detach $iterm
+  attach $iterm [eco_net $data]
 }
 
 # dead logic
@@ -221,14 +233,14 @@ foreach inst $added {
 
 # only the new cells move
 foreach inst [$block getInsts] {
-  if {![info exists is_new([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {![info exists is_new([$inst getName])] && [$inst getPlacementStatus] in {PLACED FIRM}} {
+    lappend locked [list $inst [$inst getPlacementStatus]]
     $inst setPlacementStatus LOCKED
-    lappend locked $inst
   }
 }
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+foreach entry $locked {
+  [lindex $entry 0] setPlacementStatus [lindex $entry 1]
 }
 check_placement
 
@@ -292,8 +304,8 @@ foreach inst $new_flops {
       break
     }
   }
-  [$inst findITerm CLK] connect $leaf
-  [$inst findITerm SE] connect $enable
+  attach [$inst findITerm CLK] $leaf
+  attach [$inst findITerm SE] $enable
   set domain_of($inst) $domain_of_new($inst)
   lappend leaves $leaf
 }
@@ -356,37 +368,42 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     if {$kind eq "port"} {
       break
     }
+    set original_previous($element) [lindex $elements end]
     lappend elements $element
     set net [element_output $element]
   }
   set chains($chain) $elements
+  set original_last($chain) [lindex $elements end]
 }
 
-# the path from a chain's last element to its scan output: the first cell on it, or the port itself
+# the scan output path from a chain's last element: the input of the first cell that serves only the port, or
+# the port itself; repair buffers next to the flop may also drive functional loads, and those stay
 proc output_feed {chain} {
-  set net [element_output [lindex $::chains($chain) end]]
-  foreach sink [scan_sinks_first $net] {
-    return $sink
-  }
-  error "eco: chain $chain has no path to its scan output"
-}
-proc scan_sinks_first {net} {
-  set found {}
-  foreach bterm [$net getBTerms] {
-    if {[string match {scan_out\[*} [$bterm getName]]} {
-      lappend found $bterm
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [passes_through [[[$iterm getInst] getMaster] getName]]} {
-      foreach sink [scan_sinks [first_output [$iterm getInst]]] {
-        if {[lindex $sink 0] eq "port"} {
-          lappend found $iterm
-        }
+  set port [$::block findBTerm "scan_out\[$chain\]"]
+  set feed $port
+  set net [$port getNet]
+  set last_net [element_output [lindex $::chains($chain) end]]
+  while {$net ne $last_net} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
       }
     }
+    if {$driver eq "" || ![passes_through [[$driver getMaster] getName]]} {
+      error "eco: scan_out\[$chain\] is not reached from [[lindex $::chains($chain) end] getName] through buffers"
+    }
+    set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+    if {$loads + [llength [$net getBTerms]] > 1} {
+      break
+    }
+    set feed [$driver findITerm A]
+    set net [$feed getNet]
   }
-  return $found
+  if {$net ne $last_net && $feed eq $port} {
+    error "eco: scan_out\[$chain\] shares its net with other loads"
+  }
+  return $feed
 }
 
 proc flop_count {elements} {
@@ -439,8 +456,8 @@ set base [expr {$total / $scan_chains}]
 set longer [expr {$total % $scan_chains}]
 set target(0) [expr {$base + ($longer > 0)}]
 set spare [expr {$longer - ($longer > 0)}]
-for {set chain $scan_chains - 1} {$chain > 0} {incr chain -1} {
-  set target($chain) [expr {$base + ($spare > 0 && [flop_count $chains($chain)] > $base - 1 ? 1 : 0)}]
+for {set chain [expr {$scan_chains - 1}]} {$chain > 0} {incr chain -1} {
+  set target($chain) [expr {$base + ($spare > 0 ? 1 : 0)}]
   if {$target($chain) > $base} {
     incr spare -1
   }
@@ -450,7 +467,7 @@ if {$spare} {
 }
 
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set entry($chain) [[scan_input [lindex $chains($chain) 0]] getNet]
+  set chain_entry($chain) [[scan_input [lindex $chains($chain) 0]] getNet]
 }
 set head [lsort -command {apply {{a b} {
   expr {[lindex [centre $a] 0] < [lindex [centre $b] 0] ? -1 : 1}
@@ -499,16 +516,16 @@ if {[llength $pool]} {
 # no chain ends on a first stage: swap the end with the nearest earlier flop of its clock
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set elements $chains($chain)
-  set position [expr {[llength $elements] - 1}]
-  while {[first_stage [lindex $elements end]] && $position > 0} {
-    incr position -1
-    set candidate [lindex $elements $position]
+  set swap_at [expr {[llength $elements] - 1}]
+  while {[first_stage [lindex $elements end]] && $swap_at > 0} {
+    incr swap_at -1
+    set candidate [lindex $elements $swap_at]
     if {[[$candidate getMaster] getName] eq $lockup_master ||
         $domain_of($candidate) ne $domain_of([lindex $elements end]) || [first_stage $candidate]} {
       continue
     }
     set last [lindex $elements end]
-    set elements [lreplace [lreplace $elements end end $candidate] $position $position $last]
+    set elements [lreplace [lreplace $elements end end $candidate] $swap_at $swap_at $last]
   }
   set chains($chain) $elements
 }
@@ -517,24 +534,26 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 set rewired 0
 set loose {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set previous $entry($chain)
+  set previous $chain_entry($chain)
+  set previous_element ""
   foreach element $chains($chain) {
     set iterm [scan_input $element]
-    if {[$iterm getNet] ne $previous} {
+    if {![info exists original_previous($element)] || $original_previous($element) ne $previous_element} {
       if {[$iterm getNet] ne "NULL"} {
         lappend loose [$iterm getNet]
-        $iterm disconnect
+        detach $iterm
       }
-      $iterm connect $previous
+      attach $iterm $previous
       incr rewired
     }
     set previous [element_output $element]
+    set previous_element $element
   }
   set sink $feed($chain)
-  if {[$sink getNet] ne $previous} {
+  if {$original_last($chain) ne $previous_element} {
     lappend loose [$sink getNet]
-    $sink disconnect
-    $sink connect $previous
+    detach $sink
+    attach $sink $previous
     incr rewired
   }
 }
@@ -579,6 +598,7 @@ proc trace_chain {chain channel} {
     set element_domain $::domain_of($element)
     if {[[$element getMaster] getName] eq $::lockup_master} {
       lappend lines "  latch [$element getName] $domain to clk"
+      set domain ""
       set net [[$element findITerm Q] getNet]
       continue
     }
@@ -638,17 +658,35 @@ if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
   error "eco: chain lengths differ by more than one flop"
 }
 
-# repair of the new logic alone: released cells keep their size and place
+# repair of the new logic alone: released cells keep their size and place, and released nets whose pins
+# did not change keep their buffers
+set held_nets {}
 foreach inst [$block getInsts] {
   if {![info exists is_new([$inst getName])]} {
     $inst setDoNotTouch 1
   }
 }
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch] || ![info exists pins_before($name)]} {
+    continue
+  }
+  if {$pins_before($name) eq [lsort [lmap iterm [$net getITerms] {$iterm getId}]]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
 estimate_parasitics -global_routing
-report_slack_figures
+foreach corner {slow fast} {
+  puts [format "eco: before repair %s setup %.1f ps, hold %.1f ps" $corner [worst_slack -max -corner $corner] \
+    [worst_slack -min -corner $corner]]
+}
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
 foreach inst [$block getInsts] {
   if {[info exists before([$inst getName])]} {
     $inst setDoNotTouch 0
@@ -659,14 +697,14 @@ foreach inst [$block getInsts] {
 }
 set locked {}
 foreach inst [$block getInsts] {
-  if {![info exists is_new([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {![info exists is_new([$inst getName])] && [$inst getPlacementStatus] in {PLACED FIRM}} {
+    lappend locked [list $inst [$inst getPlacementStatus]]
     $inst setPlacementStatus LOCKED
-    lappend locked $inst
   }
 }
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+foreach entry $locked {
+  [lindex $entry 0] setPlacementStatus [lindex $entry 1]
 }
 check_placement
 

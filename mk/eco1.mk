@@ -56,4 +56,10 @@ $(ECO1_DIR)/final/$(DESIGN).odb: $(ECO1_DIR)/final/inputs.sha
 	@mkdir -p $(ECO1_DIR)/final
 	$(call layout_run,flow/eco1.tcl,$(ECO1_DIR)/final/eco1.log)
 
-eco1: $(ECO1_DIR)/final/$(DESIGN).odb
+$(ECO1_DIR)/final/$(DESIGN).gds: $(ECO1_DIR)/final/$(DESIGN).odb scripts/merge_gds.py
+	$(call merge_gds,$(ECO1_DIR)/final,$@)
+
+$(ECO1_DIR)/final/$(DESIGN).png: $(ECO1_DIR)/final/$(DESIGN).odb scripts/layout_image.tcl
+	$(call layout_image,$(ECO1_DIR)/final,$@)
+
+eco1: $(ECO1_DIR)/final/$(DESIGN).gds $(ECO1_DIR)/final/$(DESIGN).png

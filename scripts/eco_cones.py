@@ -10,6 +10,7 @@ OUTPUT_PINS = {"Y", "QN", "Q", "L", "H", "CON", "SN", "GCLK"}
 REGISTER = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
 LATCH = re.compile(r"^(DLL|DHL)")
 TIE = re.compile(r"^TIE(LO|HI)")
+GENERATED = re.compile(r"^_\d+_$")
 
 
 def read_netlist(path):
@@ -104,7 +105,11 @@ def main():
         master, pins = cells[name]
         if REGISTER.match(master):
             if name not in new_registers:
-                boundary[net] = ("register", name, pin)
+                boundary[net] = ("cell", name, pin)
+            continue
+        # an instantiated cell of the released design, a reset bypass say, is used where it stands
+        if name in old_cells and old_cells[name][0] == master and not GENERATED.match(name):
+            boundary[net] = ("cell", name, pin)
             continue
         if LATCH.match(master) or master.startswith("ICG") or master.startswith("fakeram"):
             sys.exit(f"cone reaches {master} {name}")
