@@ -23,24 +23,35 @@
    typedef enum logic [2:0] {
      PHASE_IDLE,
      PHASE_SETTLE,
-@@ -185,6 +192,111 @@
+@@ -185,6 +192,139 @@
      end
    end
  
 +  // first failing read, decoded from the cycle count since every march cycle issues one operation. Each
 +  // background takes ten blocks of 2,048 operations: element 0, two blocks each for elements 1 to 4 (a read and a
 +  // write a word), and element 5.
-+  logic [16:0] fail_operation;
-+  logic [5:0]  fail_block_count;
++  logic [15:0] fail_operation;
++  logic [4:0]  fail_block_count;
 +  logic        fail_checker;
 +  logic [3:0]  fail_block;
 +  logic [2:0]  fail_element;
 +  logic [10:0] fail_address;
 +
-+  assign fail_operation = bist_cycles - 17'(MARCH_FIRST_CYCLE + ROUND_TRIP);
-+  assign fail_block_count = fail_operation[16:11];
-+  assign fail_checker = fail_block_count >= 6'd10;
-+  assign fail_block = fail_checker ? 4'(fail_block_count - 6'd10) : fail_block_count[3:0];
++  // the cycle count less the cycles ahead of the march and the round trip, kept as a counter of its own so that
++  // the record needs no subtraction
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      fail_operation <= '0;
++    end else if (bist_start & (phase == PHASE_IDLE)) begin
++      fail_operation <= 16'(1 - MARCH_FIRST_CYCLE - ROUND_TRIP);
++    end else if (bist_running) begin
++      fail_operation <= fail_operation + 16'd1;
++    end
++  end
++
++  assign fail_block_count = fail_operation[15:11];
++  assign fail_checker = fail_block_count >= 5'd10;
++  assign fail_block = fail_checker ? 4'(fail_block_count - 5'd10) : fail_block_count[3:0];
 +
 +  always_comb begin
 +    case (fail_block)
@@ -104,12 +115,29 @@
 +    end
 +  end
 +
-+  // flags are cleared while the march settles, so any flag seen from the first march cycle on is this run's
++  // the encoder and the decode are registered before the record; flags are cleared while the march settles,
++  // so any flag seen from the first march cycle on is this run's
++  logic        seen_watch;
++  logic        seen_any;
++  logic [5:0]  seen_macro;
++  logic [14:0] seen_read;
 +  logic        first_valid;
 +  logic [20:0] first_record;
-+  logic        first_watch;
 +
-+  assign first_watch = (phase == PHASE_MARCH) | (phase == PHASE_DRAIN);
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      seen_watch <= 1'b0;
++      seen_any <= 1'b0;
++    end else begin
++      seen_watch <= (phase == PHASE_MARCH) | (phase == PHASE_DRAIN);
++      seen_any <= fail_any;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    seen_macro <= fail_macro;
++    seen_read <= {fail_checker, fail_element, fail_address};
++  end
 +
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
@@ -118,9 +146,9 @@
 +    end else if (bist_start & (phase == PHASE_IDLE)) begin
 +      first_valid <= 1'b0;
 +      first_record <= '0;
-+    end else if (first_watch & fail_any & ~first_valid) begin
++    end else if (seen_watch & seen_any & ~first_valid) begin
 +      first_valid <= 1'b1;
-+      first_record <= {fail_macro, fail_checker, fail_element, fail_address};
++      first_record <= {seen_macro, seen_read};
 +    end
 +  end
 +

@@ -681,8 +681,12 @@ foreach corner {slow fast} {
   puts [format "eco: before repair %s setup %.1f ps, hold %.1f ps" $corner [worst_slack -max -corner $corner] \
     [worst_slack -min -corner $corner]]
 }
+# hold first: short scan hops between new flops on different leaves miss hold, and a setup repair that costs
+# hold slack is taken back
+set eco_setup_margin 30
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 foreach net $held_nets {
   $net setDoNotTouch 0

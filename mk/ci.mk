@@ -23,4 +23,9 @@ ci:
 	@scripts/ci_step.sh $(CI_DIR) reports 5 python3 scripts/check_flow_reports.py --build $(BUILD) \
 	  --design $(DESIGN) --stages "$(LAYOUT_STAGES)" --last $(CI_STAGE) \
 	  $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) --pending signoff/pending
+	@scripts/ci_step.sh $(CI_DIR) eco1-bench 20 $(MAKE) --no-print-directory eco1-bench
+	@scripts/ci_step.sh $(CI_DIR) eco1-flow 30 $(MAKE) --no-print-directory eco1-stage \
+	  ECO1_START=$(BUILD)/$(CI_STAGE)/$(DESIGN).odb
+	@scripts/ci_step.sh $(CI_DIR) eco1-reports 5 $(MAKE) --no-print-directory eco1-reports \
+	  ECO1_START=$(BUILD)/$(CI_STAGE)/$(DESIGN).odb
 	@scripts/ci_step.sh $(CI_DIR) --summary

@@ -9,7 +9,7 @@ ECO1_RTL := $(patsubst rtl/%,$(ECO1_SOURCES)/rtl/%,$(RTL))
 ECO1_START ?= $(BUILD)/final/$(DESIGN).odb
 ECO1_CONFIG := signoff/$(DESIGN)_eco1.toml
 
-.PHONY: eco1-sources eco1-synth eco1 eco1-final
+.PHONY: eco1-sources eco1-synth eco1-stage eco1 eco1-reports eco1-bench
 
 $(ECO1_SOURCES)/inputs.sha: $(RTL) $(sort $(wildcard tb/*.sv tb/*.svh tb/*.f tb/*.sh tb/*.txt tb/models/*.sv tb/cells/*.sv)) \
   $(ECO1_PATCHES) FORCE
@@ -62,4 +62,15 @@ $(ECO1_DIR)/final/$(DESIGN).gds: $(ECO1_DIR)/final/$(DESIGN).odb scripts/merge_g
 $(ECO1_DIR)/final/$(DESIGN).png: $(ECO1_DIR)/final/$(DESIGN).odb scripts/layout_image.tcl
 	$(call layout_image,$(ECO1_DIR)/final,$@)
 
+eco1-stage: $(ECO1_DIR)/final/$(DESIGN).odb
+
 eco1: $(ECO1_DIR)/final/$(DESIGN).gds $(ECO1_DIR)/final/$(DESIGN).png
+
+# router violations and negative slack of the ECO stage, unless signoff/pending names them for the ECO
+eco1-reports: $(ECO1_DIR)/final/$(DESIGN).odb
+	python3 scripts/check_flow_reports.py --build $(BUILD) --design $(DESIGN) --stages eco1/final --last eco1/final \
+	  $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) --pending signoff/pending --name $(DESIGN)_eco1
+
+# sign-off's lock, design and bench checks on the patched sources
+eco1-bench: $(ECO1_SOURCES)/applied
+	signoff run $(ECO1_CONFIG) -j $(or $(CI_THREADS),$(THREADS)) --only lock,design,bench --out $(BUILD)/signoff-eco1-bench

@@ -245,13 +245,18 @@ def check_reports(stage_dirs, findings):
                 findings.add(key, f"{place}: {line}")
 
 
-def read_pending(path):
+def read_pending(path, name=None):
+    # the released design's rows have no design name; another design's rows start with its name
     keys = []
     if path and Path(path).is_file():
         for line in Path(path).read_text().splitlines():
             words = line.split()
-            if words and not words[0].startswith("#") and ":" not in words[0]:
+            if not words or words[0].startswith("#"):
+                continue
+            if name is None and ":" not in words[0]:
                 keys.append(words[0])
+            elif name is not None and words[0].startswith(f"{name}:flow_"):
+                keys.append(words[0][len(name) + 1:])
     return keys
 
 
@@ -263,6 +268,7 @@ def main():
     parser.add_argument("--last", required=True, help="last stage that was run")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--name", help="design name of the pending rows, for a design other than the released one")
     args = parser.parse_args()
 
     stages = args.stages.split()
@@ -286,7 +292,7 @@ def main():
     check_reports(stage_dirs, findings)
     check_layout(def_path, read_lefs(args.lef), findings)
 
-    pending = read_pending(args.pending)
+    pending = read_pending(args.pending, args.name)
     failing = 0
     for key in sorted(findings.items):
         texts = findings.items[key]
