@@ -13,6 +13,7 @@ ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
 	@scripts/ci_step.sh $(CI_DIR) model 5 python3 -m pytest -q tests/test_model.py
+	@scripts/ci_step.sh $(CI_DIR) voxel-out 5 $(MAKE) --no-print-directory test-voxel-out test-voxel-out-selftest
 	@scripts/ci_step.sh $(CI_DIR) bench 40 signoff run $(CI_SIGNOFF) -j $(CI_THREADS) \
 	  --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff-ci-bench
 	@scripts/ci_step.sh $(CI_DIR) flow 75 $(MAKE) --no-print-directory $(CI_FLOW_TARGETS)

@@ -74,17 +74,19 @@ integration notes describe them, and run 2026-12-21-handoff records the views of
 
 The project needs the machine's `signoff` command (the sign-off), the four team tools named in
 [tools/README.rst](tools/README.rst), and the open tools of the ASAP7 flow (OpenROAD, Yosys, Verilator, KLayout).
+The formal check of the voxel output stage also needs SymbiYosys and the Yices solver.
 Every command of the team tools, with its options, is in tools/.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the model's tests, sign-off's lock, design, bench, coverage and mutants checks, the flow at full size through detailed routing, sign-off's early check on the routed layout, equivalence of the routed netlist with the RTL, the floorplan check and the flow report check |
+| `make ci` | the test command: the model's tests, the unit bench and formal proof of the voxel output stage with their self-test, sign-off's lock, design, bench, coverage and mutants checks, the flow at full size through detailed routing, sign-off's early check on the routed layout, equivalence of the routed netlist with the RTL, the floorplan check and the flow report check |
 | `make final` | synthesis and layout to `build/final/iwate_bf.gds`, the netlist, DEF and picture; each stage saves `build/STAGE/iwate_bf.odb` and `.def` |
 | `make signoff` | the final layout, the whole sign-off, then the project's own checks (`SIGNOFF_OPTIONS=--record` writes runs/signoff.csv) |
 | `make handoff`, `make handoff-check` | the hand-off views of the final layout, and their read-back checks |
 | `make checks` | the project's own checks of targets that sign-off does not measure |
 | `make reports` | timing of the placed design in each mode at both corners |
 | `make exception-reports` | endpoints and hidden slack of each timing exception in each mode, on the final layout |
+| `make test-voxel-out`, `make test-voxel-out-selftest` | the unit bench and the formal proof of the voxel output stage, and their run on a broken copy of it |
 | `tb/run_bench.sh all` | the testbench, every run of `tb/runs.txt` |
 | `python3 model/make_cases.py` | regenerates the testbench cases from the model |
 
