@@ -2,6 +2,8 @@ VOXEL_OUT_DIR ?= $(BUILD)/voxel-out
 VOXEL_OUT_SEED ?= 1
 VOXEL_OUT_THREADS ?= 4
 VOXEL_OUT_SOURCES := rtl/bf_pkg.sv rtl/bf_reset_sync.sv tb/cells/ao22_model.sv
+# the bench takes the kit's model of the reset bypass cell, so that test mode is checked against the library cell
+VOXEL_OUT_CELLS ?= $(CHECK_CELL_MODELS)/asap7sc7p5t_AO_RVT_TT_201020.v
 VOXEL_OUT_FORMAL := tests/voxel_out/voxel_out_formal.sv tests/voxel_out/voxel_out.sby
 
 .PHONY: test-voxel-out test-voxel-out-bench test-voxel-out-formal test-voxel-out-selftest
@@ -11,7 +13,7 @@ test-voxel-out-bench test-voxel-out-formal test-voxel-out-selftest voxel-out-mut
 # folder, output stage source
 define voxel_out_bench
 @mkdir -p $(1)
-@printf '%s\n' $(VOXEL_OUT_SOURCES) $(2) > $(1)/files.f
+@printf '%s\n' $(filter-out tb/cells/%,$(VOXEL_OUT_SOURCES)) $(VOXEL_OUT_CELLS) $(2) > $(1)/files.f
 @python3 scripts/check_voxel_out.py --kind bench --log $(1)/simulation.log -- \
   $(call check_simulation,$(1)/files.f,tests/voxel_out/voxel_out_tb.sv,voxel_out_tb,$(VOXEL_OUT_SEED))
 endef
