@@ -87,8 +87,10 @@ The voxel output stage (a skid register behind the output registers, so that ``o
 buffer) and the reset bypass built from library cells were reviewed in the same way. No failing case was found. The
 cases worked were ``out_tready`` held low with the buffer full, toggled on every cycle, a single beat, a line end
 while the skid register holds the next line's first beat, full rate, either reset in mid-traffic and the first
-cycle after it, ``voxel_empty`` while a beat is held, and the bypass function against the library cell. They ran in
-a random unit bench of ``bf_voxel_out`` behind ``bf_reset_sync`` and a bounded formal check of the stream rules and
-the buffer count, both kept outside the repository; the formal check proved beat order to a depth of 19 cycles
-only. In ``test_mode`` both reset outputs are the raw pin, so ``out_tvalid`` can be high at the first reset edge,
-as before the change; ``test_mode`` is 0 in operation.
+cycle after it, ``voxel_empty`` while a beat is held, and the bypass function against the library cell. They are
+worked by the unit bench of the voxel output stage, which runs ``bf_voxel_out`` behind ``bf_reset_sync`` with a
+reference queue, and by its formal proof of the stream rules, the buffer count and beat order, which holds at any
+depth by induction of depth 20. Both are described in the BIST and scan pin description (Voxel output stage
+tests), run in CI with ``make test-voxel-out`` and fail on a copy of the stage with ``out_tready`` taken out of the
+output load enable. The proof leaves the scaling to the bench. In ``test_mode`` both reset outputs are the raw
+pin, so ``out_tvalid`` can be high at the first reset edge, as before the change; ``test_mode`` is 0 in operation.

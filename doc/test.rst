@@ -253,3 +253,95 @@ To leave shift for operation:
 
 Capture, with ``scan_en`` at 0 and ``test_mode`` at 1, is no mode of the block's sign-off, so its timing at
 the tester clock is not signed off.
+
+Voxel output stage tests
+------------------------
+
+The voxel output stage (``bf_voxel_out``) has a unit bench and a formal proof of its own. Both run it behind the
+reset synchronizer (``bf_reset_sync``), because the stage depends on ``rst_early`` clearing ``out_tvalid`` one
+edge before ``rst`` clears the rest. ``make test-voxel-out`` runs both, and ``make test-voxel-out-selftest`` runs
+them on a broken copy of the stage. CI runs both targets as one step.
+
+Unit bench
+~~~~~~~~~~
+
+The bench runs 200,000 cycles (seed ``VOXEL_OUT_SEED``, 1 by default) of random beats, random shifts and a random
+``out_tready``, in stretches of full rate, of ``out_tready`` held low, toggled on every cycle with the buffer full
+and with it empty, and of random traffic. At random points it pulls the reset pin low for 1 to 6 cycles in
+mid-traffic. A reference queue holds every accepted beat, scaled by the bench's own arithmetic shift, rounding
+and saturation, and each beat that leaves is compared with its head. The bench reports an error for each of
+these:
+
+================== ===================================================================================
+Rule               Error
+================== ===================================================================================
+order              a beat leaves whose data, ``out_tlast`` or ``out_tuser`` differs from the head of
+                   the queue, or a beat leaves with the queue empty
+valid held         ``out_tvalid`` falls, or the beat changes, after an edge that offered it without
+                   ``out_tready``, unless ``rst`` or ``rst_early`` was high on that edge
+no wait on ready   beats in flight and ``out_tvalid`` low for 6 edges
+progress           ``out_tready`` high for 6 edges with beats in flight and none sent, or with
+                   ``voxel_ready`` low
+reset              ``out_tvalid`` high on an edge where ``rst`` is high, or ``rst_early`` and ``rst``
+                   other than the pin delayed by 2 and 3 edges
+empty flag         ``voxel_empty`` differs from an empty queue on an edge without ``rst``
+pulses             ``line_sent_pulse`` other than a last beat sent one edge before, or
+                   ``sat_voxel_pulse`` other than a clamped beat accepted two edges before
+full rate          after 12 edges of ``voxel_valid`` and ``out_tready`` high, an edge without a beat
+                   both taken and sent
+unknown values     an unknown control output after the first reset, or an unknown field in an
+                   offered beat
+test mode          ``rst`` or ``rst_early`` not following the pin at once
+================== ===================================================================================
+
+It also fails when one of these cases is never reached: ``out_tready`` toggled with the buffer full and with it
+empty, a line end held while the skid register holds the next line's first beat, a beat held for 16 cycles, a
+reset with beats in flight, a beat taken within two edges of the end of a reset, a line of one beat, clamped and
+unclamped voxels, and the full-rate stretch. The reset bypass cell is the kit's own model, so test mode is
+checked against the library cell.
+
+Formal proof
+~~~~~~~~~~~~
+
+SymbiYosys proves the properties below by k-induction of depth 20 with the Yices solver. The base case checks
+the first 20 cycles from power-up and the induction step carries the result to every later cycle, so the proof
+holds at any depth. The reset pin is low for the first four cycles and free after that, like every stream input.
+
+============ =========================================================================================
+Group        Properties
+============ =========================================================================================
+stream rules ``out_tvalid`` stays high and the beat unchanged until ``out_tready``; ``out_tvalid`` rises
+             on the cycle after a beat waits in the buffer with the output empty; the skid register
+             holds a beat only behind an offered one; ``out_tvalid`` is low on every ``rst`` edge, and
+             every ``rst_early`` edge is followed by a ``rst`` edge
+buffer count the count is at most 4 and equals the pointer difference, the shift stage and the buffer
+             hold at most 4 beats together and at most 3 while ``voxel_ready`` is high, the beats held
+             in the stage equal those taken less those sent since the last reset, and ``voxel_empty``
+             is high exactly when none is held
+beat order   a beat picked by the solver leaves after exactly the beats taken before it, with its data,
+             ``out_tlast`` and ``out_tuser`` unchanged, and is found unchanged in its place in the
+             stage on every cycle until then
+============ =========================================================================================
+
+Four covers show that the depth reaches the buffer full behind a held output and a full skid register, a line
+end held while the skid register holds the next line's first beat, the picked beat leaving with six beats in
+flight, and a reset edge with beats in flight. The proof feeds 16-bit samples with no shift, which the scaling
+passes unchanged, so the scaling is checked by the bench alone.
+
+Self-test
+~~~~~~~~~
+
+The self-test writes a copy of ``bf_voxel_out.sv`` into the build folder in which the output registers load
+whenever ``out_tvalid`` is low, without ``out_tready``. The copy keeps offering its first beat, and the self-test
+passes only when the bench reports a wrong beat and the proof ends with a counterexample. An undecided proof, a
+tool error or a missing tool fails the check. In run 2026-12-21-voxel-out both failed on the copy as they
+should.
+
+============ ====================================== ===============================================
+Check        Stage as released                      Broken copy
+============ ====================================== ===============================================
+unit bench   pass, 84,917 beats sent in order, 296  fail, first wrong beat at cycle 16
+             resets
+formal proof pass at depth 20, four covers reached  fail at step 12, beats held in the stage differ
+             by cycle 15                            from those taken less those sent
+============ ====================================== ===============================================
