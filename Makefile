@@ -31,8 +31,8 @@ LAYOUT_STAGES := floorplan pins power scan_swap place scan_stitch detail_place c
 FINISH_STAGES := eco final
 LAYOUT_COMMON := flow/settings.tcl flow/setup.tcl $(CONSTRAINTS)
 
-.PHONY: all synth $(LAYOUT_STAGES) $(FINISH_STAGES) reports exception-reports clock-report congestion-map check-floorplan \
-  check-floorplan-selftest clean FORCE
+.PHONY: all synth $(LAYOUT_STAGES) $(FINISH_STAGES) reports exception-reports exception-reports-selftest clock-report \
+  congestion-map check-floorplan check-floorplan-selftest clean FORCE
 all: final
 
 include tools/flow.mk
@@ -122,6 +122,31 @@ exception-reports: $(foreach mode,$(EXCEPTION_MODES),$(BUILD)/final/exceptions_$
 $(BUILD)/final/exceptions_%.txt: export REPORT_SDC = constraints/$*.sdc
 $(BUILD)/final/exceptions_%.txt: $(BUILD)/final/$(DESIGN).odb scripts/exception_report.tcl constraints/%.sdc
 	$(call layout_report_script,scripts/exception_report.tcl,final,$@)
+
+# the report must stop on a copy of the constraints with a false path added to the shared file, a case analysis
+# added to the func file and a listed hold exception taken out
+EXCEPTION_SELFTEST_DIR := $(BUILD)/checks/exception-selftest
+
+exception-reports-selftest: $(BUILD)/final/$(DESIGN).odb scripts/exception_report.tcl
+	@rm -rf $(EXCEPTION_SELFTEST_DIR)
+	@mkdir -p $(EXCEPTION_SELFTEST_DIR)
+	@for file in $(CONSTRAINTS); do \
+	  sed 's#^source constraints/#source $(EXCEPTION_SELFTEST_DIR)/#' $$file > $(EXCEPTION_SELFTEST_DIR)/$$(basename $$file); \
+	done
+	@echo 'set_false_path -from [get_ports out_tready]' >> $(EXCEPTION_SELFTEST_DIR)/interface.sdc
+	@echo 'set_case_analysis 0 [get_ports rst_n]' >> $(EXCEPTION_SELFTEST_DIR)/func.sdc
+	@python3 scripts/mutate_file.py --pattern '^  set_false_path -hold -from \$$reset_inputs$$' --replacement '' \
+	  $(EXCEPTION_SELFTEST_DIR)/interface.sdc $(EXCEPTION_SELFTEST_DIR)/interface.sdc
+	@if REPORT_SDC=$(EXCEPTION_SELFTEST_DIR)/func.sdc REPORT_STAGE=final $(call layout_check,scripts/exception_report.tcl,) \
+	  > $(EXCEPTION_SELFTEST_DIR)/report.log 2>&1; then \
+	  echo "exception-reports passed constraints with exceptions it does not list"; exit 1; \
+	fi
+	@grep -q 'FAIL not listed: set_false_path -from \[get_ports out_tready\] (.*/interface.sdc)' $(EXCEPTION_SELFTEST_DIR)/report.log
+	@grep -q 'FAIL not listed: set_case_analysis 0 \[get_ports rst_n\] (.*/func.sdc)' $(EXCEPTION_SELFTEST_DIR)/report.log
+	@grep -q 'FAIL listed for func, not in the constraints: set_false_path -hold -from \$$reset_inputs$$' \
+	  $(EXCEPTION_SELFTEST_DIR)/report.log
+	@! grep -q '^figures:' $(EXCEPTION_SELFTEST_DIR)/report.log
+	@echo "exception-reports fails on the changed constraints as it should"
 
 $(BUILD)/detail_place/congestion.txt: $(BUILD)/detail_place/$(DESIGN).odb flow/congestion.tcl
 	$(call layout_script,flow/congestion.tcl,$@)
