@@ -400,3 +400,13 @@ latch and 5,012 ps out of it at FF, and the 269 endpoints from ``clk`` into ``re
 ``func`` and ``bist`` the reset pins reach only the first stages of their synchronizers, because the test-mode
 bypass is built from library cells whose select is held at 0. In the layout set, with ``test_mode`` free, they
 reach every register of their domain.
+
+The exception report (``make exception-reports``) takes the paths of each exception from the exception as the
+constraints set it, files they source included. It names each exception and case analysis from a list of its own, keyed by the command as written,
+and stops before any figure when the constraints set one that the list does not hold, set a listed one in
+another mode, or lack one that the list gives for the mode. The commands watched are ``set_false_path``,
+``set_multicycle_path``, ``set_max_delay``, ``set_min_delay``, ``set_disable_timing`` and
+``set_case_analysis``. ``make exception-reports-selftest`` runs it on a copy of the constraints with a false
+path from ``out_tready`` and a case analysis on ``rst_n`` added and the hold exception of the resets taken out,
+and passes only when the report names all three and gives no figure. It did so on the release layout in run
+2026-12-21-exceptions, where the figures of every mode matched those of the report before the change.

@@ -23,3 +23,7 @@ Run                        Stage        Cells         WNS (ps) TNS (ps)  Hold (p
 n/a: the stage has no such figure yet. n/r: not recorded for that run. The sign-off row's timing is
 sign-off's own, extracted, and its DRC count is the kit deck's markers in the sampled windows; the other
 rows give the flow's estimates and the router's violations. Area is the core.
+
+Runs of the project's own checks measure no layout, so they have a record and no row: 2026-12-21-voxel-out
+(unit bench and proof of the voxel output stage) and 2026-12-21-exceptions (the exception report read from the
+constraints, on the release layout).

@@ -85,7 +85,8 @@ Every command of the team tools, with its options, is in tools/.
 | `make handoff`, `make handoff-check` | the hand-off views of the final layout, and their read-back checks |
 | `make checks` | the project's own checks of targets that sign-off does not measure |
 | `make reports` | timing of the placed design in each mode at both corners |
-| `make exception-reports` | endpoints and hidden slack of each timing exception in each mode, on the final layout |
+| `make exception-reports` | endpoints and hidden slack of each timing exception in each mode, on the final layout; stops when the constraints and the report's list of exceptions differ |
+| `make exception-reports-selftest` | the exception report on a changed copy of the constraints, which it must refuse |
 | `make test-voxel-out`, `make test-voxel-out-selftest` | the unit bench and the formal proof of the voxel output stage, and their run on a broken copy of it |
 | `tb/run_bench.sh all` | the testbench, every run of `tb/runs.txt` |
 | `python3 model/make_cases.py` | regenerates the testbench cases from the model |
