@@ -477,3 +477,14 @@ reach every register of their domain.
 The counts are those of release 1.0. Release 1.1 adds the 22 ``reg_clk`` copies of the first-failure record as
 endpoints of the exceptions between ``clk`` and ``reg_clk``, and its counts come from its run record
 (figures: runs/2026-12-21-eco1).
+
+The exception report (``make exception-reports``) takes the paths of each exception from the exception as the
+constraints set it, files they source included. It names each exception and case analysis from a list of its
+own, keyed by the command as written, and stops before any figure when the constraints set one that the list
+does not hold, set a listed one in another mode, or lack one that the list gives for the mode. The commands
+watched are ``set_false_path``, ``set_multicycle_path``, ``set_max_delay``, ``set_min_delay``,
+``set_disable_timing`` and ``set_case_analysis``. ``make exception-reports-selftest`` runs it on a copy of the
+constraints with a false path from ``out_tready`` and a case analysis on ``rst_n`` added and the hold exception
+of the resets taken out, and passes only when the report names all three and gives no figure. It did so on the
+release 1.0 layout in run 2026-12-21-exceptions, where the figures of every mode matched those of the report
+before the change.
