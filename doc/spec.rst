@@ -277,16 +277,17 @@ First-failure record
 ~~~~~~~~~~~~~~~~~~~~
 
 From release 1.1 the controller also records the first failing read of a run (BIST_FIRST_FAIL in the interface
-description). It watches the 40 sticky fail flags through the march and the drain. The first cycle in which any
-flag is set loads the record: the macro number from a priority encoder, which gives the lowest set flag, and the
-failing read decoded from the controller's cycle count. The record passes to its output register with the fail
-flags at the end of the drain. The settle cycles before the march clear every flag, so a flag seen from the first
-march cycle on belongs to the current run. A start clears the record, and the output register keeps the previous
-run's record until the capture.
+description). The 40 sticky fail flags are registered at the controller, because they come from all over the die.
+A priority encoder gives the lowest set flag, and the failing read is decoded from a count of operations, and both
+are registered once more. The first cycle in which a registered flag is seen during the march or the drain loads
+the record. The record passes to its output register with the fail flags at the end of the drain, and reads 0
+there after a run without a failure. The settle cycles before the march clear every flag, so a flag seen from the
+first march cycle on belongs to the current run. A start clears the record's valid bit, and the output register
+keeps the previous run's record until the capture.
 
 The decode rests on two properties: the march issues one operation every cycle, and every collar returns a read's
-result after the same number of cycles. A read's fail flag is set on the fifth edge after the controller issues
-the read.
+result after the same number of cycles. A read's fail flag is registered at the controller on the sixth edge after
+the controller issues the read.
 
 ==== ===========================================================================
 Edge Register
@@ -296,29 +297,35 @@ Edge Register
 3    macro read, with the compare enable and expected pattern registered beside it
 4    partial compare register, one OR of 16 bits a part
 5    sticky fail flag
+6    fail flag register at the controller
+7    lowest macro number and decoded read
+8    record
 ==== ===========================================================================
 
-Every unit has exactly one bus entry register and every macro the same collar, so the round trip is 5 cycles for
+Every unit has exactly one bus entry register and every macro the same collar, so the round trip is 6 cycles for
 all 40 macros. The flags of one read therefore reach the OR and the priority encoder in the same cycle, and none
 needs a delay register. A change to the bus or collar pipeline must keep the round trip equal for every collar and
 change the decode with it.
 
 The cycle count (BIST_CYCLES) is loaded with 1 as the start is taken and reads 1 to 4 during the four settle
-cycles. Operation n of the run, counted from 0, is therefore issued while the count reads n + 5, and the
-controller first sees its flag set while the count reads n + 10. The failing operation is n = count - 10. Each background takes
-B = 20,480 operations, so the background is n / B rounded down, and the step s = n mod B gives the element and
-the address.
+cycles. Operation n of the run, counted from 0, is therefore issued while the count reads n + 5, and its flag is
+in the controller's flag register while the count reads n + 11. The controller keeps the operation count
+n = count - 11 in a counter of its own, loaded with -10 as the start is taken, so that the record needs no
+subtraction. The counter is split into the step in a block of 2,048 operations and the block number, and the block
+number steps on a flag registered one cycle ahead, so no carry runs the whole width. Each background takes ten
+blocks (B = 20,480 operations), so the background is the block number divided by 10, and the block b within the
+background and the step s within the block give the element and the address.
 
-======= ========== ==================== ========== ===============================================
-Element Order      Steps s              Length     Address, with o = s less the element's first step
-======= ========== ==================== ========== ===============================================
-0       w          0 to 2,047           2,048      o
-1       r, w       2,048 to 6,143       4,096      o / 2 rounded down, read at even o
-2       r, w       6,144 to 10,239      4,096      o / 2 rounded down, read at even o
-3       r, w       10,240 to 14,335     4,096      2,047 less o / 2 rounded down, read at even o
-4       r, w       14,336 to 18,431     4,096      2,047 less o / 2 rounded down, read at even o
-5       r          18,432 to 20,479     2,048      o
-======= ========== ==================== ========== ===============================================
+======= ========== ============== ========== ================================================
+Element Order      Blocks b       Length     Address
+======= ========== ============== ========== ================================================
+0       w          0              2,048      s
+1       r, w       1 and 2        4,096      (b - 1) x 1,024 + s / 2 rounded down, read at even s
+2       r, w       3 and 4        4,096      (b - 3) x 1,024 + s / 2 rounded down, read at even s
+3       r, w       5 and 6        4,096      2,047 less (b - 5) x 1,024 + s / 2 rounded down
+4       r, w       7 and 8        4,096      2,047 less (b - 7) x 1,024 + s / 2 rounded down
+5       r          9              2,048      s
+======= ========== ============== ========== ================================================
 
 A macro of fewer than 2,048 words ignores the operations at addresses beyond its depth, but each still takes its
 cycle. The decode is then the same for every macro, and the recorded address is a word address of the macro that
@@ -331,14 +338,15 @@ the decode of every read at depths 128, 256 and 2,048, and its test fails on a d
 
 The record fits the existing budgets:
 
-- The controller sees the flag of the last read of the march (n = 40,959) while the count reads 40,969. The
-  record must be loaded by the end of count 40,979 to be captured at the end of the drain (count 40,980), which
-  leaves 10 cycles.
+- The flag of the last read of the march (n = 40,959) is in the flag register while the count reads 40,970, and
+  the record is loaded at the end of count 40,971. The capture at the end of the drain (count 40,980) leaves
+  9 cycles.
 - The record does not change the march or its count: 40,985 cycles from start to done, and 41,059 cycles from
   the command write to done seen at the register port (run 2026-12-21-signoff-3), within the limit of 45,000.
 - The record has 22 bits: valid, the macro (6 bits), the background, the element (3 bits) and the address
-  (11 bits). The controller holds it twice (the running record and its output register), the status snapshot
-  once more on ``clk``, and the register side once on ``reg_clk``, 66 ``clk`` and 22 ``reg_clk`` flip-flops.
+  (11 bits). The controller adds 145 ``clk`` flip-flops: the 40 flag registers, the 17 of the operation count,
+  the 23 of the encoder and decode stage (with the watch and any-flag bits), the running record (22) and its output
+  register (22), and the status snapshot's 22 bits. The register side adds 22 ``reg_clk`` flip-flops.
 - The record joins the status word as bits 176 to 197, which grows from 176 to 198 bits. It crosses to
   ``reg_clk`` in the status snapshot as held data behind the synchronized toggle, like the rest of the status,
   so no new crossing scheme is added.

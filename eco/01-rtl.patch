@@ -23,35 +23,46 @@
    typedef enum logic [2:0] {
      PHASE_IDLE,
      PHASE_SETTLE,
-@@ -185,6 +192,139 @@
+@@ -185,6 +192,153 @@
      end
    end
  
 +  // first failing read, decoded from the cycle count since every march cycle issues one operation. Each
 +  // background takes ten blocks of 2,048 operations: element 0, two blocks each for elements 1 to 4 (a read and a
 +  // write a word), and element 5.
-+  logic [15:0] fail_operation;
-+  logic [4:0]  fail_block_count;
-+  logic        fail_checker;
++  logic [10:0] fail_step;
++  logic        fail_step_last;
 +  logic [3:0]  fail_block;
++  logic        fail_checker;
 +  logic [2:0]  fail_element;
 +  logic [10:0] fail_address;
 +
-+  // the cycle count less the cycles ahead of the march and the round trip, kept as a counter of its own so that
-+  // the record needs no subtraction
++  // the cycle count less the cycles ahead of the march and the round trip, kept as a count of its own in steps,
++  // blocks of 2,048 steps and backgrounds of ten blocks, so that the record needs no subtraction. It starts ten
++  // steps before the first operation, in the last block of the checkerboard, and the block steps on a flag set
++  // one cycle ahead, so no carry runs the width.
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
-+      fail_operation <= '0;
++      fail_step <= '0;
++      fail_step_last <= 1'b0;
++      fail_block <= '0;
++      fail_checker <= 1'b0;
 +    end else if (bist_start & (phase == PHASE_IDLE)) begin
-+      fail_operation <= 16'(1 - MARCH_FIRST_CYCLE - ROUND_TRIP);
++      fail_step <= 11'(2048 + 1 - MARCH_FIRST_CYCLE - ROUND_TRIP);
++      fail_step_last <= 1'b0;
++      fail_block <= 4'd9;
++      fail_checker <= 1'b1;
 +    end else if (bist_running) begin
-+      fail_operation <= fail_operation + 16'd1;
++      fail_step <= fail_step + 11'd1;
++      fail_step_last <= fail_step == 11'd2046;
++      if (fail_step_last) begin
++        fail_block <= (fail_block == 4'd9) ? 4'd0 : fail_block + 4'd1;
++        if (fail_block == 4'd9) begin
++          fail_checker <= ~fail_checker;
++        end
++      end
 +    end
 +  end
-+
-+  assign fail_block_count = fail_operation[15:11];
-+  assign fail_checker = fail_block_count >= 5'd10;
-+  assign fail_block = fail_checker ? 4'(fail_block_count - 5'd10) : fail_block_count[3:0];
 +
 +  always_comb begin
 +    case (fail_block)
@@ -67,9 +78,9 @@
 +  // elements 1 and 2 go up a word every two operations and elements 3 and 4 down
 +  always_comb begin
 +    case (fail_element)
-+      3'd0, 3'd5: fail_address = fail_operation[10:0];
-+      3'd1, 3'd2: fail_address = {~fail_block[0], fail_operation[10:1]};
-+      default: fail_address = {fail_block[0], ~fail_operation[10:1]};
++      3'd0, 3'd5: fail_address = fail_step;
++      3'd1, 3'd2: fail_address = {~fail_block[0], fail_step[10:1]};
++      default: fail_address = {fail_block[0], ~fail_step[10:1]};
 +    endcase
 +  end
 +
@@ -142,12 +153,15 @@
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
 +      first_valid <= 1'b0;
-+      first_record <= '0;
 +    end else if (bist_start & (phase == PHASE_IDLE)) begin
 +      first_valid <= 1'b0;
-+      first_record <= '0;
-+    end else if (seen_watch & seen_any & ~first_valid) begin
++    end else if (seen_watch & seen_any) begin
 +      first_valid <= 1'b1;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (seen_watch & seen_any & ~first_valid) begin
 +      first_record <= {seen_macro, seen_read};
 +    end
 +  end
@@ -156,7 +170,7 @@
 +    if (rst) begin
 +      bist_first_fail <= '0;
 +    end else if (capture) begin
-+      bist_first_fail <= {first_valid, first_record};
++      bist_first_fail <= first_valid ? {1'b1, first_record} : '0;
 +    end
 +  end
 +

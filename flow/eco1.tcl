@@ -204,6 +204,10 @@ set anchor [list [expr {[tcl::mathop::+ {*}[lmap p $anchor_points {lindex $p 0}]
 foreach inst $added {
   set position([$inst getName]) $anchor
 }
+# the logic band between the macro rows has the room; the channels between macros have little
+lassign [middle_band] band_low band_high
+set band_low [dbu [expr {$band_low + 2.0}]]
+set band_high [dbu [expr {$band_high - 2.0}]]
 for {set round 0} {$round < 40} {incr round} {
   foreach inst $added {
     set xs {}
@@ -220,7 +224,7 @@ for {set round 0} {$round < 40} {incr round} {
     }
     if {[llength $xs]} {
       set position([$inst getName]) [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
-        [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+        [expr {min($band_high, max($band_low, [tcl::mathop::+ {*}$ys] / [llength $ys]))}]]
     }
   }
 }
@@ -684,10 +688,34 @@ foreach corner {slow fast} {
 # hold first: short scan hops between new flops on different leaves miss hold, and a setup repair that costs
 # hold slack is taken back
 set eco_setup_margin 30
+proc mend_hold_pins {} {
+  set mended 0
+  foreach path [find_timing_paths -path_delay min -corner fast -slack_max $::hold_margin -group_path_count 200 \
+                -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set name [get_full_name $pin]
+    set iterm [$::block findITerm $name]
+    if {$iterm eq "NULL" || [[$iterm getNet] isDoNotTouch]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    insert_buffer -buffer_cell $::hold_pin_buffer -load_pins [list $name] -buffer_name eco1_hold -net_name eco1_hold
+    $inst setDoNotTouch $held
+    incr mended
+  }
+  puts "eco: $mended hold pins buffered"
+}
 repair_design
 repair_timing -hold -hold_margin $hold_margin
-repair_timing -setup -setup_margin $eco_setup_margin
+mend_hold_pins
+repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_cell_moves
 repair_timing -hold -hold_margin $hold_margin
+mend_hold_pins
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
