@@ -103,6 +103,20 @@ foreach entry $eco_cells {
   lappend added $inst
 }
 
+# the copied gates come from a synthesis that met a longer period than the layout reaches, so they take the
+# fastest flavour of their footprint from the start
+set fastest 0
+foreach inst $added {
+  if {[regexp {^(.*)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> stem flavour]} {
+    set twin [[ord::get_db] findMaster ${stem}_ASAP7_75t_SL]
+    if {$twin ne "NULL"} {
+      $inst swapMaster $twin
+      incr fastest
+    }
+  }
+}
+puts "eco: $fastest copied gates in the fastest flavour"
+
 # new registers as scan flops; their clock, enable and scan input follow once they are placed
 set scan_enable_net [$block findNet scan_en]
 set new_flops {}
@@ -534,11 +548,33 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set chains($chain) $elements
 }
 
+# a new scan hop from a released flop starts at a buffer beside it, so that the hop's wire does not load the
+# flop's functional net
+set scan_buffer [[ord::get_db] findMaster $hold_pin_buffer]
+set tapped 0
+proc scan_tap {element} {
+  if {[info exists ::is_new([$element getName])]} {
+    return [element_output $element]
+  }
+  if {![info exists ::tap_of($element)]} {
+    set buffer [odb::dbInst_create $::block $::scan_buffer "eco1_scan_tap_$::tapped"]
+    set net [odb::dbNet_create $::block "eco1_scan_tap_$::tapped"]
+    incr ::tapped
+    attach [$buffer findITerm A] [element_output $element]
+    attach [$buffer findITerm Y] $net
+    $buffer setLocation {*}[$element getLocation]
+    $buffer setPlacementStatus PLACED
+    set ::is_new([$buffer getName]) 1
+    lappend ::added $buffer
+    set ::tap_of($element) $net
+  }
+  return $::tap_of($element)
+}
+
 # wiring: each element's scan input from its predecessor, each scan output from the last element
 set rewired 0
 set loose {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set previous $chain_entry($chain)
   set previous_element ""
   foreach element $chains($chain) {
     set iterm [scan_input $element]
@@ -547,20 +583,20 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         lappend loose [$iterm getNet]
         detach $iterm
       }
-      attach $iterm $previous
+      attach $iterm [expr {$previous_element eq "" ? $chain_entry($chain) : [scan_tap $previous_element]}]
       incr rewired
     }
-    set previous [element_output $element]
     set previous_element $element
   }
   set sink $feed($chain)
   if {$original_last($chain) ne $previous_element} {
     lappend loose [$sink getNet]
     detach $sink
-    attach $sink $previous
+    attach $sink [scan_tap $previous_element]
     incr rewired
   }
 }
+puts "eco: $tapped scan hops start at a buffer beside a released flop"
 set loose_names [lsort -unique [lmap net $loose {$net getName}]]
 foreach name $loose_names {
   set net [$block findNet $name]
@@ -685,9 +721,9 @@ foreach corner {slow fast} {
   puts [format "eco: before repair %s setup %.1f ps, hold %.1f ps" $corner [worst_slack -max -corner $corner] \
     [worst_slack -min -corner $corner]]
 }
-# hold first: short scan hops between new flops on different leaves miss hold, and a setup repair that costs
-# hold slack is taken back
-set eco_setup_margin 30
+# setup repair is left out: on estimated wires the released paths read up to 70 ps worse than extracted, and the
+# repair is then taken back for the hold it would cost them. Short scan hops between new flops on different leaves
+# miss hold, and get buffers.
 proc mend_hold_pins {} {
   set mended 0
   foreach path [find_timing_paths -path_delay min -corner fast -slack_max $::hold_margin -group_path_count 200 \
@@ -711,9 +747,6 @@ proc mend_hold_pins {} {
   puts "eco: $mended hold pins buffered"
 }
 repair_design
-repair_timing -hold -hold_margin $hold_margin
-mend_hold_pins
-repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_cell_moves
 repair_timing -hold -hold_margin $hold_margin
 mend_hold_pins
 foreach net $held_nets {
