@@ -114,13 +114,13 @@ plan for it.
     longer than the rest
 19  With the round trip corrected per macro kind after the medium   all 40 flags aligned to one read before the   bench ``mbist_fault`` with a
     trigger, a faster kind's flags arrive a cycle early,            OR and the priority encoder; every collar has stuck bit in one macro of each
-    and two kinds failing on consecutive reads land in one          the same 5-cycle round trip, so no delay      kind and with every macro
+    and two kinds failing on consecutive reads land in one          the same 6-cycle round trip, so no delay      kind and with every macro
     cycle                                                           register is needed; one round-trip figure in  failing in the same read (macro
                                                                     the specification (Memory BIST)               0 recorded), on the RTL and in
                                                                                                                   sign-off's netlist simulation
-20  A delay line of the operation fields, about 15         medium   the failing read decoded from the             reference model's decode of
-    flip-flops for each cycle of round trip and about 240           controller's cycle count at the trigger, less every read at depths 128, 256
-    in all, loads the leaves of the frozen clock tree               the cycles before the first operation and the and 2,048; bench
-                                                                    round trip                                    ``mbist_fault``; ECO sign-off
+20  A delay line of the operation fields, about 15         medium   the failing read decoded from an operation    reference model's decode of
+    flip-flops for each cycle of round trip and about 240           count kept by the controller: the cycle count every read at depths 128, 256
+    in all, loads the leaves of the frozen clock tree               less the cycles ahead of the march and        and 2,048; bench
+                                                                    the round trip, with no subtraction           ``mbist_fault``; ECO sign-off
                                                                                                                   frozen check
 === ====================================================== ======== ============================================= ================================

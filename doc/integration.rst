@@ -14,11 +14,11 @@ Release 1.1 adds one register to release 1.0, BIST_FIRST_FAIL at 0x004C, which r
 a memory BIST run, and sets the revision in bits [11:8] of ID to 1. The interface description gives both
 (Register port, Memory BIST results). The ports, the port budgets and the BIST length are unchanged.
 
-The change is made as a functional ECO on the final layout of release 1.0. The cones of the 88 new registers
-(66 on ``clk`` and 22 on ``reg_clk``) and of the 32 read-data registers are added and 175 dead gates removed. The
+The change is made as a functional ECO on the final layout of release 1.0. The cones of the 168 new registers
+(146 on ``clk`` and 22 on ``reg_clk``) and of the 32 read-data registers are added and 175 dead gates removed. The
 new cells are legalized with every released cell locked, the new flip-flops join the nearest leaves of the
 existing clock trees, and the changed nets are routed again. The 22 ``reg_clk`` copies of the record go at the
-head of scan chain 0, ahead of its lockup latch, and the chains are rebalanced to 424 or 425 flip-flops. The
+head of scan chain 0, ahead of its lockup latch, and the chains are rebalanced to 426 or 427 flip-flops. The
 outline, pins, supply grid, bump sites and clock trees are those of release 1.0, so these notes hold for both
 releases except where a release is named. The figures of the change come from its run record (figures:
 runs/2026-12-21-eco1).
@@ -282,7 +282,7 @@ Port                    Tie-off    Note
 ======================= ========== ===================================================================
 
 The BIST and scan pin description gives the values of the test pins in each test mode. Release 1.0 has chains
-of 421 and 422 flip-flops, and release 1.1 chains of 424 and 425, with the record's 22 ``reg_clk`` copies at the
+of 421 and 422 flip-flops, and release 1.1 chains of 426 and 427, with the record's 22 ``reg_clk`` copies at the
 head of chain 0. Scan patterns must be made from the scan chain description of the release that is tested.
 
 Estimates and open items

@@ -344,7 +344,7 @@ The record fits the existing budgets:
 - The record does not change the march or its count: 40,985 cycles from start to done, and 41,059 cycles from
   the command write to done seen at the register port (run 2026-12-21-signoff-3), within the limit of 45,000.
 - The record has 22 bits: valid, the macro (6 bits), the background, the element (3 bits) and the address
-  (11 bits). The controller adds 145 ``clk`` flip-flops: the 40 flag registers, the 17 of the operation count,
+  (11 bits). The controller adds 146 ``clk`` flip-flops: the 40 flag registers, the 17 of the operation count,
   the 23 of the encoder and decode stage (with the watch and any-flag bits), the running record (22) and its output
   register (22), and the status snapshot's 22 bits. The register side adds 22 ``reg_clk`` flip-flops.
 - The record joins the status word as bits 176 to 197, which grows from 176 to 198 bits. It crosses to

@@ -205,18 +205,19 @@ Chains    Flip-flops Clocks along the chain, from ``scan_in``
 16 to 31  422        ``clk``
 ========= ========== =================================================================
 
-Release 1.1 adds 88 flip-flops to the same layout, 22 of them on ``reg_clk``, for 13,577 in all and 336 on
+Release 1.1 adds 168 flip-flops to the same layout, 22 of them on ``reg_clk``, for 13,657 in all and 336 on
 ``reg_clk``. The 22 ``reg_clk`` copies of the first-failure record are placed at the head of chain 0, ahead of
-release 1.0's ``reg_clk`` flip-flops and its lockup latch. Chain 0's ``clk`` tail and the 66 new ``clk``
-flip-flops are then restitched to the ends of the other chains, so that nine chains hold 425 flip-flops and 23
-hold 424.
+release 1.0's ``reg_clk`` flip-flops and its lockup latch. Chain 0's ``clk`` tail and the 146 new ``clk``
+flip-flops are then restitched to the ends of the other chains, so that 25 chains hold 427 flip-flops and 7 hold
+426.
 
 ========= ========== =================================================================
 Chains    Flip-flops Clocks along the chain, from ``scan_in``, release 1.1
 ========= ========== =================================================================
-0         424 or 425 ``reg_clk`` (positions 0 to 335, the record's copies at 0 to 21),
+0         427        ``reg_clk`` (positions 0 to 335, the record's copies at 0 to 21),
                      the lockup latch (336), ``clk`` (337 on)
-1 to 31   424 or 425 ``clk``
+1 to 7    426        ``clk``
+8 to 31   427        ``clk``
 ========= ========== =================================================================
 
 The scan chain description of the release 1.1 layout gives the length of each chain (figures:
@@ -269,7 +270,7 @@ Both clock pins take one tester clock of 10 ns with a 50% duty cycle, in phase, 
 times the two clocks as one clock, with the lockup latch between the domains. The shift budgets count from the mean
 clock arrival at the block's registers. The tester applies ``scan_in`` between 0 and 3 ns after each rising
 edge and strobes ``scan_out`` within the last 3 ns before the next rising edge. The longest chain takes 422
-rising edges to load or unload in release 1.0 and 425 in release 1.1.
+rising edges to load or unload in release 1.0 and 427 in release 1.1.
 
 To enter shift:
 

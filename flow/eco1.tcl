@@ -558,7 +558,7 @@ proc scan_tap {element} {
   }
   if {![info exists ::tap_of($element)]} {
     set buffer [odb::dbInst_create $::block $::scan_buffer "eco1_scan_tap_$::tapped"]
-    set net [odb::dbNet_create $::block "eco1_scan_tap_$::tapped"]
+    set net [odb::dbNet_create $::block "eco1_scan_tap_net_$::tapped"]
     incr ::tapped
     attach [$buffer findITerm A] [element_output $element]
     attach [$buffer findITerm Y] $net
@@ -740,7 +740,7 @@ proc mend_hold_pins {} {
     set inst [$iterm getInst]
     set held [$inst isDoNotTouch]
     $inst setDoNotTouch 0
-    insert_buffer -buffer_cell $::hold_pin_buffer -load_pins [list $name] -buffer_name eco1_hold -net_name eco1_hold
+    insert_buffer -buffer_cell $::hold_pin_buffer -load_pins [list $name] -buffer_name eco1_hold -net_name eco1_hold_net
     $inst setDoNotTouch $held
     incr mended
   }

@@ -410,7 +410,7 @@ def beat_hex(beat):
 MARCH_WORDS = 2048
 BACKGROUND_OPERATIONS = 10 * MARCH_WORDS
 MARCH_FIRST_COUNT = 5
-FAIL_ROUND_TRIP = 5
+FAIL_ROUND_TRIP = 6
 
 # macro number to (depth, width): echo, reference, delay, fft, ifft
 BIST_MACROS = [(2048, 39)] * 16 + [(256, 256)] * 8 + [(256, 64)] * 8 + [(128, 64)] * 8
@@ -457,7 +457,7 @@ def march_decode(index):
     return background, element, address, offset & 1 == 1
 
 
-# the flag of operation n is first set while the cycle count reads n + 10
+# the flag of operation n is in the controller's flag register while the cycle count reads n + 11
 def failing_operation(count):
     return count - MARCH_FIRST_COUNT - FAIL_ROUND_TRIP
 

@@ -346,8 +346,8 @@ def test_march_decode_of_every_read(depth):
     for index, (background, element, address, write, _) in enumerate(model.march_operations()):
         if write or address >= depth:
             continue
-        # issued at count index + 5, flag set five edges later
-        count = index + 10
+        # issued at count index + 5, flag registered at the controller six edges later
+        count = index + 11
         decoded = model.march_decode(model.failing_operation(count))
         assert decoded == (background, element, address, False), count
         reads += 1
