@@ -1,4 +1,4 @@
-include = ["signoff/iwate_bf_eco1.limits.toml", "signoff/iwate_bf.sources.toml"]
+include = ["signoff/iwate_bf_eco1.limits.toml", "signoff/iwate_bf.sources.toml", "signoff/iwate_bf_eco1.frozen.toml"]
 design = "eco/design.json"
 patience = 3
 
@@ -44,11 +44,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the 32 chains stitched after global placement"
 
-[frozen]
-start = "$layout/final/iwate_bf.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.1 is a functional change on the final layout of release 1.0"
-
 [power]
 from_ns = "form_start_ns"
 to_ns = "form_end_ns"
@@ -56,6 +51,10 @@ to_ns = "form_end_ns"
 [[rebuilt]]
 committed = "signoff/iwate_bf.sources.toml"
 built = "$layout/power/iwate_bf.sources.toml"
+
+[[rebuilt]]
+committed = "signoff/iwate_bf_eco1.frozen.toml"
+built = "$layout/eco1/final/frozen.toml"
 
 [[allow]]
 what = "latch"
@@ -110,11 +109,12 @@ from = ["u_reg_sync.status_snapshot"]
 to = ["u_reg_sync.status_word"]
 reason = "the status snapshot is held from its toggle until the acknowledge, and the register side loads it only after the synchronized toggle"
 
-# bounds of the change, from the patch's synthesized size: 88 new registers and 634 gates in their cones and in
-# the cones of the 32 read-data registers, 722 cells in all
+# bounds of the change, from the patch's synthesized size: 168 new registers and 727 gates in their cones and in
+# the cones of the 32 read-data registers, 895 cells in all, and half as many again for repair, hold and scan
+# buffers
 [[goal]]
 figure = "cells_added"
-max = 1100
+max = 1350
 
 [[goal]]
 figure = "cells_moved"
