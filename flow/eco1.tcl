@@ -266,7 +266,7 @@ foreach entry $locked {
 }
 check_placement
 
-# clock, enable: the leaf and the enable net of the nearest released flop of the same clock, a few new
+# clock, enable: the leaf and the enable net of the nearest released flop of the same ungated clock, a few new
 # sinks on each
 set eco_leaf_sinks 3
 proc clock_root {net} {
@@ -297,12 +297,36 @@ proc clock_root {net} {
   return $root
 }
 
+# a leaf behind a clock gate would make the new flip-flop's clock an enable that the RTL does not have
+proc gated {net} {
+  if {[info exists ::gated_of($net)]} {
+    return $::gated_of($net)
+  }
+  set result 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set result 1
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master] && [[$driver findITerm A] getNet] ne "NULL"} {
+      set result [gated [[$driver findITerm A] getNet]]
+    }
+  }
+  set ::gated_of($net) $result
+  return $result
+}
+
 set released_flops {}
 foreach inst [$block getInsts] {
   if {[regexp $scan_flop_pattern [[$inst getMaster] getName]] && ![info exists is_new([$inst getName])]} {
     set clock_net [[$inst findITerm CLK] getNet]
     set domain_of($inst) [clock_root $clock_net]
-    lappend released_flops [concat [list $inst] [centre $inst]]
+    if {![gated $clock_net]} {
+      lappend released_flops [concat [list $inst] [centre $inst]]
+    }
   }
 }
 foreach inst $new_flops {

@@ -29,4 +29,6 @@ ci:
 	  ECO1_START=$(BUILD)/$(CI_STAGE)/$(DESIGN).odb
 	@scripts/ci_step.sh $(CI_DIR) eco1-reports 5 $(MAKE) --no-print-directory eco1-reports \
 	  ECO1_START=$(BUILD)/$(CI_STAGE)/$(DESIGN).odb
+	@scripts/ci_step.sh $(CI_DIR) eco1-equivalence 30 $(MAKE) --no-print-directory equiv-eco1 \
+	  ECO1_START=$(BUILD)/$(CI_STAGE)/$(DESIGN).odb
 	@scripts/ci_step.sh $(CI_DIR) --summary

@@ -9,7 +9,7 @@ ECO1_RTL := $(patsubst rtl/%,$(ECO1_SOURCES)/rtl/%,$(RTL))
 ECO1_START ?= $(BUILD)/final/$(DESIGN).odb
 ECO1_CONFIG := signoff/$(DESIGN)_eco1.toml
 
-.PHONY: eco1-sources eco1-synth eco1-stage eco1 eco1-reports eco1-bench
+.PHONY: eco1-sources eco1-synth eco1-stage eco1 eco1-reports eco1-bench equiv-eco1
 
 $(ECO1_SOURCES)/inputs.sha: $(RTL) $(sort $(wildcard tb/*.sv tb/*.svh tb/*.f tb/*.sh tb/*.txt tb/models/*.sv tb/cells/*.sv)) \
   $(ECO1_PATCHES) FORCE
@@ -74,3 +74,8 @@ eco1-reports: $(ECO1_DIR)/final/$(DESIGN).odb
 # sign-off's lock, design and bench checks on the patched sources
 eco1-bench: $(ECO1_SOURCES)/applied
 	signoff run $(ECO1_CONFIG) -j $(or $(CI_THREADS),$(THREADS)) --only lock,design,bench --out $(BUILD)/signoff-eco1-bench
+
+# equivalence of the ECO's netlist with the patched RTL
+equiv-eco1: $(ECO1_DIR)/final/$(DESIGN).odb
+	@$(MAKE) --no-print-directory equiv EQUIV_STAGE=eco1/final EQUIV_RTL="$(ECO1_RTL)" \
+	  EQUIV_HINTS=$(ECO1_DIR)/synth/stages EQUIV_DIR=$(BUILD)/equiv-eco1
