@@ -182,6 +182,64 @@ BIST_FIRST_FAIL is the release 1.1 value, which the reference model's march give
 is macro 11 and fails first at the read of word 0 in element 1 of the solid background. With bit 0 stuck at 0
 every macro fails first at the read of word 0 in element 2, and macro 0 is named.
 
+Bench cases of the first-failure record
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release 1.1 testbench plants faults in the macro models and computes the fail flags and BIST_FIRST_FAIL that
+they must give by walking the March C- order of the specification. Nothing it expects is read back from the
+design. The models select their macros by a part of the instance path, as the bench does, so the same plusargs
+work in the RTL and in both netlists.
+
+=============================== ==================================================================================
+Plusargs                        Fault
+=============================== ==================================================================================
+``+stuck_macro=PATH``           bit ``+stuck_bit`` of every macro whose path contains PATH reads ``+stuck_value``
+``+flip=PATH:WORD:BIT:CYCLE``   bit BIT of word WORD is inverted once, CYCLE ``clk`` periods after time 0 (a
+                                falling edge); up to eight flips separated by commas
+=============================== ==================================================================================
+
+A flipped bit fails at the next read of its word, unless a write of the word comes first. Access i of a march
+comes no earlier than i cycles after the command write, and no later than i + 40 cycles after the start that the
+cycle of done and BIST_CYCLES imply, the 40 cycles covering the settling and the bus pipeline. A flip within
+these bounds of an access of its word stops the run with an error, and a flip that fails no march fails a check,
+so that a flip moved out of its window by a change of timing is never a quiet pass.
+
+========================== ============================================================= ============
+Run and march              Faults and events                                             Expected
+========================== ============================================================= ============
+``mbist``, first           none                                                          0x00000000
+``mbist``, second          flips of word 85 of macros 13, 22, 29 and 38 between its       0x8D140055
+                           writes in element 1 and its reads in element 2 of the
+                           checkerboard background, and of word 1500 of macro 4 before
+                           element 5 of that background
+``mbist``, third           none, started straight after the second                       0x00000000
+``mbist_fault``, ref       bit 5 of macro 11 stuck at 1                                  0x8B020000
+``mbist_fault``, all       bit 0 of every macro stuck at 0                               0x80040000
+``bist_guard``             bit 40 of macro 33 (128 x 64) stuck at 0                      0xA1040000
+``reset_core``, first      flip of word 2000 of macro 7 before its read in element 4     0x870807D0
+``reset_core``, second     flip of word 127 of macro 35 (128 x 64) before element 3      0xA306007F
+``reset_core``, third      core reset 6,000 cycles into the march                        0x00000000
+``reset_reg``              bit 255 of macro 21 (256 x 256) stuck at 1, register reset    0x95020000
+                           12,000 cycles into the march
+``marker_hold``            bit 32 of macro 31 (256 x 64) stuck at 0                      0x9F040000
+========================== ============================================================= ============
+
+Every march must also give the fail flags of its faults (macros 4, 13, 22, 29 and 38 in the second ``mbist``
+march) and a BIST_CYCLES within the 45,000-cycle limit. Through the third ``mbist`` march and the second
+``reset_core`` march every read of BIST_FIRST_FAIL must show the previous record. Such a read counts while a
+BIST_CYCLES read made after it is still below the 40,960 operations, because the march may end between the two
+reads.
+
+The record must read 0 at power-up, while the core is in reset, in the first ``reg_clk`` cycle after the core
+reset of ``reset_core`` and after its link is up, and in the first cycle after each register reset of
+``reset_reg``. After the register reset in mid-march the core finishes the march, and the record of that march is
+read once the march ends and again after a second register reset with the block idle. At the end of
+``reset_reg`` a write to 0x004C leaves the record as it was, and 0x0050 reads 0 as an unknown address. Every run
+expects ID 0x1BF00102.
+
+On release 1.0's RTL with only the ID raised to revision 1, every run with a failing march fails its record
+checks, because 0x004C reads 0 there.
+
 Scan
 ----
 
