@@ -88,7 +88,7 @@
    "+test=bist_guard +stuck_macro=u_ifft.g_bank[1]. +stuck_bit=40 +stuck_value=0",
    "+test=lost_shot",
    "+test=config",
-   "+test=reset_core +flip=g_lane[1].u_lane.u_echo_store.g_macro[3].:2000:20:13100,u_ifft.g_bank[3].:127:62:52100",
+   "+test=reset_core +flip=g_lane[1].u_lane.u_echo_store.g_macro[3].:2000:20:13100,u_ifft.g_bank[3].:127:62:52100,g_lane[0].u_lane.u_ref_store.g_macro[3].:2047:9:121000",
    "+test=reset_reg +stuck_macro=g_lane[1].u_lane.u_delay_store.g_macro[1]. +stuck_bit=255 +stuck_value=1",
    "+test=saturate +stuck_macro=g_lane[0].u_lane.u_echo_store.g_macro[3]. +stuck_bit=38 +stuck_value=1",
    "+test=marker_hold +stuck_macro=u_fft.g_memory[7]. +stuck_bit=32 +stuck_value=0",
