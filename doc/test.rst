@@ -218,17 +218,20 @@ Run and march              Faults and events                                    
 ``bist_guard``             bit 40 of macro 33 (128 x 64) stuck at 0                      0xA1040000
 ``reset_core``, first      flip of word 2000 of macro 7 before its read in element 4     0x870807D0
 ``reset_core``, second     flip of word 127 of macro 35 (128 x 64) before element 3      0xA306007F
-``reset_core``, third      core reset 6,000 cycles into the march                        0x00000000
+``reset_core``, third      flip of word 2047 of macro 14 between its write in element 4  0x8E1A07FF
+                           and the last read of the march, in element 5 of the
+                           checkerboard background
+``reset_core``, fourth     core reset 6,000 cycles into the march                        0x00000000
 ``reset_reg``              bit 255 of macro 21 (256 x 256) stuck at 1, register reset    0x95020000
                            12,000 cycles into the march
 ``marker_hold``            bit 32 of macro 31 (256 x 64) stuck at 0                      0x9F040000
 ========================== ============================================================= ============
 
 Every march must also give the fail flags of its faults (macros 4, 13, 22, 29 and 38 in the second ``mbist``
-march) and a BIST_CYCLES within the 45,000-cycle limit. Through the third ``mbist`` march and the second
-``reset_core`` march every read of BIST_FIRST_FAIL must show the previous record. Such a read counts while a
-BIST_CYCLES read made after it is still below the 40,960 operations, because the march may end between the two
-reads.
+march) and a BIST_CYCLES within the 45,000-cycle limit. Through the third ``mbist`` march and the second and
+third ``reset_core`` marches every read of BIST_FIRST_FAIL must show the previous record. Such a read counts
+while a BIST_CYCLES read made after it is still below the 40,960 operations, because the march may end between
+the two reads.
 
 The record must read 0 at power-up, while the core is in reset, in the first ``reg_clk`` cycle after the core
 reset of ``reset_core`` and after its link is up, and in the first cycle after each register reset of
