@@ -19,3 +19,23 @@ iwate_bf,setup_slack_ns,0.000872
 iwate_bf,synth_cells,85613
 iwate_bf,timed_endpoints,93719
 iwate_bf,wire_length_um,1.03045e+06
+iwate_bf_eco1,bench_echo_cycles,3584
+iwate_bf_eco1,bench_form_end_ns,95908
+iwate_bf_eco1,bench_form_start_ns,71826
+iwate_bf_eco1,bench_lanes,2
+iwate_bf_eco1,bench_line_cycles,8192
+iwate_bf_eco1,bench_mbist_cycles,41059
+iwate_bf_eco1,cell_area_um2,14137.5
+iwate_bf_eco1,core_area_um2,157068
+iwate_bf_eco1,die_area_um2,160594
+iwate_bf_eco1,excepted_endpoints,1172
+iwate_bf_eco1,exceptions,17
+iwate_bf_eco1,hold_slack_ns,0.00775
+iwate_bf_eco1,line_rate,16384
+iwate_bf_eco1,max_delays_ns,0.68
+iwate_bf_eco1,period_ns,0.68
+iwate_bf_eco1,power_mw,120.691
+iwate_bf_eco1,setup_slack_ns,0.002729
+iwate_bf_eco1,synth_cells,86825
+iwate_bf_eco1,timed_endpoints,94727
+iwate_bf_eco1,wire_length_um,1.06263e+06
