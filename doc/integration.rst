@@ -20,8 +20,8 @@ new cells are legalized with every released cell locked, the new flip-flops join
 existing clock trees, and the changed nets are routed again. The 22 ``reg_clk`` copies of the record go at the
 head of scan chain 0, ahead of its lockup latch, and the chains are rebalanced to 426 or 427 flip-flops. The
 outline, pins, supply grid, bump sites and clock trees are those of release 1.0, so these notes hold for both
-releases except where a release is named. The figures of the change come from its run record (figures:
-runs/2026-12-21-eco1).
+releases except where a release is named. The figures of the change are in the run records of the ECO
+(2026-12-21-eco1) and of its sign-off (2026-12-21-eco1-signoff).
 
 Hand-off views
 --------------
@@ -90,8 +90,8 @@ folders of their own, for example ``make handoff HANDOFF_STAGE=build/eco1/final 
 HANDOFF_WORK=build/handoff-eco1-work`` and ``make handoff-check`` with the same settings. ``make handoff-eco1``
 and ``make handoff-check-eco1`` do exactly that for release 1.1 and leave release 1.0's views alone. The release
 1.1 views are therefore a separate set, built from ``build/eco1/final`` into ``build/handoff-eco1/``, and its
-scan chain description belongs to that layout alone. Their check results come from the run record of the ECO
-(figures: runs/2026-12-21-eco1).
+scan chain description belongs to that layout alone. All six checks passed on them, and the abstracts differ from
+flat timing by at most 0.86 ps (run 2026-12-21-eco1-signoff).
 
 The checks leave these open:
 
@@ -122,8 +122,8 @@ In scan shift the tester drives both clock pins at 10 ns. The jitter of the cloc
 must fit within the clock uncertainty of the specification's timing budgets.
 
 The block's trees measured the following in sign-off's timing of release 1.0 (run 2026-12-21-signoff-3).
-Release 1.1 keeps the trees and hangs its new flip-flops on their nearest leaves (figures:
-runs/2026-12-21-eco1).
+Release 1.1 keeps the trees and hangs its new flip-flops on 60 of their leaves that no clock gate drives, at
+most three a leaf, with no new buffer, and sign-off's clocks check passed on it (run 2026-12-21-eco1-signoff).
 
 ======================================= ========= =========
 Figure                                  SS        FF
@@ -295,5 +295,6 @@ that figure for every macro at once.
 Release 1.0 is signed off (run 2026-12-21-signoff-3), and the sign-off pending list is empty. Release 1.1 has a
 sign-off configuration of its own, ``iwate_bf_eco1``, with the same limits and a frozen table that holds the
 ports, pins, outline, clock tree and placement of the released cells of release 1.0. Its result comes from the
-run record of the ECO (figures: runs/2026-12-21-eco1). The setup of the
-``out_tready`` path keeps only 0.9 ps at SS, so the parent must hold ``out_tready`` to its 440 ps budget.
+run of record of the ECO, which gave SIGNOFF PASS (run 2026-12-21-eco1-signoff). The setup of the
+``out_tready`` path keeps only 0.9 ps at SS in release 1.0 and 2.7 ps in release 1.1, so the parent must hold
+``out_tready`` to its 440 ps budget.

@@ -483,8 +483,8 @@ bypass is built from library cells whose select is held at 0. In the layout set,
 reach every register of their domain.
 
 The counts are those of release 1.0. Release 1.1 adds the 22 ``reg_clk`` copies of the first-failure record as
-endpoints of the exceptions between ``clk`` and ``reg_clk``, and its counts come from its run record
-(figures: runs/2026-12-21-eco1).
+endpoints of the exceptions between ``clk`` and ``reg_clk``, and sign-off counts 1,172 excepted endpoints for it
+against 1,084 (runs 2026-12-21-eco1-signoff and 2026-12-21-signoff-3).
 
 The exception report (``make exception-reports``) takes the paths of each exception from the exception as the
 constraints set it, files they source included. It names each exception and case analysis from a list of its

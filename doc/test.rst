@@ -281,8 +281,8 @@ Chains    Flip-flops Clocks along the chain, from ``scan_in``, release 1.1
 8 to 31   427        ``clk``
 ========= ========== =================================================================
 
-The scan chain description of the release 1.1 layout gives the length of each chain (figures:
-runs/2026-12-21-eco1).
+The scan chain description of the release 1.1 layout gives the length of each chain, and the scan shift check
+passed through every chain of its netlist (run 2026-12-21-eco1-signoff).
 
 Each flip-flop inverts, so a chain with no other inversion on its path returns the bit at ``scan_out``
 inverted after an odd number of flip-flops and true after an even number. The scan chain description gives

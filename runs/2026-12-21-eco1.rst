@@ -7,7 +7,7 @@ cones of the new registers and of the 32 read-data registers of the register fil
 the new address. The cones stop at registers, ports and instantiated cells of the release (the two reset bypass
 cells), so the bypasses are used where they stand and not copied. ``flow/eco1.tcl`` then edits the release
 database on 8 threads. Every figure below is the flow's own (its extraction at the slow corner, ``func``) unless
-sign-off is named. The run of the ECO stage described last is the one that sign-off judged in run
+sign-off is named. The last pass of the ECO stage, pass 12 below, is the one that sign-off judged in run
 2026-12-21-eco1-signoff.
 
 ======================================== ===============================================================
@@ -20,19 +20,22 @@ dead gates removed                       175, the old read multiplexer
 placement                                new cells started at the mean of their neighbours inside the logic
                                          band, legalized with every released cell locked; 0 released cells
                                          moved
-clock                                    new flip-flops on 67 existing leaves, at most 3 new sinks a leaf,
-                                         no new leaf buffer
+clock                                    new flip-flops on 60 existing leaves that no clock gate drives, at
+                                         most 3 new sinks a leaf, no new leaf buffer
 scan                                     22 ``reg_clk`` copies at the head of chain 0, chain 0's ``clk``
                                          tail and the 146 new ``clk`` flip-flops at the ends of the other
                                          chains, 214 scan connections moved, 45 of them from a buffer beside
                                          a released flip-flop; 32 chains of 426 or 427
 repair                                   buffers for slew and capacitance, hold buffers; new and changed
                                          nets only
-routing                                  1,807 nets drawn again, 0 router violations, 0 with the fill
-cells                                    1,242 added, 175 removed, 0 moved, 0 resized (sign-off's
-                                         frozen figures agree; it counts 2,119 nets rerouted)
-slack                                    +1.9 ps setup (+0.8 ps in sign-off), +5.2 ps hold at FF
+routing                                  1,682 nets drawn again, 0 router violations, 0 with the fill, which
+                                         2,089 fill cells gave way to
+cells                                    1,127 added, 175 removed, 0 moved, 0 resized
+slack                                    +1.6 ps setup, +5.0 ps hold at FF
 ======================================== ===============================================================
+
+Sign-off's setup slack is +0.872 ps before the change (release 1.0, run 2026-12-21-signoff-3) and +2.729 ps
+after it, hold +7.666 ps and +7.750 ps, both at the same endpoints (run 2026-12-21-eco1-signoff).
 
 What failed first
 -----------------
@@ -68,13 +71,22 @@ Pass WNS (ps)  Worst endpoint and cause                                Fix for t
 10   -37.3     released paths in the inverse FFT and the lanes:        start each new scan hop from a released flop
                the flip-flop that ended a chain now drove a long       at a buffer beside it
                scan hop on its functional net (1.1 fF became 16.5)
-11   +1.9      ``u_match.high_low_q[23]`` at +4.1 ps in ``func``
+11   +1.9      sign-off's equivalence: 96 new registers differ from    join only leaves that no clock gate drives
+               the synthesized netlist. Their nearest released
+               flip-flops sat behind clock gates, so the gate's enable
+               had become part of their next state
+12   +1.6      ``out_tready`` (see below)
 ==== ========= ======================================================= ==============================================
 
-Passes 10 and 11 put the new flip-flops into the DEF with their bus brackets unescaped, unlike the released
-names. Sign-off's extraction then found 566 nets without full parasitics and its netlist reader stopped on a
-cell and a net of one name. The names are now escaped as the release's are, and the scan buffers and their nets
-are named apart; the layout is otherwise that of pass 11.
+Passes 10 and 11 first put the new flip-flops into the DEF with their bus brackets unescaped, unlike the
+released names. Sign-off's extraction then found 566 nets without full parasitics and its netlist reader stopped
+on a cell and a net of one name. The names are now escaped as the release's are, and the scan buffers and their
+nets are named apart; pass 11 was run again with both.
+
+The bounds of the sign-off configuration's goals were set before the first pass from the first patch's size,
+722 synthesized cells: 1,100 cells added, none moved and 3,000 nets rerouted. Registering the flags, the encoder
+and the decode grew the patch to 895 cells (168 registers), and the bound on cells added was set again from that
+size, at 1,350, before pass 12.
 
 Setup repair on estimated wires was left out on purpose. With the global-route estimate the released paths read
 up to 70 ps worse than their extraction, and the repair took its own changes back because of the hold slack
@@ -84,11 +96,11 @@ footprint instead, which raises the SLVT share from 11.8% to 12.4%.
 ``out_tready``
 --------------
 
-Sign-off's slack check on pass 11 gives +0.844 ps from ``out_tready`` into ``u_voxel_out.skid_data[59]``,
-against +0.872 ps in release 1.0 (run 2026-12-21-signoff-3). None of the stage's cells, nets or clock leaves was
-changed. The capture clock arrives 0.9 ps later and the mean arrival that the port budget refers to 1.0 ps
-later, so the path is 0.03 ps short of release 1.0's figure. This is a miss against the aim that the ECO
-leave ``out_tready`` no worse, and it is listed in the README.
+Sign-off's slack check on pass 11 gave +0.844 ps from ``out_tready`` into ``u_voxel_out.skid_data[59]``,
+against +0.872 ps in release 1.0 (run 2026-12-21-signoff-3), though none of the stage's cells, nets or clock
+leaves was changed. The capture clock arrived 0.9 ps later and the mean arrival that the port budget refers to
+1.0 ps later. On pass 12, whose new flip-flops sit on other leaves, the same path has +2.7 ps in sign-off's
+``--only`` run, and the stage is still untouched.
 
 Not done
 --------

@@ -19,12 +19,16 @@ Run                        Stage        Cells         WNS (ps) TNS (ps)  Hold (p
 2026-12-21-signoff-3       sign-off     99,667        +0.9     0         +7.7       1          0     157,068
 2026-12-21-release         sign-off     99,667        +0.9     0         +7.7       1          0     157,068
 2026-12-21-handoff-2       hand-off     99,667        +0.4     0         +5.3       n/r        n/r   157,068
+2026-12-21-eco1            ECO          100,619       +1.6     0         +5.0       n/a        0     157,068
+2026-12-21-eco1-signoff    sign-off     100,619       +2.7     0         +7.8       n/a        0     157,068
+2026-12-21-release-1.1     sign-off     100,619       +2.7     0         +7.8       n/a        0     157,068
 ========================== ============ ============= ======== ========= ========== ========== ===== ===========
 
-n/a: the stage has no such figure yet. n/r: not recorded for that run. The sign-off row's timing is
+n/a: the stage has no such figure yet, or, for the ECO, no global route of the whole. n/r: not recorded for that run. The sign-off row's timing is
 sign-off's own, extracted, and its DRC count is the kit deck's markers in the sampled windows; the other
 rows give the flow's estimates and the router's violations, the hand-off row those of its standalone SDC
-with the flow's extraction. Area is the core.
+with the flow's extraction. The ECO rows are release 1.1 (``iwate_bf_eco1``); the release-1.1 row gives the
+ECO's release run, and the record of that run gives release 1.0's beside it. Area is the core.
 
 Runs of the project's own checks measure no layout, so they have a record and no row: 2026-12-21-voxel-out
 (unit bench and proof of the voxel output stage) and 2026-12-21-exceptions (the exception report read from the

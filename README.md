@@ -6,7 +6,10 @@ by delay-and-sum in the frequency domain, matched filtering against the referenc
 It is one flat level, `iwate_bf`, on ASAP7 at 1.47 GHz (680 ps), with 40 SRAM macros, memory BIST across all of
 them, full scan with clock gating, and three timing modes (`func`, `bist`, `shift`). The lane count C is 2.
 
-![signed-off layout](runs/pictures/2026-12-21-signoff-3.png)
+Release 1.1 adds a first-failure record to the memory BIST (BIST_FIRST_FAIL), made as a functional ECO on the
+signed-off layout of release 1.0, whose RTL and scripts are kept and still build it.
+
+![release 1.1 layout](runs/pictures/2026-12-21-eco1-signoff.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports, records, registers and resets are in
 [doc/interface.rst](doc/interface.rst), and the review cases are in [doc/design_review.rst](doc/design_review.rst).
@@ -14,6 +17,30 @@ What a parent design must provide is in [doc/integration.rst](doc/integration.rs
 for the test team are in [doc/test.rst](doc/test.rst).
 
 ## Status
+
+**Release 1.1** is the design after the ECO, `iwate_bf_eco1`, commit 0852433. Its RTL and bench changes are the patches in
+eco/, which make applies to copies of rtl/ and tb/, and `make eco1` builds its layout from release 1.0's final
+layout by a scripted ECO stage (runs/2026-12-21-eco1). `make signoff` builds both designs from a clean checkout
+and runs the sign-off and the project's own checks on each. The run of record of the ECO,
+`make signoff SIGNOFF_DESIGNS=iwate_bf_eco1 SIGNOFF_OPTIONS=--record` on a clean checkout of commit fdedfc2,
+gave SIGNOFF PASS for `iwate_bf_eco1` in `func`, `bist` and `shift`, with the same limits as `iwate_bf` and the
+frozen check, and the six own checks passed (run 2026-12-21-eco1-signoff). With the release bars,
+`make signoff SIGNOFF_DESIGNS=iwate_bf_eco1 SIGNOFF_OPTIONS=--release` on a clean checkout of 0852433 gave SIGNOFF
+PASS for `iwate_bf_eco1` (31 passed, the record check included), and `SIGNOFF_DESIGNS=iwate_bf` on a clean
+checkout of fdedfc2 gave SIGNOFF PASS for `iwate_bf` within its recorded figures, each with the six own checks
+passed (run 2026-12-21-release-1.1). Later commits change only documents and run records.
+
+| Target of the ECO | Limit | Measured | Run |
+|---|---|---|---|
+| Sign-off of `iwate_bf_eco1` | SIGNOFF PASS, frozen check included | SIGNOFF PASS | eco1-signoff |
+| Sign-off of `iwate_bf` | still SIGNOFF PASS, figures within runs/signoff.csv | SIGNOFF PASS with the release bars, record check included | release-1.1 |
+| March of all 40 macros | within 45,000 cycles, pass per macro | 41,059 cycles, on the RTL and on both netlists of the ECO | eco1-signoff (bench, gatesim) |
+| BIST_FIRST_FAIL | correct for the listed faults, resets and back-to-back runs | every case of the bench's 12 runs passes on the RTL and on both netlists | eco1-signoff (bench, gatesim) |
+| Functional macro paths, `func` and `bist` | at least 30 ps at SS, extracted | 64.2 ps (`fakeram_256x64` read data out); `bist` legs 51.3 ps | eco1-signoff, `make checks-eco1` |
+| Voxel output stage | untouched; `out_tready` no worse than +0.9 ps | no cell, net or leaf changed; `out_tready` +2.7 ps | eco1-signoff |
+| Scan | 32 chains within one flip-flop, shifted through the ECO netlist | 32 chains of 426 and 427, shifted, no macro access | eco1-signoff, `make checks-eco1` |
+| Cells added, moved; nets rerouted | at most 1,350, 0 and 3,000 | 1,127 added, 0 moved, 2,010 rerouted (175 removed) | eco1-signoff |
+| Setup and hold, every mode and corner | no negative slack | setup +2.7 ps (`func`, `bist`), shift +3.47 ns; hold +7.8 ps (FF) | eco1-signoff |
 
 **Release 1.0** is commit e258bac. `make signoff SIGNOFF_OPTIONS=--release` on a clean checkout of it gave
 SIGNOFF PASS with the release bars and the project's six own checks passed (run 2026-12-21-release), with the
@@ -53,6 +80,19 @@ estimate, as are the power of the macros (their stated figures) and the IR drop 
 
 Known weaknesses, each in its run record:
 
+- Release 1.1: the bench plants its bit flips at fixed cycles, about 2,000 cycles from the nearest access of the
+  word. A change of the march or of the bench steps before it moves them, and the bench then stops with a message
+  rather than passing. Every stuck-bit case fails at word 0 in element 1 or 2, so the record's element and
+  address are varied only by the flips. Reads of the record during a march are checked only while BIST_CYCLES is
+  below 40,960. The bench's 12 runs take about 24 s against sign-off's 40 s, which leaves a thin margin on a
+  loaded machine.
+- Release 1.1: the ECO stage does no setup repair. On estimated wires the released paths read up to 70 ps worse
+  than extracted, and the repair took its changes back for the hold slack they cost. The copied gates take the
+  fastest flavour instead (SLVT 12.39%). The router reroutes neighbours of the changed nets, so sign-off counts
+  2,010 rerouted nets against the 1,682 that the stage drew again (run 2026-12-21-eco1).
+- Release 1.1: CI runs the ECO stage on the routed database that it builds, not on release 1.0's final layout,
+  and judges it by router violations, slack and equivalence only.
+
 - `out_tready` meets setup by 0.9 ps at SS, short of the 20 ps aim. The port's 440 ps budget and the clock
   tree's derates leave about 130 ps for two gates and a buffer tree, and the hold of the same registers bounds
   how late they can be clocked (run 2026-12-21-closure).
@@ -61,8 +101,8 @@ Known weaknesses, each in its run record:
   device extraction, because the kit has no LVS deck.
 - The hand-off checks leave the scan chain description and the shapes of the GDS unchecked, and compare each arc
   of the timing abstracts at one load only; the integration notes list what they leave open (run
-  2026-12-21-handoff-2). The exception report lists the constraints' exceptions in its own script, so it must
-  follow the constraints by hand.
+  2026-12-21-handoff-2). The exception report lists the constraints' exceptions in its own script, and stops
+  when the constraints hold one that it does not list (run 2026-12-21-exceptions).
 
 ## Hand-off views
 
@@ -84,9 +124,11 @@ Every command of the team tools, with its options, is in tools/.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the model's tests, the unit bench and formal proof of the voxel output stage with their self-test, sign-off's lock, design, bench, coverage and mutants checks, the flow at full size through detailed routing, sign-off's early check on the routed layout, equivalence of the routed netlist with the RTL, the floorplan check and the flow report check |
+| `make ci` | the test command: the model's tests, the unit bench and formal proof of the voxel output stage with their self-test, sign-off's lock, design, bench, coverage and mutants checks, the flow at full size through detailed routing, sign-off's early check on the routed layout, equivalence of the routed netlist with the RTL, the floorplan check and the flow report check; then for release 1.1 sign-off's lock, design and bench checks on the patched sources, the ECO stage on the routed layout, its flow report check and its equivalence with the patched RTL |
 | `make final` | synthesis and layout to `build/final/iwate_bf.gds`, the netlist, DEF and picture; each stage saves `build/STAGE/iwate_bf.odb` and `.def` |
-| `make signoff` | the final layout, the whole sign-off, then the project's own checks (`SIGNOFF_OPTIONS=--record` writes runs/signoff.csv) |
+| `make signoff` | both layouts, then for `iwate_bf` and `iwate_bf_eco1` the whole sign-off and the project's own checks (`SIGNOFF_DESIGNS=` one name runs one design; `SIGNOFF_OPTIONS=--record` writes runs/signoff.csv) |
+| `make eco1` | release 1.1: the patched sources in `build/eco1/src/`, their synthesis, and the ECO stage on `build/final/` to `build/eco1/final/iwate_bf.gds`, its netlist, DEF, chain description and picture |
+| `make eco1-bench`, `make checks-eco1`, `make equiv-eco1` | sign-off's lock, design and bench checks on the patched sources; the own checks on the ECO's layout; equivalence of the ECO's netlist with the patched RTL |
 | `make handoff`, `make handoff-check` | the hand-off views of the final layout, and their read-back checks |
 | `make handoff-check-selftest` | each read-back check on a damaged view, where it must fail |
 | `make handoff-eco1`, `make handoff-check-eco1` | the same views and checks for the layout in `build/eco1/final/` |
@@ -106,6 +148,7 @@ Every command of the team tools, with its options, is in tools/.
 |---|---|
 | rtl/ | SystemVerilog, one module per file; `bf_pkg.sv` holds the lane count and pipeline constants |
 | tb/ | the self-checking testbench and the behavioural macro models |
+| eco/ | release 1.1: the RTL and bench patches and the design description of the patched sources |
 | model/ | the bit-exact reference model |
 | tests/ | model tests, the generated cases and the harnesses of the project's checks |
 | constraints/ | SDC by mode |
