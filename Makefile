@@ -32,7 +32,7 @@ FINISH_STAGES := eco final
 LAYOUT_COMMON := flow/settings.tcl flow/setup.tcl $(CONSTRAINTS)
 
 .PHONY: all synth $(LAYOUT_STAGES) $(FINISH_STAGES) reports exception-reports exception-reports-selftest clock-report \
-  congestion-map check-floorplan check-floorplan-selftest clean FORCE
+  congestion-map check-floorplan check-floorplan-selftest check-floorplan-spare-selftest clean FORCE
 all: final
 
 include tools/flow.mk
@@ -160,8 +160,10 @@ exception-reports-selftest: $(BUILD)/final/$(DESIGN).odb scripts/exception_repor
 $(BUILD)/detail_place/congestion.txt: $(BUILD)/detail_place/$(DESIGN).odb flow/congestion.tcl
 	$(call layout_script,flow/congestion.tcl,$@)
 
-# the placed design held to the floorplan and scan targets
-check-floorplan: $(BUILD)/detail_place/$(DESIGN).odb
+# the placed design held to the floorplan and scan targets; a later layout can be given as FLOORPLAN_DB
+FLOORPLAN_DB ?= $(BUILD)/detail_place/$(DESIGN).odb
+
+check-floorplan: $(FLOORPLAN_DB)
 	$(call layout_check,scripts/check_floorplan.tcl,$<)
 
 # the check must fail on a strip turned away from its channel, a stream pin on the wrong edge, a broken chain
@@ -177,6 +179,43 @@ check-floorplan-selftest: $(BUILD)/detail_place/$(DESIGN).odb
 	@grep -q 'FAIL: .*does not reach scan_out' $(BUILD)/checks/floorplan_bad.log
 	@grep -q 'FAIL: starting utilization .* outside' $(BUILD)/checks/floorplan_bad.log
 	@echo "check-floorplan fails on the broken floorplan as it should"
+
+# a layout with spares passes; a spare flip-flop whose scan enable joins the scan enable tree fails, and so do one
+# with its data input left floating and one spliced between two flops of a chain
+SPARE_DB ?= $(BUILD)/eco2/final/$(DESIGN).odb
+SPARE_SELFTEST_DIR ?= $(BUILD)/checks/spare-selftest
+
+# fault, damaged copy of the spare layout
+define break_spares
+SPARE_FAULT=$(1) SPARE_BAD_DB=$(2) $(call layout_check,scripts/break_spares.tcl,$(SPARE_DB)) > $(2).log 2>&1 \
+  || { tail -5 $(2).log; exit 1; }
+endef
+
+damaged_spare = $$(sed -n 's/^damaged: \(spare_[0-9]*_dff[01]\) .*/\1/p' $(1).log)
+
+check-floorplan-spare-selftest:
+	@test -f $(SPARE_DB) || { echo "$@: FAIL no layout with spares $(SPARE_DB)"; exit 1; }
+	@mkdir -p $(SPARE_SELFTEST_DIR)
+	@$(call break_spares,untied,$(SPARE_SELFTEST_DIR)/floorplan_untied.odb)
+	@$(call break_spares,floating,$(SPARE_SELFTEST_DIR)/floorplan_floating.odb)
+	@$(call break_spares,chained,$(SPARE_SELFTEST_DIR)/floorplan_chained.odb)
+	@python3 scripts/expect_verdict.py --name $@ --check check-floorplan --expect PASS \
+	  --reason '^0 failures in .*, [1-9][0-9]* spares off the chains, every input tied$$' \
+	  --log $(SPARE_SELFTEST_DIR)/floorplan_good.log -- env $(call layout_check,scripts/check_floorplan.tcl,$(SPARE_DB))
+	@spare=$(call damaged_spare,$(SPARE_SELFTEST_DIR)/floorplan_untied.odb); \
+	python3 scripts/expect_verdict.py --name $@ --check check-floorplan \
+	  --reason "^1 failures in .*: spare $$spare is not tied: SE is on " --log $(SPARE_SELFTEST_DIR)/floorplan_untied_check.log -- \
+	  env $(call layout_check,scripts/check_floorplan.tcl,$(SPARE_SELFTEST_DIR)/floorplan_untied.odb)
+	@spare=$(call damaged_spare,$(SPARE_SELFTEST_DIR)/floorplan_floating.odb); \
+	python3 scripts/expect_verdict.py --name $@ --check check-floorplan \
+	  --reason "^1 failures in .*: spare $$spare is not tied: D is unconnected$$" \
+	  --log $(SPARE_SELFTEST_DIR)/floorplan_floating_check.log -- \
+	  env $(call layout_check,scripts/check_floorplan.tcl,$(SPARE_SELFTEST_DIR)/floorplan_floating.odb)
+	@spare=$(call damaged_spare,$(SPARE_SELFTEST_DIR)/floorplan_chained.odb); \
+	python3 scripts/expect_verdict.py --name $@ --check check-floorplan \
+	  --reason "^2 failures in .*: spare $$spare sits on chain [0-9]+; spare $$spare is not tied: SI is on " \
+	  --log $(SPARE_SELFTEST_DIR)/floorplan_chained_check.log -- \
+	  env $(call layout_check,scripts/check_floorplan.tcl,$(SPARE_SELFTEST_DIR)/floorplan_chained.odb)
 
 clean:
 	rm -rf $(BUILD)/synth $(addprefix $(BUILD)/,$(LAYOUT_STAGES) $(FINISH_STAGES))

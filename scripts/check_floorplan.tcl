@@ -5,9 +5,11 @@ read_db $database
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set failures 0
+set failure_texts {}
 
 proc fail {text} {
   incr ::failures
+  lappend ::failure_texts $text
   puts "FAIL: $text"
 }
 
@@ -290,6 +292,46 @@ proc data_source {net} {
   return {}
 }
 
+proc spare_cluster {inst} {
+  if {[regexp {^spare_([0-9]+)_} [$inst getName] -> cluster]} {
+    return $cluster
+  }
+  return ""
+}
+
+# first input of a spare that is not on a net driven by a tie-low cell of its own cluster
+proc untied_input {inst cluster} {
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$mterm getName]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return "$pin is unconnected"
+    }
+    set drivers [lmap bterm [$net getBTerms] {expr {[$bterm getIoType] in {INPUT INOUT} ? "port [$bterm getName]" : [continue]}}]
+    set tied 0
+    foreach other [$net getITerms] {
+      set other_mterm [$other getMTerm]
+      if {[$other_mterm getIoType] ni {OUTPUT INOUT} || [$other_mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set driver [$other getInst]
+      lappend drivers "[$driver getName]/[$other_mterm getName]"
+      if {[regexp "^spare_${cluster}_tie\\d+\$" [$driver getName]] && [string match TIELO* [[$driver getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {!$tied || [llength $drivers] != 1} {
+      set by [expr {[llength $drivers] ? [join $drivers {, }] : "nothing"}]
+      return "$pin is on [$net getName], driven by $by, not by a tie-low cell of cluster $cluster alone"
+    }
+  }
+  return ""
+}
+
 proc next_element {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -308,6 +350,9 @@ proc follow_buffers {net} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
+      if {[spare_cluster $inst] ne ""} {
+        set ::spare_chain($inst) $::tracing_chain
+      }
       lappend found {*}[follow_buffers [[$inst findITerm Y] getNet]]
     }
   }
@@ -331,9 +376,17 @@ proc reaches_port {net name} {
   return 0
 }
 
+# spare cells and their tie cells are counted apart from the scan flops
 set scan_flops 0
+set spares {}
 foreach inst $cells {
-  if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
+  if {[spare_cluster $inst] ne ""} {
+    if {![regexp {^spare_[0-9]+_tie[0-9]+$} [$inst getName]]} {
+      lappend spares $inst
+    }
+  } elseif {[string match spare_* [$inst getName]]} {
+    fail "[$inst getName] is named as a spare but not as spare_<cluster>_<function><n>"
+  } elseif {[regexp {^SDFH} [[$inst getMaster] getName]]} {
     incr scan_flops
     set domain($inst) [clock_root [[$inst findITerm CLK] getNet]]
   }
@@ -348,6 +401,7 @@ for {set index 0} {$index < $scan_chains} {incr index} {
     continue
   }
   set net [$port getNet]
+  set tracing_chain $index
   set length 0
   set last ""
   set last_domain ""
@@ -363,6 +417,17 @@ for {set index 0} {$index < $scan_chains} {incr index} {
       break
     }
     set inst [lindex $next 0]
+
+    # a spare on the path is noted and passed over, so the rest of the chain is still traced
+    if {[spare_cluster $inst] ne ""} {
+      if {[info exists spare_chain($inst)]} {
+        fail "chain $index reaches [$inst getName] again"
+        break
+      }
+      set spare_chain($inst) $index
+      set net [[$inst findITerm [expr {[regexp {^DLL} [[$inst getMaster] getName]] ? "Q" : "QN"}]] getNet]
+      continue
+    }
     if {[regexp {^DLL} [[$inst getMaster] getName]]} {
       set latch_here 1
       set net [[$inst findITerm Q] getNet]
@@ -415,6 +480,23 @@ if {$failures == 0 || $stitched == $scan_flops} {
   pass "$stitched scan flops on [llength $chain_lengths] chains of [tcl::mathfunc::min {*}$chain_lengths] to [tcl::mathfunc::max {*}$chain_lengths]"
 }
 
+# spares off the chains, every input tied
+set spare_failures 0
+foreach inst $spares {
+  if {[info exists spare_chain($inst)]} {
+    fail "spare [$inst getName] sits on chain $spare_chain($inst)"
+    incr spare_failures
+  }
+  set problem [untied_input $inst [spare_cluster $inst]]
+  if {$problem ne ""} {
+    fail "spare [$inst getName] is not tied: $problem"
+    incr spare_failures
+  }
+}
+if {[llength $spares] && $spare_failures == 0} {
+  pass "[llength $spares] spares off the chains, every input tied"
+}
+
 # scan_en tree
 set fanout [llength [[[$block findBTerm scan_en] getNet] getITerms]]
 if {$fanout > 64} {
@@ -423,5 +505,8 @@ if {$fanout > 64} {
   pass "scan_en drives $fanout pins at the port"
 }
 
-puts "check_floorplan: $failures failures in $database"
-exit [expr {$failures ? 1 : 0}]
+if {$failures} {
+  puts "check-floorplan: FAIL $failures failures in $database: [join [lrange $failure_texts 0 5] {; }]"
+  exit 1
+}
+puts "check-floorplan: PASS 0 failures in $database[expr {[llength $spares] ? ", [llength $spares] spares off the chains, every input tied" : ""}]"
