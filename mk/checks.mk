@@ -64,7 +64,8 @@ python3 scripts/cell_models.py --kit $(CHECK_CELL_MODELS) $(CHECK_LEF_OPTIONS) $
   -o $(1)/cells.v $(1)/$(DESIGN).v > $(1)/cells.log 2>&1 \
   || { echo "check-scan-shift: FAIL no cell models, see $(1)/cells.log"; exit 1; }
 printf '%s\n' $(1)/cells.v $(1)/$(DESIGN).v $(CHECK_MODELS) > $(1)/files.f
-python3 scripts/check_scan_shift.py --chains $(2) --netlist $(1)/$(DESIGN).v --work $(1) --seed $(CHECK_SEED) -- \
+python3 scripts/check_scan_shift.py --chains $(2) --netlist $(1)/$(DESIGN).v $(CHECK_LEF_OPTIONS) --work $(1) \
+  --seed $(CHECK_SEED) -- \
   $(call check_netlist_simulation,$(1)/files.f,$(SCAN_BENCH),scan_tb,$(CHECK_SEED))
 endef
 
@@ -87,6 +88,25 @@ check-scan-shift-selftest:
 	  --log $(SCAN_DIR)-selftest/bypass.log -- $(MAKE) -s scan-shift-fixture SCAN_FIXTURE=$(SCAN_DIR)-selftest/bypass
 	@python3 scripts/expect_verdict.py --name $@ --check check-scan-shift --reason '^macro access' \
 	  --log $(SCAN_DIR)-selftest/access.log -- $(MAKE) -s scan-shift-fixture SCAN_FIXTURE=$(SCAN_DIR)-selftest/access
+
+# two clusters of spares pass; a spare on the scan enable, or one spliced between two flops of a chain, fails
+SCAN_SPARE_DIR := $(SCAN_DIR)-spare-selftest
+
+check-scan-shift-spare-selftest:
+	@for fault in none spare-untied spare-chained; do \
+	  python3 scripts/check_fixtures.py scan --spares 2 --fault $$fault $(SCAN_SPARE_DIR)/$$fault || exit 1; \
+	done
+	@python3 scripts/expect_verdict.py --name $@ --check check-scan-shift --expect PASS \
+	  --reason ', 44 spares off the chains, every input tied$$' --log $(SCAN_SPARE_DIR)/none.log -- \
+	  $(MAKE) -s scan-shift-fixture SCAN_FIXTURE=$(SCAN_SPARE_DIR)/none
+	@python3 scripts/expect_verdict.py --name $@ --check check-scan-shift \
+	  --reason '^spare spare_1_dff0 is not tied: SE is on scan_en, driven by port scan_en' \
+	  --log $(SCAN_SPARE_DIR)/spare-untied.log -- \
+	  $(MAKE) -s scan-shift-fixture SCAN_FIXTURE=$(SCAN_SPARE_DIR)/spare-untied
+	@python3 scripts/expect_verdict.py --name $@ --check check-scan-shift \
+	  --reason '^spare spare_0_dff1 is on a chain: it drives the scan path into u_chain3_flop1 \(u_chain3_flop1 is on chain 3\)' \
+	  --log $(SCAN_SPARE_DIR)/spare-chained.log -- \
+	  $(MAKE) -s scan-shift-fixture SCAN_FIXTURE=$(SCAN_SPARE_DIR)/spare-chained
 
 .PHONY: scan-shift-fixture
 scan-shift-fixture:
@@ -171,3 +191,27 @@ check-slvt-selftest:
 	@python3 scripts/expect_verdict.py --name $@ --check check-slvt --reason '^SLVT 66.67%' \
 	  --log $(CHECK_DIR)/slvt-selftest/check.log -- \
 	  python3 scripts/check_slvt.py $(CHECK_LEF_OPTIONS) --limit $(SLVT_LIMIT) $(CHECK_DIR)/slvt-selftest/many_slvt.v
+
+# the chain writer of the hand-off on the layout with spares and on the damaged copies of check-floorplan-spare-selftest
+scan-chains-spare-selftest:
+	@test -f $(SPARE_DB) || { echo "$@: FAIL no layout with spares $(SPARE_DB)"; exit 1; }
+	@mkdir -p $(SPARE_SELFTEST_DIR)
+	@$(call break_spares,untied,$(SPARE_SELFTEST_DIR)/chains_untied.odb)
+	@$(call break_spares,floating,$(SPARE_SELFTEST_DIR)/chains_floating.odb)
+	@$(call break_spares,chained,$(SPARE_SELFTEST_DIR)/chains_chained.odb)
+	@python3 scripts/expect_verdict.py --name $@ --check 'scan chains' --expect PASS \
+	  --reason ', [1-9][0-9]* spares off the chains, every input tied, written to ' \
+	  --log $(SPARE_SELFTEST_DIR)/chains_good_check.log -- \
+	  env CHAIN_FILE=$(SPARE_SELFTEST_DIR)/chains_good.txt $(call layout_check,scripts/write_scan_chains.tcl,$(SPARE_DB))
+	@for fault in untied floating chained; do \
+	  spare=$(call damaged_spare,$(SPARE_SELFTEST_DIR)/chains_$$fault.odb); \
+	  case $$fault in \
+	    untied) reason="^1 failures, no chain file written: spare $$spare is not tied: SE is on ";; \
+	    floating) reason="^1 failures, no chain file written: spare $$spare is not tied: D is unconnected$$";; \
+	    chained) reason="^2 failures, no chain file written: spare $$spare is on chain [0-9]+; spare $$spare is not tied: SI is on ";; \
+	  esac; \
+	  python3 scripts/expect_verdict.py --name $@ --check 'scan chains' --reason "$$reason" \
+	    --log $(SPARE_SELFTEST_DIR)/chains_$${fault}_check.log -- \
+	    env CHAIN_FILE=$(SPARE_SELFTEST_DIR)/chains_$$fault.txt \
+	    $(call layout_check,scripts/write_scan_chains.tcl,$(SPARE_SELFTEST_DIR)/chains_$$fault.odb) || exit 1; \
+	done

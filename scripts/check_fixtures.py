@@ -14,6 +14,13 @@ PORTS = [
     ("input", 1, "scan_en"), ("input", 1, "test_mode"), ("input", 32, "scan_in"), ("output", 32, "scan_out"),
 ]
 FLAVOURS = ("R", "L", "SL")
+SPARE_CELLS = [
+    ("dff", 2, "SDFHx1_ASAP7_75t_R", ("CLK", "D", "SE", "SI")), ("nand", 4, "NAND2x1_ASAP7_75t_L", ("A", "B")),
+    ("nor", 4, "NOR2x1_ASAP7_75t_L", ("A", "B")), ("aoi", 2, "AOI22x1_ASAP7_75t_L", ("A1", "A2", "B1", "B2")),
+    ("oai", 2, "OAI22x1_ASAP7_75t_L", ("A1", "A2", "B1", "B2")), ("xor", 1, "XOR2x2_ASAP7_75t_L", ("A", "B")),
+    ("xnor", 1, "XNOR2x2_ASAP7_75t_L", ("A", "B")), ("inv", 4, "INVx2_ASAP7_75t_L", ("A",)),
+    ("buf", 2, "BUFx4_ASAP7_75t_L", ("A",)),
+]
 
 
 def module_head(name, ports):
@@ -23,9 +30,35 @@ def module_head(name, ports):
     return lines
 
 
-def scan_design(folder, fault, chain_count, macro_count):
+def spare_clusters(count, fault):
+    # the untied fault takes a scan enable, the chained one sits between the first two flops of chain 3
+    lines = []
+    for cluster in range(count):
+        for tie in range(2):
+            lines.append(f"  wire spare_{cluster}_lo{tie};")
+            lines.append(f"  TIELOx1_ASAP7_75t_R spare_{cluster}_tie{tie} (.L(spare_{cluster}_lo{tie}));")
+        spare = 0
+        for function, number, cell, inputs in SPARE_CELLS:
+            for index in range(number):
+                name = f"spare_{cluster}_{function}{index}"
+                pins = {pin: f"spare_{cluster}_lo{spare % 2}" for pin in inputs}
+                outputs = ""
+                if fault == "spare-untied" and name == "spare_1_dff0":
+                    pins["SE"] = "scan_en"
+                if fault == "spare-chained" and name == "spare_0_dff1":
+                    pins["SI"] = "chain3_q0"
+                    outputs = ", .QN(spare_splice)"
+                connections = ", ".join(f".{pin}({net})" for pin, net in pins.items())
+                lines.append(f"  {cell} {name} ({connections}{outputs});")
+                spare += 1
+    return lines
+
+
+def scan_design(folder, fault, chain_count, macro_count, spares):
     # a few flops a chain, odd chains end on an inverter, chain 0 starts in reg_clk behind a lockup latch
     lines = module_head("iwate_bf", PORTS)
+    if fault == "spare-chained":
+        lines.append("  wire spare_splice;")
     lines.append("  wire scan_enable_low;")
     lines.append("  INVx1_ASAP7_75t_R u_scan_enable_inverter (.A(scan_en), .Y(scan_enable_low));")
     report = []
@@ -39,6 +72,8 @@ def scan_design(folder, fault, chain_count, macro_count):
             clock = "reg_clk" if chain == 0 and flop == 0 else "clk"
             flavour = FLAVOURS[(chain + flop) % 3]
             scan_input = f"scan_in[{chain}]" if fault == "bypass" and chain == 3 and flop == 1 else previous
+            if fault == "spare-chained" and chain == 3 and flop == 1:
+                scan_input = "spare_splice"
             lines.append(f"  wire {output};")
             lines.append(f"  SDFHx1_ASAP7_75t_{flavour} u_chain{chain}_flop{flop} (.CLK({clock}), .D({output}), "
                          f".SE(scan_en), .SI({scan_input}), .QN({output}));")
@@ -74,6 +109,7 @@ def scan_design(folder, fault, chain_count, macro_count):
     for direction, width, port in PORTS:
         if direction == "output" and port != "scan_out":
             lines.append(f"  assign {port} = {width}'d0;")
+    lines += spare_clusters(spares, fault)
     lines.append("  TAPCELL_ASAP7_75t_R u_tap ();")
     lines.append("endmodule")
 
@@ -131,7 +167,8 @@ def main():
     parser = argparse.ArgumentParser(description="small inputs for the self-tests of the checks")
     commands = parser.add_subparsers(dest="kind", required=True)
     scan = commands.add_parser("scan", help="scan netlist with its chain report")
-    scan.add_argument("--fault", choices=("none", "bypass", "access"), default="none")
+    scan.add_argument("--fault", choices=("none", "bypass", "access", "spare-untied", "spare-chained"), default="none")
+    scan.add_argument("--spares", type=int, default=0, help="clusters of spare cells")
     scan.add_argument("--chains", type=int, default=32)
     scan.add_argument("--macros", type=int, default=40)
     scan.add_argument("folder")
@@ -143,7 +180,9 @@ def main():
     args = parser.parse_args()
 
     if args.kind == "scan":
-        scan_design(args.folder, args.fault, args.chains, args.macros)
+        if args.fault.startswith("spare") and args.spares < 2:
+            parser.error(f"the {args.fault} fault needs two clusters of spares")
+        scan_design(args.folder, args.fault, args.chains, args.macros, args.spares)
     elif args.kind == "timing":
         timing_design(args.folder, args.inverters)
     else:

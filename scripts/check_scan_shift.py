@@ -6,10 +6,16 @@ import re
 import sys
 
 from check_support import command_after_dashes, failure, run_logged, verdict
-from netlist_cells import netlist_instances
+from netlist_cells import netlist_instances, open_text
 
 NAME = "check-scan-shift"
 SCAN_FLOP = re.compile(r"^SDF\w*_ASAP7_75t_(R|L|SL)$")
+SPARE = re.compile(r"^spare_(\d+)_[a-z]+\d+$")
+SPARE_TIE = re.compile(r"^spare_(\d+)_tie\d+$")
+PASSES_THROUGH = re.compile(r"^(BUF|INV|HB|CKINV)")
+LATCH = re.compile(r"^DLL")
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d*'[sS]?[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|\S")
+DECLARATIONS = {"wire", "reg", "supply0", "supply1", "tri", "logic"}
 
 
 def read_chains(path):
@@ -49,8 +55,10 @@ def read_chains(path):
 
 
 def structure_problems(chains, instances):
+    # spares are checked apart, so a listed spare is neither unknown nor counted
     scan_flops = {name.replace("\\", "") for name, master in instances if SCAN_FLOP.match(master)}
-    listed = [name for chain in chains.values() for _, name in chain["flops"]]
+    scan_flops = {name for name in scan_flops if not name.startswith("spare_")}
+    listed = [name for chain in chains.values() for _, name in chain["flops"] if not name.startswith("spare_")]
     problems = []
     if listed:
         repeated = len(listed) - len(set(listed))
@@ -63,6 +71,232 @@ def structure_problems(chains, instances):
         if unlisted:
             problems.append(f"{len(unlisted)} scan flops in no chain, such as {unlisted[0]}")
     return len(scan_flops), problems
+
+
+def lef_pins(paths):
+    # signal pins of every cell and macro, with their directions
+    pins = {}
+    for path in paths:
+        master = pin = None
+        with open_text(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    master = words[1]
+                    pins[master] = {}
+                elif master and len(words) >= 2 and words[0] == "PIN":
+                    pin = words[1]
+                    pins[master][pin] = "INOUT"
+                elif master and pin and len(words) >= 2 and words[0] == "DIRECTION":
+                    pins[master][pin] = words[1]
+                elif master and pin and len(words) >= 2 and words[0] == "USE" and words[1] in ("POWER", "GROUND"):
+                    del pins[master][pin]
+                    pin = None
+                elif master and pin and words == ["END", pin]:
+                    pin = None
+    return pins
+
+
+class Netlist:
+    # a flat netlist: instances with their pin connections, ports and assignments
+
+    def __init__(self, path):
+        with open_text(path) as handle:
+            text = handle.read()
+        text = re.sub(r"/\*.*?\*/", " ", text, flags=re.DOTALL)
+        text = re.sub(r"//[^\n]*", " ", text)
+        self.tokens = TOKEN.findall(text)
+        self.position = 0
+        self.path = path
+        self.instances = {}
+        self.ports = {}
+        self.assigns = []
+        modules = 0
+        while self.position < len(self.tokens):
+            word = self.take()
+            if word == "module":
+                modules += 1
+                if modules > 1:
+                    raise ValueError(f"{path}: more than one module, a flat netlist is expected")
+                self.skip_statement()
+            elif word in ("input", "output", "inout"):
+                for name in self.names_of_statement():
+                    self.ports[name] = word
+            elif word in DECLARATIONS:
+                self.skip_statement()
+            elif word == "assign":
+                target = self.expression({"="})
+                self.expect("=")
+                source = self.expression({";"})
+                self.expect(";")
+                self.assigns.append((target, source))
+            elif word == "endmodule":
+                continue
+            else:
+                self.instance(word)
+
+    def take(self):
+        if self.position >= len(self.tokens):
+            raise ValueError(f"{self.path}: the netlist ends inside a statement")
+        self.position += 1
+        return self.tokens[self.position - 1]
+
+    def expect(self, token):
+        word = self.take()
+        if word != token:
+            raise ValueError(f"{self.path}: '{token}' expected, '{word}' found near token {self.position}")
+
+    def skip_statement(self):
+        while self.take() != ";":
+            pass
+
+    def names_of_statement(self):
+        names = []
+        depth = 0
+        while True:
+            word = self.take()
+            if word == ";":
+                return names
+            if word == "[":
+                depth += 1
+            elif word == "]":
+                depth -= 1
+            elif depth == 0 and word not in (",", "wire", "reg", "logic"):
+                names.append(word.lstrip("\\"))
+
+    def expression(self, ends):
+        # tokens up to a closing token at the same depth, as one name without the escapes
+        parts = []
+        depth = 0
+        while True:
+            word = self.tokens[self.position] if self.position < len(self.tokens) else None
+            if word is None:
+                raise ValueError(f"{self.path}: the netlist ends inside an expression")
+            if depth == 0 and word in ends:
+                return "".join(parts)
+            self.position += 1
+            if word in ("(", "[", "{"):
+                depth += 1
+            elif word in (")", "]", "}"):
+                depth -= 1
+            parts.append(word.lstrip("\\"))
+
+    def instance(self, master):
+        name = self.take().lstrip("\\")
+        if not re.match(r"^[A-Za-z_]", master):
+            raise ValueError(f"{self.path}: statement starts with '{master}'")
+        self.expect("(")
+        pins = {}
+        while True:
+            word = self.take()
+            if word == ")":
+                break
+            if word == ",":
+                continue
+            if word != ".":
+                raise ValueError(f"{self.path}: {name} connects by position, not by pin name")
+            pin = self.take().lstrip("\\")
+            self.expect("(")
+            net = self.expression({")"})
+            self.expect(")")
+            pins[pin] = net or None
+        self.expect(";")
+        self.instances[name] = (master, pins)
+
+
+def port_of(net):
+    return re.sub(r"\[\d+\]$", "", net)
+
+
+def spare_problems(netlist, pins, chains):
+    # every spare on no chain, each of its inputs on a net that only a tie-low cell of its cluster drives
+    drivers = {}
+    loads = {}
+    for name, (master, connections) in netlist.instances.items():
+        directions = pins.get(master)
+        for pin, net in connections.items():
+            if net is None:
+                continue
+            if directions is None or pin not in directions:
+                drivers.setdefault(net, []).append((name, pin, "unknown"))
+            elif directions[pin] in ("OUTPUT", "INOUT"):
+                drivers.setdefault(net, []).append((name, pin, master))
+            if directions is None or directions.get(pin, "INOUT") in ("INPUT", "INOUT"):
+                loads.setdefault(net, []).append((name, pin, master))
+    for target, source in netlist.assigns:
+        drivers.setdefault(target, []).append(("assign", source, "assign"))
+        loads.setdefault(source, []).append(("assign", target, "assign"))
+
+    on_chain = {name: index for index, chain in chains.items() for _, name in chain["flops"]}
+    spares = []
+    problems = []
+    for name, (master, connections) in sorted(netlist.instances.items()):
+        if not name.startswith("spare_") or SPARE_TIE.match(name):
+            continue
+        match = SPARE.match(name)
+        if not match:
+            problems.append(f"{name} is named as a spare but not as spare_<cluster>_<function><n>")
+            continue
+        cluster = match.group(1)
+        spares.append(name)
+        directions = pins.get(master)
+        if directions is None:
+            problems.append(f"spare {name} is a {master}, which no LEF view describes")
+            continue
+
+        if name in on_chain:
+            problems.append(f"spare {name} is on chain {on_chain[name]} in the chain report")
+        reached = scan_path_reached(name, connections, directions, netlist, pins, loads)
+        if reached:
+            where = f" ({reached} is on chain {on_chain[reached]})" if reached in on_chain else ""
+            problems.append(f"spare {name} is on a chain: it drives the scan path into {reached}{where}")
+
+        for pin in sorted(pin for pin, direction in directions.items() if direction == "INPUT"):
+            net = connections.get(pin)
+            if net is None:
+                problems.append(f"spare {name} is not tied: {pin} is unconnected")
+                break
+            sources = [f"port {net}" for port in [port_of(net), net]
+                       if netlist.ports.get(port) in ("input", "inout")][:1]
+            if "'" in net:
+                sources.append(f"the constant {net}")
+            tied = False
+            for driver, driver_pin, driver_master in drivers.get(net, []):
+                if driver == "assign":
+                    sources.append(f"an assignment from {driver_pin}")
+                    continue
+                sources.append(f"{driver}/{driver_pin}")
+                if SPARE_TIE.match(driver) and SPARE_TIE.match(driver).group(1) == cluster \
+                        and driver_master.startswith("TIELO"):
+                    tied = True
+            if not tied or len(sources) != 1:
+                problems.append(f"spare {name} is not tied: {pin} is on {net}, driven by "
+                                f"{', '.join(sources) or 'nothing'}, not by a tie-low cell of cluster {cluster} alone")
+                break
+    return spares, problems
+
+
+def scan_path_reached(name, connections, directions, netlist, pins, loads):
+    # scan input, lockup latch or scan port that an output of the spare reaches through buffers and inverters
+    pending = [net for pin, net in connections.items() if net and directions.get(pin) == "OUTPUT"]
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if port_of(net) == "scan_out" and netlist.ports.get("scan_out") == "output":
+            return net
+        for load, pin, master in loads.get(net, []):
+            if load == "assign":
+                pending.append(pin)
+            elif pin == "SI" and SCAN_FLOP.match(master) or pin == "D" and LATCH.match(master):
+                return load
+            elif PASSES_THROUGH.match(master):
+                outputs = pins.get(master, {})
+                pending += [out for out_pin, out in netlist.instances[load][1].items()
+                            if out and outputs.get(out_pin) == "OUTPUT"]
+    return None
 
 
 def output_bit(word, index):
@@ -95,6 +329,7 @@ def main():
     parser.add_argument("--chains", required=True, help="chain report of the layout")
     parser.add_argument("--count", type=int, default=32, help="number of chains")
     parser.add_argument("--netlist", help="netlist or DEF, to count its scan flops")
+    parser.add_argument("--lef", action="append", default=[], help="cell and macro views, for the pin directions")
     parser.add_argument("--macros", type=int, default=40, help="macros that must stay idle")
     parser.add_argument("--work", required=True, help="folder for the stimulus and the log")
     parser.add_argument("--seed", type=int, default=1)
@@ -118,13 +353,29 @@ def main():
         return failure(NAME, "a chain of no flops in the report")
 
     scan_flops = None
+    spares = []
     if args.netlist:
         try:
-            scan_flops, problems = structure_problems(chains, netlist_instances(args.netlist))
+            instances = netlist_instances(args.netlist)
+            scan_flops, problems = structure_problems(chains, instances)
         except (OSError, ValueError) as error:
             return failure(NAME, str(error))
         if problems:
             return failure(NAME, "; ".join(problems))
+
+        # spares need the connections, which only the Verilog netlist gives here
+        if any(name.replace("\\", "").startswith("spare_") for name, _ in instances):
+            if args.netlist.endswith((".def", ".def.gz")):
+                return failure(NAME, f"{args.netlist} holds spares, whose ties are read from a Verilog netlist only")
+            if not args.lef:
+                return failure(NAME, "the netlist holds spares and no LEF view gives the pin directions")
+            try:
+                spares, problems = spare_problems(Netlist(args.netlist), lef_pins(args.lef), chains)
+            except (OSError, ValueError) as error:
+                return failure(NAME, str(error))
+            if problems:
+                more = f" and {len(problems) - 4} more" if len(problems) > 4 else ""
+                return failure(NAME, f"{'; '.join(problems[:4])}{more}; {len(spares)} spares in the netlist")
 
     # the first pass fills every chain and the second reads all that the first put in
     longest = max(lengths)
@@ -171,6 +422,8 @@ def main():
               f"{len(macros)} macros watched, {len(accessed)} accessed")
     if scan_flops is not None:
         figure += f", {scan_flops} scan flops in the netlist"
+    if spares:
+        figure += f", {len(spares)} spares off the chains, every input tied"
     if problems:
         return failure(NAME, f"{'; '.join(problems[:4])}; {figure}, see {log}")
     if accessed:
