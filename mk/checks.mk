@@ -19,12 +19,16 @@ CHECK_LEF_OPTIONS = $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS))
 CHECKS := check-x-reset check-scan-shift check-macro-slack check-macro-slack-bist check-beam-latency check-slvt
 CHECK_SELFTESTS := $(addsuffix -selftest,$(filter-out check-macro-slack-bist,$(CHECKS)))
 
-.PHONY: checks checks-selftest $(CHECKS) $(CHECK_SELFTESTS)
+# the spare cells of release 1.2, on the layout with spares in SPARE_DB and SPARE_DEF
+SPARE_SELFTESTS := check-scan-shift-spare-selftest check-floorplan-spare-selftest scan-chains-spare-selftest \
+  check-spare-reach-selftest
+
+.PHONY: checks checks-selftest checks-eco2-selftest $(CHECKS) $(CHECK_SELFTESTS) $(SPARE_SELFTESTS) check-spare-reach
 
 # every check runs even after one has failed
-checks checks-selftest:
+checks checks-selftest checks-eco2-selftest:
 	@passed=0; failed=0; \
-	for target in $(if $(filter checks,$@),$(CHECKS),$(CHECK_SELFTESTS)); do \
+	for target in $(if $(filter checks,$@),$(CHECKS),$(if $(filter checks-eco2-selftest,$@),$(SPARE_SELFTESTS),$(CHECK_SELFTESTS))); do \
 	  if $(MAKE) -s $$target; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "$@: $$passed passed, $$failed failed"; \
@@ -215,3 +219,25 @@ scan-chains-spare-selftest:
 	    env CHAIN_FILE=$(SPARE_SELFTEST_DIR)/chains_$$fault.txt \
 	    $(call layout_check,scripts/write_scan_chains.tcl,$(SPARE_SELFTEST_DIR)/chains_$$fault.odb) || exit 1; \
 	done
+
+# distance of every standard cell to the nearest spare cluster in the layout with spares
+SPARE_DEF ?= $(BUILD)/eco2/final/$(DESIGN).def
+SPARE_REACH_LIMIT ?= 40
+SPARE_REACH_DIR := $(CHECK_DIR)/spare-reach
+
+check-spare-reach:
+	@python3 scripts/check_spare_reach.py $(CHECK_LEF_OPTIONS) --limit $(SPARE_REACH_LIMIT) $(SPARE_DEF)
+
+# the layout passes, and fails without the cluster that the check names as the only one in reach of the most cells
+check-spare-reach-selftest:
+	@mkdir -p $(SPARE_REACH_DIR)
+	@python3 scripts/expect_verdict.py --name $@ --check check-spare-reach --expect PASS \
+	  --reason '; cluster [0-9]+ alone reaches [0-9]+ cells$$' --log $(SPARE_REACH_DIR)/good.log -- \
+	  python3 scripts/check_spare_reach.py $(CHECK_LEF_OPTIONS) --limit $(SPARE_REACH_LIMIT) $(SPARE_DEF)
+	@cluster=$$(sed -n 's/^check-spare-reach: PASS .*; cluster \([0-9]*\) alone reaches .*/\1/p' $(SPARE_REACH_DIR)/good.log); \
+	python3 scripts/drop_spare_cluster.py --cluster "$$cluster" $(SPARE_DEF) $(SPARE_REACH_DIR)/$(DESIGN).def \
+	  > $(SPARE_REACH_DIR)/drop.log 2>&1 || { cat $(SPARE_REACH_DIR)/drop.log; exit 1; }; \
+	python3 scripts/expect_verdict.py --name $@ --check check-spare-reach \
+	  --reason "^[1-9][0-9]* cells? beyond $(SPARE_REACH_LIMIT) um of every cluster; [0-9]+ clusters, " \
+	  --log $(SPARE_REACH_DIR)/bad.log -- \
+	  python3 scripts/check_spare_reach.py $(CHECK_LEF_OPTIONS) --limit $(SPARE_REACH_LIMIT) $(SPARE_REACH_DIR)/$(DESIGN).def
