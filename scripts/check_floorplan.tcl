@@ -293,7 +293,7 @@ proc data_source {net} {
 }
 
 proc spare_cluster {inst} {
-  if {[regexp {^spare_([0-9]+)_} [$inst getName] -> cluster]} {
+  if {[regexp {^spare_([0-9]+)_[a-z]+[0-9]+$} [$inst getName] -> cluster]} {
     return $cluster
   }
   return ""

@@ -55,10 +55,10 @@ def read_chains(path):
 
 
 def structure_problems(chains, instances):
-    # spares are checked apart, so a listed spare is neither unknown nor counted
-    scan_flops = {name.replace("\\", "") for name, master in instances if SCAN_FLOP.match(master)}
-    scan_flops = {name for name in scan_flops if not name.startswith("spare_")}
-    listed = [name for chain in chains.values() for _, name in chain["flops"] if not name.startswith("spare_")]
+    # spares are checked apart, so a listed spare of the netlist is neither unknown nor counted
+    spares = {name.replace("\\", "") for name, _ in instances if name.replace("\\", "").startswith("spare_")}
+    scan_flops = {name.replace("\\", "") for name, master in instances if SCAN_FLOP.match(master)} - spares
+    listed = [name for chain in chains.values() for _, name in chain["flops"] if name not in spares]
     problems = []
     if listed:
         repeated = len(listed) - len(set(listed))

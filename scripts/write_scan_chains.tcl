@@ -15,7 +15,7 @@ proc fail {text} {
 
 # cluster of a spare cell, empty for every other instance
 proc spare_cluster {inst} {
-  if {[regexp {^spare_([0-9]+)_} [$inst getName] -> cluster]} {
+  if {[regexp {^spare_([0-9]+)_[a-z]+[0-9]+$} [$inst getName] -> cluster]} {
     return $cluster
   }
   return ""
