@@ -216,6 +216,7 @@ check-floorplan-spare-selftest:
 	  --reason "^2 failures in .*: spare $$spare sits on chain [0-9]+; spare $$spare is not tied: SI is on " \
 	  --log $(SPARE_SELFTEST_DIR)/floorplan_chained_check.log -- \
 	  env $(call layout_check,scripts/check_floorplan.tcl,$(SPARE_SELFTEST_DIR)/floorplan_chained.odb)
+	@rm -f $(SPARE_SELFTEST_DIR)/floorplan_*.odb
 
 clean:
 	rm -rf $(BUILD)/synth $(addprefix $(BUILD)/,$(LAYOUT_STAGES) $(FINISH_STAGES))

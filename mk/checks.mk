@@ -196,7 +196,7 @@ check-slvt-selftest:
 	  --log $(CHECK_DIR)/slvt-selftest/check.log -- \
 	  python3 scripts/check_slvt.py $(CHECK_LEF_OPTIONS) --limit $(SLVT_LIMIT) $(CHECK_DIR)/slvt-selftest/many_slvt.v
 
-# the chain writer of the hand-off on the layout with spares and on the damaged copies of check-floorplan-spare-selftest
+# the chain writer of the hand-off on the layout with spares and on the three damages of check-floorplan-spare-selftest
 scan-chains-spare-selftest:
 	@test -f $(SPARE_DB) || { echo "$@: FAIL no layout with spares $(SPARE_DB)"; exit 1; }
 	@mkdir -p $(SPARE_SELFTEST_DIR)
@@ -219,6 +219,7 @@ scan-chains-spare-selftest:
 	    env CHAIN_FILE=$(SPARE_SELFTEST_DIR)/chains_$$fault.txt \
 	    $(call layout_check,scripts/write_scan_chains.tcl,$(SPARE_SELFTEST_DIR)/chains_$$fault.odb) || exit 1; \
 	done
+	@rm -f $(SPARE_SELFTEST_DIR)/chains_*.odb
 
 # distance of every standard cell to the nearest spare cluster in the layout with spares
 SPARE_DEF ?= $(BUILD)/eco2/final/$(DESIGN).def

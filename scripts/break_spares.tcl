@@ -27,6 +27,19 @@ if {$cluster eq "" || $feeder eq "NULL"} {
   exit 1
 }
 
+# spares are do-not-touch, which would refuse every change below
+proc release {inst} {
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 0
+    }
+  }
+}
+foreach inst [list [$block findInst spare_${cluster}_dff0] [$block findInst spare_${cluster}_dff1] $feeder $follower] {
+  release $inst
+}
+
 if {$fault eq "untied"} {
   # scan enable taken from the tree of a working flop
   set spare [$block findInst spare_${cluster}_dff0]
