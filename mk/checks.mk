@@ -19,12 +19,16 @@ CHECK_LEF_OPTIONS = $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS))
 CHECKS := check-x-reset check-scan-shift check-macro-slack check-macro-slack-bist check-beam-latency check-slvt
 CHECK_SELFTESTS := $(addsuffix -selftest,$(filter-out check-macro-slack-bist,$(CHECKS)))
 
-.PHONY: checks checks-selftest $(CHECKS) $(CHECK_SELFTESTS)
+# the spare cells of release 1.2, on the layout with spares in SPARE_DB and SPARE_DEF
+SPARE_SELFTESTS := check-scan-shift-spare-selftest check-floorplan-spare-selftest scan-chains-spare-selftest \
+  check-spare-reach-selftest
+
+.PHONY: checks checks-selftest checks-eco2-selftest $(CHECKS) $(CHECK_SELFTESTS) $(SPARE_SELFTESTS) check-spare-reach
 
 # every check runs even after one has failed
-checks checks-selftest:
+checks checks-selftest checks-eco2-selftest:
 	@passed=0; failed=0; \
-	for target in $(if $(filter checks,$@),$(CHECKS),$(CHECK_SELFTESTS)); do \
+	for target in $(if $(filter checks,$@),$(CHECKS),$(if $(filter checks-eco2-selftest,$@),$(SPARE_SELFTESTS),$(CHECK_SELFTESTS))); do \
 	  if $(MAKE) -s $$target; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "$@: $$passed passed, $$failed failed"; \
@@ -64,7 +68,8 @@ python3 scripts/cell_models.py --kit $(CHECK_CELL_MODELS) $(CHECK_LEF_OPTIONS) $
   -o $(1)/cells.v $(1)/$(DESIGN).v > $(1)/cells.log 2>&1 \
   || { echo "check-scan-shift: FAIL no cell models, see $(1)/cells.log"; exit 1; }
 printf '%s\n' $(1)/cells.v $(1)/$(DESIGN).v $(CHECK_MODELS) > $(1)/files.f
-python3 scripts/check_scan_shift.py --chains $(2) --netlist $(1)/$(DESIGN).v --work $(1) --seed $(CHECK_SEED) -- \
+python3 scripts/check_scan_shift.py --chains $(2) --netlist $(1)/$(DESIGN).v $(CHECK_LEF_OPTIONS) --work $(1) \
+  --seed $(CHECK_SEED) -- \
   $(call check_netlist_simulation,$(1)/files.f,$(SCAN_BENCH),scan_tb,$(CHECK_SEED))
 endef
 
@@ -87,6 +92,25 @@ check-scan-shift-selftest:
 	  --log $(SCAN_DIR)-selftest/bypass.log -- $(MAKE) -s scan-shift-fixture SCAN_FIXTURE=$(SCAN_DIR)-selftest/bypass
 	@python3 scripts/expect_verdict.py --name $@ --check check-scan-shift --reason '^macro access' \
 	  --log $(SCAN_DIR)-selftest/access.log -- $(MAKE) -s scan-shift-fixture SCAN_FIXTURE=$(SCAN_DIR)-selftest/access
+
+# two clusters of spares pass; a spare on the scan enable, or one spliced between two flops of a chain, fails
+SCAN_SPARE_DIR := $(SCAN_DIR)-spare-selftest
+
+check-scan-shift-spare-selftest:
+	@for fault in none spare-untied spare-chained; do \
+	  python3 scripts/check_fixtures.py scan --spares 2 --fault $$fault $(SCAN_SPARE_DIR)/$$fault || exit 1; \
+	done
+	@python3 scripts/expect_verdict.py --name $@ --check check-scan-shift --expect PASS \
+	  --reason ', 44 spares off the chains, every input tied$$' --log $(SCAN_SPARE_DIR)/none.log -- \
+	  $(MAKE) -s scan-shift-fixture SCAN_FIXTURE=$(SCAN_SPARE_DIR)/none
+	@python3 scripts/expect_verdict.py --name $@ --check check-scan-shift \
+	  --reason '^spare spare_1_dff0 is not tied: SE is on scan_en, driven by port scan_en' \
+	  --log $(SCAN_SPARE_DIR)/spare-untied.log -- \
+	  $(MAKE) -s scan-shift-fixture SCAN_FIXTURE=$(SCAN_SPARE_DIR)/spare-untied
+	@python3 scripts/expect_verdict.py --name $@ --check check-scan-shift \
+	  --reason '^spare spare_0_dff1 is on a chain: it drives the scan path into u_chain3_flop1 \(u_chain3_flop1 is on chain 3\)' \
+	  --log $(SCAN_SPARE_DIR)/spare-chained.log -- \
+	  $(MAKE) -s scan-shift-fixture SCAN_FIXTURE=$(SCAN_SPARE_DIR)/spare-chained
 
 .PHONY: scan-shift-fixture
 scan-shift-fixture:
@@ -171,3 +195,50 @@ check-slvt-selftest:
 	@python3 scripts/expect_verdict.py --name $@ --check check-slvt --reason '^SLVT 66.67%' \
 	  --log $(CHECK_DIR)/slvt-selftest/check.log -- \
 	  python3 scripts/check_slvt.py $(CHECK_LEF_OPTIONS) --limit $(SLVT_LIMIT) $(CHECK_DIR)/slvt-selftest/many_slvt.v
+
+# the chain writer of the hand-off on the layout with spares and on the three damages of check-floorplan-spare-selftest
+scan-chains-spare-selftest:
+	@test -f $(SPARE_DB) || { echo "$@: FAIL no layout with spares $(SPARE_DB)"; exit 1; }
+	@mkdir -p $(SPARE_SELFTEST_DIR)
+	@$(call break_spares,untied,$(SPARE_SELFTEST_DIR)/chains_untied.odb)
+	@$(call break_spares,floating,$(SPARE_SELFTEST_DIR)/chains_floating.odb)
+	@$(call break_spares,chained,$(SPARE_SELFTEST_DIR)/chains_chained.odb)
+	@python3 scripts/expect_verdict.py --name $@ --check 'scan chains' --expect PASS \
+	  --reason ', [1-9][0-9]* spares off the chains, every input tied, written to ' \
+	  --log $(SPARE_SELFTEST_DIR)/chains_good_check.log -- \
+	  env CHAIN_FILE=$(SPARE_SELFTEST_DIR)/chains_good.txt $(call layout_check,scripts/write_scan_chains.tcl,$(SPARE_DB))
+	@for fault in untied floating chained; do \
+	  spare=$(call damaged_spare,$(SPARE_SELFTEST_DIR)/chains_$$fault.odb); \
+	  case $$fault in \
+	    untied) reason="^1 failures, no chain file written: spare $$spare is not tied: SE is on ";; \
+	    floating) reason="^1 failures, no chain file written: spare $$spare is not tied: D is unconnected$$";; \
+	    chained) reason="^2 failures, no chain file written: spare $$spare is on chain [0-9]+; spare $$spare is not tied: SI is on ";; \
+	  esac; \
+	  python3 scripts/expect_verdict.py --name $@ --check 'scan chains' --reason "$$reason" \
+	    --log $(SPARE_SELFTEST_DIR)/chains_$${fault}_check.log -- \
+	    env CHAIN_FILE=$(SPARE_SELFTEST_DIR)/chains_$$fault.txt \
+	    $(call layout_check,scripts/write_scan_chains.tcl,$(SPARE_SELFTEST_DIR)/chains_$$fault.odb) || exit 1; \
+	done
+	@rm -f $(SPARE_SELFTEST_DIR)/chains_*.odb
+
+# distance of every standard cell to the nearest spare cluster in the layout with spares
+SPARE_DEF ?= $(BUILD)/eco2/final/$(DESIGN).def
+SPARE_REACH_LIMIT ?= 40
+SPARE_REACH_DIR := $(CHECK_DIR)/spare-reach
+
+check-spare-reach:
+	@python3 scripts/check_spare_reach.py $(CHECK_LEF_OPTIONS) --limit $(SPARE_REACH_LIMIT) $(SPARE_DEF)
+
+# the layout passes, and fails without the cluster that the check names as the only one in reach of the most cells
+check-spare-reach-selftest:
+	@mkdir -p $(SPARE_REACH_DIR)
+	@python3 scripts/expect_verdict.py --name $@ --check check-spare-reach --expect PASS \
+	  --reason '; cluster [0-9]+ alone reaches [0-9]+ cells$$' --log $(SPARE_REACH_DIR)/good.log -- \
+	  python3 scripts/check_spare_reach.py $(CHECK_LEF_OPTIONS) --limit $(SPARE_REACH_LIMIT) $(SPARE_DEF)
+	@cluster=$$(sed -n 's/^check-spare-reach: PASS .*; cluster \([0-9]*\) alone reaches .*/\1/p' $(SPARE_REACH_DIR)/good.log); \
+	python3 scripts/drop_spare_cluster.py --cluster "$$cluster" $(SPARE_DEF) $(SPARE_REACH_DIR)/$(DESIGN).def \
+	  > $(SPARE_REACH_DIR)/drop.log 2>&1 || { cat $(SPARE_REACH_DIR)/drop.log; exit 1; }; \
+	python3 scripts/expect_verdict.py --name $@ --check check-spare-reach \
+	  --reason "^[1-9][0-9]* cells? beyond $(SPARE_REACH_LIMIT) um of every cluster; [0-9]+ clusters, " \
+	  --log $(SPARE_REACH_DIR)/bad.log -- \
+	  python3 scripts/check_spare_reach.py $(CHECK_LEF_OPTIONS) --limit $(SPARE_REACH_LIMIT) $(SPARE_REACH_DIR)/$(DESIGN).def
