@@ -83,15 +83,15 @@
   "plusargs": [
    "+test=workload",
    "+test=mbist +flip=g_lane[1].u_lane.u_ref_store.g_macro[2].:85:37:66700,g_lane[1].u_lane.u_delay_store.g_macro[2].:85:200:66700,u_fft.g_memory[5].:85:63:66700,u_ifft.g_bank[6].:85:1:66700,g_lane[0].u_lane.u_echo_store.g_macro[2].:1500:0:80100",
-   "+test=mbist_fault +stuck_macro=g_lane[1].u_lane.u_ref_store.g_macro[1]. +stuck_bit=5 +stuck_value=1 +fail_kind=ref +fail_lane=1 +fail_index=1",
+   "+test=mbist_fault +stuck_macro=g_lane[1].u_lane.u_ref_store.g_macro[1]. +stuck_bit=5 +stuck_value=1 +stuck_word=2002 +fail_kind=ref +fail_lane=1 +fail_index=1",
    "+test=mbist_fault +stuck_macro=u_macro +stuck_bit=0 +stuck_value=0 +fail_kind=all",
-   "+test=bist_guard +stuck_macro=u_ifft.g_bank[1]. +stuck_bit=40 +stuck_value=0",
+   "+test=bist_guard +stuck_macro=u_ifft.g_bank[1]. +stuck_bit=40 +stuck_value=0 +stuck_word=118",
    "+test=lost_shot",
-   "+test=config",
+   "+test=config +stuck_macro=g_lane[0].u_lane.u_delay_store.g_macro[3]. +stuck_bit=130 +stuck_value=1 +stuck_word=237",
    "+test=reset_core +flip=g_lane[1].u_lane.u_echo_store.g_macro[3].:2000:20:13100,u_ifft.g_bank[3].:127:62:52100,g_lane[0].u_lane.u_ref_store.g_macro[3].:2047:9:121000",
-   "+test=reset_reg +stuck_macro=g_lane[1].u_lane.u_delay_store.g_macro[1]. +stuck_bit=255 +stuck_value=1",
+   "+test=reset_reg +stuck_macro=g_lane[1].u_lane.u_echo_store.g_macro[2]. +stuck_bit=21 +stuck_value=0 +stuck_word=1965",
    "+test=saturate +stuck_macro=g_lane[0].u_lane.u_echo_store.g_macro[3]. +stuck_bit=38 +stuck_value=1",
-   "+test=marker_hold +stuck_macro=u_fft.g_memory[7]. +stuck_bit=32 +stuck_value=0",
+   "+test=marker_hold +stuck_macro=u_fft.g_memory[7]. +stuck_bit=32 +stuck_value=0 +stuck_word=218",
    "+test=ready_toggle"
   ],
   "timescale": "1ns/1ps"
