@@ -161,8 +161,10 @@ Worked example
 ~~~~~~~~~~~~~~
 
 The bench starts the march this way on a good block (test ``mbist``) and with a stuck bit in the macro models
-(test ``mbist_fault``). In the failing case bit 5 of ref macro 3 (``g_lane[1].u_lane.u_ref_store.g_macro[1]``)
-is stuck at 1, so that macro alone fails. In the last column bit 0 of every macro is stuck at 0.
+(test ``mbist_fault``). In the failing case bit 5 of every word of ref macro 3
+(``g_lane[1].u_lane.u_ref_store.g_macro[1]``) is stuck at 1, so that macro alone fails. The bench's own run puts
+that bit in word 2002 alone (Bench cases of the first-failure record). In the last column bit 0 of every macro is
+stuck at 0.
 
 =============== ============== ===================== =====================
 Register        Passing        Ref macro 3 failing   Every macro failing
@@ -194,6 +196,7 @@ work in the RTL and in both netlists.
 Plusargs                        Fault
 =============================== ==================================================================================
 ``+stuck_macro=PATH``           bit ``+stuck_bit`` of every macro whose path contains PATH reads ``+stuck_value``
+``+stuck_word=N``               the stuck bit is in word N alone, instead of every word
 ``+flip=PATH:WORD:BIT:CYCLE``   bit BIT of word WORD is inverted once, CYCLE ``clk`` periods after time 0 (a
                                 falling edge); up to eight flips separated by commas
 =============================== ==================================================================================
@@ -213,19 +216,24 @@ Run and march              Faults and events                                    
                            checkerboard background, and of word 1500 of macro 4 before
                            element 5 of that background
 ``mbist``, third           none, started straight after the second                       0x00000000
-``mbist_fault``, ref       bit 5 of macro 11 stuck at 1                                  0x8B020000
+``mbist_fault``, ref       bit 5 of word 2002 of macro 11 stuck at 1                     0x8B0207D2
 ``mbist_fault``, all       bit 0 of every macro stuck at 0                               0x80040000
-``bist_guard``             bit 40 of macro 33 (128 x 64) stuck at 0                      0xA1040000
+``bist_guard``             bit 40 of word 118 of macro 33 (128 x 64) stuck at 0          0xA1040076
+``config``                 bit 130 of word 237 of macro 19 (256 x 256) stuck at 1,       0x930200ED
+                           march after the formed shot
 ``reset_core``, first      flip of word 2000 of macro 7 before its read in element 4     0x870807D0
 ``reset_core``, second     flip of word 127 of macro 35 (128 x 64) before element 3      0xA306007F
 ``reset_core``, third      flip of word 2047 of macro 14 between its write in element 4  0x8E1A07FF
                            and the last read of the march, in element 5 of the
                            checkerboard background
 ``reset_core``, fourth     core reset 6,000 cycles into the march                        0x00000000
-``reset_reg``              bit 255 of macro 21 (256 x 256) stuck at 1, register reset    0x95020000
+``reset_reg``              bit 21 of word 1965 of macro 5 stuck at 0, register reset     0x850407AD
                            12,000 cycles into the march
-``marker_hold``            bit 32 of macro 31 (256 x 64) stuck at 0                      0x9F040000
+``marker_hold``            bit 32 of word 218 of macro 31 (256 x 64) stuck at 0          0x9F0400DA
 ========================== ============================================================= ============
+
+A single-macro stuck bit sits in one word near the top of its macro, so that the first failure names a high
+address at each of the four depths. The stuck bit in every word of every macro gives address 0.
 
 Every march must also give the fail flags of its faults (macros 4, 13, 22, 29 and 38 in the second ``mbist``
 march) and a BIST_CYCLES within the 45,000-cycle limit. Through the third ``mbist`` march and the second and
