@@ -15,7 +15,9 @@ function, the arithmetic, the memories, the pipeline, the test logic, the floorp
 the main sizes.
 
 Release 1.1 adds a record of the first failing read of a memory BIST run, made as a functional change on the final
-layout of release 1.0. Everything else is as in release 1.0.
+layout of release 1.0. Everything else is as in release 1.0. Release 1.2 adds clusters of spare cells to the final
+layout of release 1.1, so that a fix found after tape-out can be made in the metal layers alone. Its function is
+that of release 1.1 (Spare cells).
 
 Parameters
 ----------
@@ -355,7 +357,8 @@ Scan and clock gating
 ---------------------
 
 Every flip-flop is a scan flip-flop. There are 32 chains, stitched by placement after global placement and
-balanced to within one flip-flop. The ``reg_clk`` flip-flops sit at the head of one chain, with a lockup latch
+balanced to within one flip-flop. The spare flip-flops of release 1.2 are scan flip-flops on no chain until a
+metal change uses them (Spare cells). The ``reg_clk`` flip-flops sit at the head of one chain, with a lockup latch
 where the chain changes clock, and no chain ends on a synchronizer's first stage. Clock gates (ICG cells with
 ``SE`` on ``scan_en``) stand behind one wrapper and gate each lane, the forward FFT, the inverse FFT, the trees,
 the matching stage and each macro.
@@ -496,3 +499,152 @@ constraints with a false path from ``out_tready`` and a case analysis on ``rst_n
 of the resets taken out, and passes only when the report names all three and gives no figure. It did so on the
 release 1.0 layout in run 2026-12-21-exceptions, where the figures of every mode matched those of the report
 before the change.
+
+Spare cells
+-----------
+
+Release 1.2 (``iwate_bf_eco2``) places clusters of spare cells in the final layout of release 1.1, so that a fix
+found after tape-out can be made by a change of the metal and via layers alone. Its function, RTL and testbench
+are those of release 1.1, and no cell, net or wire of the release 1.1 layout moves.
+
+Every cluster holds the same 22 spares and two tie-low cells.
+
+======== ========= ======================== ======= ====================================
+Function Instances Cell                     Flavour Input pins on the tie nets
+======== ========= ======================== ======= ====================================
+``dff``  0 and 1   ``SDFHx1_ASAP7_75t_R``   RVT     8 (``CLK``, ``D``, ``SI``, ``SE``)
+``nand`` 0 to 3    ``NAND2x1_ASAP7_75t_L``  LVT     8
+``nor``  0 to 3    ``NOR2x1_ASAP7_75t_L``   LVT     8
+``aoi``  0 and 1   ``AOI22x1_ASAP7_75t_L``  LVT     8
+``oai``  0 and 1   ``OAI22x1_ASAP7_75t_L``  LVT     8
+``xor``  0         ``XOR2x2_ASAP7_75t_L``   LVT     2
+``xnor`` 0         ``XNOR2x2_ASAP7_75t_L``  LVT     2
+``inv``  0 to 3    ``INVx2_ASAP7_75t_L``    LVT     4
+``buf``  0 and 1   ``BUFx4_ASAP7_75t_L``    LVT     2
+``tie``  0 and 1   ``TIELOx1_ASAP7_75t_R``  RVT     none, their outputs drive the tie nets
+======== ========= ======================== ======= ====================================
+
+A metal change cannot give a placed cell another flavour or size, so each was chosen once, for the use a spare is
+most likely to have:
+
+- The flip-flop is the design's own, the RVT ``SDFHx1``, which is 10,893 of the 13,657 flip-flops of release 1.1.
+  A spare that a fix later joins to a chain and a clock leaf then meets the same scan, hold and clock rules as the
+  flip-flops around it. It is RVT because the design's flip-flops are, and their hold budget was closed on them.
+- The logic spares are LVT. Synthesis maps to RVT and LVT and leaves SLVT to repair. A fix in metal usually lands
+  on logic that closed without it and adds up to 40 um of new wire, so the faster of the two synthesis flavours is
+  taken. An SLVT spare would leak for the life of the part even when it is never used, and would count toward the
+  35% limit on SLVT cells.
+- The gates are of size x1, except the XOR and XNOR. In this library their x2 cell is the smaller one, and it is
+  also the one that the design mostly uses. The fractional sizes (``x*p*``) are barred in this design, so
+  ``BUFx2`` is the smallest buffer. The spare inverter is ``INVx2`` and the spare buffer ``BUFx4``, a larger drive
+  than ``BUFx2``, so that either can drive a new wire of up to 40 um.
+- The tie cell's output is a constant and is never timed, so it takes the lowest-leakage flavour. Each cluster
+  has two, so that each drives about 25 of the cluster's 50 input pins on a short local net.
+
+Naming and ties
+~~~~~~~~~~~~~~~
+
+The clusters are numbered from 0, and their cells are named ``spare_<c>_<function><n>`` with c the cluster and n
+as in the table, so ``spare_17_nand3`` is the fourth NAND gate of cluster 17. Every input pin of every spare, the
+flip-flops' ``CLK``, ``D``, ``SI`` and ``SE`` included, is on one of the cluster's tie nets, ``spare_<c>_lo0`` or
+``spare_<c>_lo1``. These are driven only by the ``L`` pins of ``spare_<c>_tie0`` and ``spare_<c>_tie1``. Every
+output is left open, and every spare and tie cell is do-not-touch. The spare flip-flops are clocked by nothing and
+sit on no scan chain, so the 32 chains and the clock trees are those of release 1.1.
+
+Cluster sites
+~~~~~~~~~~~~~
+
+Every placed standard cell of the design must lie within 40 um (Manhattan) of a cluster's centre, the centre of
+the bounding box of the cluster's cells. Fill and decap cells are not counted. The 40 um is the longest new wire
+that a fix is expected to need, and the sizes above are chosen to drive it.
+
+The sites are found by querying the floorplan, and a cluster takes free sites of the release 1.1 layout only.
+
+=========== ============================================================================ ===========================
+Band        Clusters                                                                     Count
+=========== ============================================================================ ===========================
+north       at least four in each of the eight channels between the spectrum strips      @@FIG: clusters, north@@
+middle      two rows, one in each half of the band's height, about 35 um apart along it  @@FIG: clusters, middle@@
+south       in the logic of the band                                                     @@FIG: clusters, south@@
+pin band    beside the BIST controller and the register logic                            @@FIG: clusters, pin band@@
+all                                                                                      @@FIG: cluster count@@
+=========== ============================================================================ ===========================
+
+The spacings follow from the reach. A channel is 167 um tall and 18.5 um wide, and four clusters along it stand
+about 42 um apart, so no cell of the channel is more than about 21 + 9 = 30 um from a centre. In the middle band,
+about 60 um tall, the two rows leave a cell at most 17.5 um along the band and 15 um across it from a centre,
+32.5 um in all.
+
+The reach check (``make check-spare-reach``) measures the distance from every placed standard cell to the nearest
+cluster centre on the final DEF, and fails above 40 um. It is part of ``make checks-eco2`` and of CI. In release
+1.2 the farthest cell is @@FIG: the placed cell farthest from a cluster centre@@, @@FIG: its distance to the
+nearest cluster centre@@ from a centre (run 2026-12-22-eco2).
+
+Spare stage
+~~~~~~~~~~~
+
+``make eco2`` reads the final layout of release 1.1 in ``build/eco1/final`` and writes release 1.2 to
+``build/eco2/final``, with its layout database, DEF, netlist, GDS, picture, scan chain description and spare list
+(``spares.csv``). The stage runs these steps:
+
+1. The fill cells are removed.
+2. The spares and tie cells of every cluster are created at its site and legalized into free sites, with every
+   released cell locked.
+3. The tie nets are routed in a scratch session, read from a DEF in which every released net, the clock nets
+   included, is held as special wiring that the router does not touch. Only the wiring of the tie nets is copied
+   back into the layout.
+4. Fill is inserted again, and the GDS and the picture are written.
+
+An incremental route into the finished layout would also move neighbouring wires and clock trunks. In release
+1.1 sign-off counted 2,010 rerouted nets for the 1,682 that the ECO stage drew again, and the clusters near the
+voxel output stage sit beside the ``out_tready`` path, which holds the worst setup and hold slack. The router keeps
+the released layer range (M2 to M7 for signals), because a lower top layer on a routed database stops the router
+at the old guides of the released nets. The tie nets are short and take the low layers by themselves. The stage
+reports setup and hold slack before fill.
+
+============================== =================================================================
+Figure of the stage            Run 2026-12-22-eco2
+============================== =================================================================
+clusters, cells added          @@FIG: cluster count@@, @@FIG: cells added (24 a cluster)@@
+tie nets, tie pins             @@FIG: tie net count@@, @@FIG: tie pin count@@
+released cells moved           @@FIG: released cells moved@@
+router violations              @@FIG: router violations@@
+layers of the tie nets         @@FIG: layers used by the tie nets@@
+setup slack before fill        @@FIG: setup slack before fill@@
+hold slack at FF before fill   @@FIG: hold slack at FF before fill@@
+============================== =================================================================
+
+Checks of the spares
+~~~~~~~~~~~~~~~~~~~~
+
+The chain writer, the floorplan check and the scan shift simulation count the flip-flops named ``spare_*`` apart
+from the others. A spare flip-flop must be on no chain and have every input on its cluster's tie net, and every
+other flip-flop keeps the chain rules of release 1.1. Each of the three has a self-test in
+``make checks-eco2-selftest``, which gives it a copy of the release 1.2 design with a spare left untied and one
+with a spare put on a chain, and passes only if the check fails on both (@@FIG: result of make
+checks-eco2-selftest, run 2026-12-22-eco2@@).
+
+Sign-off and budgets
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 has a sign-off configuration of its own, ``signoff/iwate_bf_eco2.toml``, with the same locked limits as
+``iwate_bf``. Its frozen table starts from the final layout of release 1.1 and keeps the ports, pins, pin order,
+outline, placement, clock tree, logic and netlist. The spare and tie cells and the tie nets are its only exceptions,
+each by name. The spares touch no released net, and a released path may lose at most 1 ps against release 1.1.
+
+=================================== ============================================= ==============================
+Target                              Limit                                         Release 1.2
+=================================== ============================================= ==============================
+cells added                         the planned spare and tie cells,              @@FIG: cells added@@
+                                    @@FIG: planned cell count@@
+cells moved                         0                                             @@FIG: cells moved@@
+nets rerouted                       the tie nets alone, @@FIG: tie net count@@    @@FIG: nets rerouted@@
+worst setup at SS                   at least +1.7 ps (release 1.1: +2.7 ps on     @@FIG: worst setup slack@@
+                                    ``out_tready``)
+worst hold at FF                    at least +6.8 ps (release 1.1: +7.8 ps)       @@FIG: worst hold slack at FF@@
+reach                               at most 40 um                                 @@FIG: largest reach@@
+scan chains                         those of release 1.1, 32 of 426 and 427       @@FIG: chains of release 1.2@@
+=================================== ============================================= ==============================
+
+The figures of the last column come from the run of record of release 1.2 (run 2026-12-22-eco2-signoff), and the
+reach from ``make checks-eco2`` in that run.
