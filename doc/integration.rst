@@ -10,6 +10,13 @@ specification.
 Releases
 --------
 
+Release 1.2 (``iwate_bf_eco2``) is release 1.1 with clusters of spare cells placed in its final layout, so that a
+fix found after tape-out can be made in metal alone. Its function, RTL, registers and ID are those of release 1.1,
+and the ports, pins, outline, supply grid, clock trees and scan chains are unchanged. The spares are tied low,
+their outputs are open, and they take no part in operation or test until a metal change uses them (Spare cells
+below). The specification (Spare cells) gives the set, the cluster sites and the budgets. The figures of the stage
+are in its run record (2026-12-22-eco2) and those of its sign-off in run 2026-12-22-eco2-signoff.
+
 Release 1.1 adds one register to release 1.0, BIST_FIRST_FAIL at 0x004C, which records the first failing read of
 a memory BIST run, and sets the revision in bits [11:8] of ID to 1. The interface description gives both
 (Register port, Memory BIST results). The ports, the port budgets and the BIST length are unchanged.
@@ -19,8 +26,8 @@ The change is made as a functional ECO on the final layout of release 1.0. The c
 new cells are legalized with every released cell locked, the new flip-flops join the nearest leaves of the
 existing clock trees, and the changed nets are routed again. The 22 ``reg_clk`` copies of the record go at the
 head of scan chain 0, ahead of its lockup latch, and the chains are rebalanced to 426 or 427 flip-flops. The
-outline, pins, supply grid, bump sites and clock trees are those of release 1.0, so these notes hold for both
-releases except where a release is named. The figures of the change are in the run records of the ECO
+outline, pins, supply grid, bump sites and clock trees are those of release 1.0, so these notes hold for every
+release except where a release is named. The figures of the change are in the run records of the ECO
 (2026-12-21-eco1) and of its sign-off (2026-12-21-eco1-signoff).
 
 Hand-off views
@@ -41,6 +48,8 @@ SPEF                   SS, FF            the block's parasitics, for flat timing
 SDC                    func, bist, shift the constraints of each mode
 scan chain description one               every chain element in shift order, as the BIST and scan pin
                                          description explains
+spare list             one               every spare and tie cell with its cell, cluster and place, release
+                                         1.2 only
 ====================== ================= =================================================================
 
 The Liberty abstract models the ``func`` mode only, with ``scan_en`` and ``test_mode`` at 0. The ``bist``
@@ -75,6 +84,8 @@ timing  the abstract in an empty parent against flat timing, port by     the FF 
 sdc     each standalone file read without messages, with the worst and   the ``func`` file without the load of
         total slack and the slack of every port that the project's       ``out_tdata[3]``
         constraints give, in each mode
+spares  the spare list against the spare and tie cells of the layout,    @@FIG: damage given to the spare list@@
+        release 1.2 only
 ======= ================================================================ ==============================================
 
 The timing check loads one corner in each session, with the flat netlist and that corner's SPEF and libraries
@@ -92,6 +103,28 @@ and ``make handoff-check-eco1`` do exactly that for release 1.1 and leave releas
 1.1 views are therefore a separate set, built from ``build/eco1/final`` into ``build/handoff-eco1/``, and its
 scan chain description belongs to that layout alone. All six checks passed on them, and the abstracts differ from
 flat timing by at most 0.86 ps (run 2026-12-21-eco1-signoff).
+
+Release 1.2 adds one view, the spare list, which the spare stage writes as ``build/eco2/final/spares.csv``. It is
+a comma-separated file with a header line and one row for every spare and tie cell.
+
+=============== =====================================================================================
+Column          Content
+=============== =====================================================================================
+``instance``    instance name as in the DEF, ``spare_<c>_<function><n>``
+``function``    ``dff``, ``nand``, ``nor``, ``aoi``, ``oai``, ``xor``, ``xnor``, ``inv``, ``buf`` or ``tie``
+``cell``        library cell
+``flavour``     threshold flavour of the cell, ``R``, ``L`` or ``SL``
+``cluster``     cluster number c
+``x_um``        lower-left corner of the instance in die coordinates, in um to 3 decimals
+``y_um``        as ``x_um``
+``orientation`` orientation of the instance as in the DEF
+=============== =====================================================================================
+
+``make handoff-eco2`` builds every view of release 1.2, the spare list among them, from ``build/eco2/final`` into
+``build/handoff-eco2/``, and ``make handoff-check-eco2`` reads them back as the checks above do, with one more
+check (``spares`` in the table above) that compares the spare list with the layout. The damaged-view self-test
+covers the spare list too. @@FIG: result of make handoff-check-eco2 and of its self-test on the spare list, with
+the run that gave it@@
 
 The checks leave these open:
 
@@ -124,6 +157,7 @@ must fit within the clock uncertainty of the specification's timing budgets.
 The block's trees measured the following in sign-off's timing of release 1.0 (run 2026-12-21-signoff-3).
 Release 1.1 keeps the trees and hangs its new flip-flops on 60 of their leaves that no clock gate drives, at
 most three a leaf, with no new buffer, and sign-off's clocks check passed on it (run 2026-12-21-eco1-signoff).
+Release 1.2 keeps the trees of release 1.1 as they are, since its spare flip-flops are clocked by nothing.
 
 ======================================= ========= =========
 Figure                                  SS        FF
@@ -283,7 +317,33 @@ Port                    Tie-off    Note
 
 The BIST and scan pin description gives the values of the test pins in each test mode. Release 1.0 has chains
 of 421 and 422 flip-flops, and release 1.1 chains of 426 and 427, with the record's 22 ``reg_clk`` copies at the
-head of chain 0. Scan patterns must be made from the scan chain description of the release that is tested.
+head of chain 0. Release 1.2 has the chains of release 1.1, because its spare flip-flops are on no chain. Scan
+patterns must be made from the scan chain description of the release that is tested.
+
+Spare cells
+-----------
+
+Release 1.2 holds @@FIG: cluster count@@ clusters of 22 spares and two tie-low cells, so that every placed cell of
+the block lies within 40 um of one. Every input of a spare is on its cluster's tie net, every output is open, and
+the spares are do-not-touch. The spare list gives each one with its cell, flavour, cluster and place.
+
+A fix found after tape-out changes the metal and via layers only, and leaves the cells and the base layers as they
+are. It takes a spare into use this way:
+
+1. Pick the nearest cluster with a spare of the function needed, from the spare list.
+2. Cut the spare's input pins off the tie net and connect them to the logic. Inputs that the fix does not need
+   stay on the tie net.
+3. Connect the spare's output to its loads.
+4. For a flip-flop, connect ``CLK`` to the nearest clock leaf net of its domain and ``SE`` to ``scan_en`` through
+   the local scan-enable buffer net. Then stitch it into a chain between two neighbours of the same clock, with
+   its ``SI`` from the previous element's ``QN`` and its ``QN`` to the next element's ``SI``.
+5. Write the scan chain description again, and run the scan shift check and the sign-off on the changed layout.
+
+A leaf driven by a clock gate makes the gate's enable part of the flip-flop's next state, as the release 1.1 ECO
+found, so the leaf must be one whose gating the fix means to have. ``SDFHx1`` has a ``QN`` output only, so the
+chain inverts at the spare as it does at every flip-flop, and the polarity of every later element of that chain
+changes. Until a spare is used it is outside the chains, and the chain lengths and the test description are those
+of release 1.1. The BIST and scan pin description (Spare flip-flops) gives the scan side.
 
 Estimates and open items
 ------------------------
@@ -298,3 +358,12 @@ ports, pins, outline, clock tree and placement of the released cells of release 
 run of record of the ECO, which gave SIGNOFF PASS (run 2026-12-21-eco1-signoff). The setup of the
 ``out_tready`` path keeps only 0.9 ps at SS in release 1.0 and 2.7 ps in release 1.1, so the parent must hold
 ``out_tready`` to its 440 ps budget.
+
+Release 1.2 has the sign-off configuration ``iwate_bf_eco2``, with the same limits. Its frozen table starts from the
+final layout of release 1.1, keeps its ports, pins, pin order, outline, placement, clock tree, logic and netlist,
+and names the spare and tie cells and their tie nets as its only exceptions. Its result comes from the run of
+record of release 1.2 (run 2026-12-22-eco2-signoff), which gave @@FIG: sign-off verdict of iwate_bf_eco2 in func,
+bist and shift, and the own checks passed@@. The worst setup slack at SS is @@FIG: worst setup slack and its
+endpoint@@ and the worst hold slack at FF @@FIG: worst hold slack at FF and its endpoint@@, against +2.7 ps and
++7.8 ps in release 1.1. The release run is run 2026-12-22-release-1.2 (@@FIG: designs and verdicts of the release
+run@@).
