@@ -3,7 +3,8 @@ iwate-bf BIST and scan pin description
 
 The block is tested in two ways. A memory BIST tests all 40 SRAM macros at once, at the functional clock, and
 is started and read through the register port. Full scan covers every flip-flop of the logic. Each is a scan
-flip-flop on one of 32 chains, which the tester shifts at 10 ns with every macro deselected.
+flip-flop on one of 32 chains, which the tester shifts at 10 ns with every macro deselected. The spare flip-flops
+of release 1.2 are not part of the logic and stay outside the chains until a metal change uses them.
 
 Test ports
 ----------
@@ -60,7 +61,7 @@ Registers
 ======= ================ ====== ============================================================================
 Address Name             Access Fields used by the BIST
 ======= ================ ====== ============================================================================
-0x0000  ID               RO     [11:8] revision, 0 in release 1.0 and 1 in release 1.1
+0x0000  ID               RO     [11:8] revision, 0 in release 1.0 and 1 in releases 1.1 and 1.2
 0x0004  COMMAND          WO     bit 1 BIST start, bit 3 clear command_refused
 0x0008  STATUS           RO     bit 0 core_ready, bit 3 bist_busy, bit 4 bist_done, bit 8 command_refused
 0x0040  BIST_FAIL_LO     RO     bit n is the fail flag of macro n, for macros 0 to 31
@@ -246,7 +247,8 @@ checks, because 0x004C reads 0 there.
 Scan
 ----
 
-Every flip-flop is an ``SDFH`` scan flip-flop, with ``SE`` on ``scan_en``. ``SDFH`` has a QN output only, so
+Every flip-flop is an ``SDFH`` scan flip-flop, with ``SE`` on ``scan_en``, except the spare flip-flops of release
+1.2, whose inputs are all tied low (Spare flip-flops). ``SDFH`` has a QN output only, so
 each flip-flop stores the value at its scan input and drives its complement. The value that a register holds
 in operation is the stored value. In shift every clock gate passes its clock and every macro is deselected,
 and the shift check of run 2026-12-21-signoff-3 saw no macro access while shifting.
@@ -322,7 +324,44 @@ polarity   ``true`` or ``inverted``, the value at the element's output against t
 A flip-flop stores its scan input, so its stored value has the polarity of the element before it (``true``
 at position 0), and its output the opposite one. The script fails, and writes no file, when a chain does not
 reach its ``scan_out``, forks or changes clock without a latch, or when a scan flip-flop is on no chain or not
-enabled by ``scan_en``.
+enabled by ``scan_en``. The spare flip-flops of release 1.2 are the one exception, with rules of their own (Spare
+flip-flops).
+
+Spare flip-flops
+~~~~~~~~~~~~~~~~
+
+Release 1.2 adds two spare flip-flops to each of its @@FIG: cluster count@@ clusters of spare cells,
+@@FIG: spare flip-flop count@@ in all, named ``spare_<c>_dff0`` and ``spare_<c>_dff1``. Each is an
+``SDFHx1_ASAP7_75t_R``, the cell of most of the design's flip-flops, with ``CLK``, ``D``, ``SI`` and ``SE`` on the
+cluster's tie-low net and ``QN`` open. The spares are clocked by nothing and are on no chain. The 32 chains, their
+lengths of 426 and 427, the lockup latch and the shift sequence are therefore those of release 1.1, and so is the
+test description. @@FIG: comparison of the release 1.2 scan chain description with that of release 1.1@@
+
+Three checks count the flip-flops named ``spare_*`` apart from the others:
+
+==================== ===========================================================================================
+Check                Rule
+==================== ===========================================================================================
+chain writer         a spare is on no chain and every input of it is on its cluster's tie net; every other
+                     flip-flop keeps the rules of the scan chain description above
+floorplan check      the same rules, and the count of scan flip-flops on chains leaves the spares out
+scan shift check     every chain shifts through the release 1.2 netlist, and a spare is on none of them with
+                     every input tied
+==================== ===========================================================================================
+
+Each check has a self-test in ``make checks-eco2-selftest``, which gives it a copy of the release 1.2 design
+with a spare left untied and one with a spare put on a chain, and passes only if the check fails on both
+(@@FIG: result of make checks-eco2-selftest, run 2026-12-22-eco2@@). @@FIG: result of the chain writer and the
+scan shift check on the release 1.2 layout, and the run@@
+
+A fix that takes a spare flip-flop into use connects it in metal alone. ``CLK`` goes to the nearest clock leaf net
+of the flip-flop's domain, ``SE`` to ``scan_en`` through the local scan-enable buffer net, and the flip-flop is
+stitched into a chain between two neighbours of the same clock, with ``SI`` from the previous element's ``QN`` and
+its ``QN`` to the next element's ``SI``. ``SDFHx1`` has a ``QN`` output only, so the chain inverts at the spare as
+at every flip-flop, and every later element of the chain changes polarity. A spare stitched into one of chains 1
+to 7, which hold 426, keeps the chains within one flip-flop, and in any other chain it makes a chain of 428. The
+scan chain description is written again from the changed layout, and the scan shift check and the sign-off are
+run again on it. Patterns must then be made from that description.
 
 Shift
 ~~~~~
@@ -331,7 +370,7 @@ Both clock pins take one tester clock of 10 ns with a 50% duty cycle, in phase, 
 times the two clocks as one clock, with the lockup latch between the domains. The shift budgets count from the mean
 clock arrival at the block's registers. The tester applies ``scan_in`` between 0 and 3 ns after each rising
 edge and strobes ``scan_out`` within the last 3 ns before the next rising edge. The longest chain takes 422
-rising edges to load or unload in release 1.0 and 427 in release 1.1.
+rising edges to load or unload in release 1.0 and 427 in releases 1.1 and 1.2.
 
 To enter shift:
 
