@@ -124,3 +124,31 @@ plan for it.
                                                                     the round trip, with no subtraction           ``mbist_fault``; ECO sign-off
                                                                                                                   frozen check
 === ====================================================== ======== ============================================= ================================
+
+Change 2
+--------
+
+Release 1.2 adds spare cells to the final layout of release 1.1 and keeps its function, RTL and architecture, so it
+has no review round of its own. The cases below failed on the first plan for the spare stage and are worked in the
+same way.
+
+=== ====================================================== ======== ============================================= ================================
+#   Failing case                                           Severity Fix                                           Covered by
+=== ====================================================== ======== ============================================= ================================
+21  Every flip-flop of release 1.1 is a scan flip-flop.    high     spares are the design's scan flip-flop with   chain writer, floorplan check
+    The plan's 90 clusters of two spare scan flip-flops on          ``CLK``, ``D``, ``SI`` and ``SE`` tied low;   and scan shift simulation on the
+    no chain fail the chain writer 360 times, and the               the scan and floorplan checks count           release 1.2 netlist, each
+    floorplan and scan shift checks count 13,837 scan               ``spare_*`` apart                             failing on a spare left untied
+    flip-flops against 13,657 on chains. Plain flip-flops                                                         or put on a chain, in
+    would pass, but make the test description false and                                                           ``make checks-eco2-selftest``
+    could never be scanned after a metal change
+22  About 4,500 tie pins routed incrementally into the     high     tie nets routed in a scratch session from the release 1.2 sign-off (frozen
+    finished layout. The router also moves neighbouring             DEF with every released net held as special   check, ``nets_rerouted`` goal,
+    wires and clock trunks (release 1.1 rerouted 2,010              wiring, and only their wiring copied back;    setup and hold); the spare
+    nets for the 1,682 that its ECO stage drew again), and          nets rerouted bounded by the tie nets alone;  stage's slack report before fill
+    the 40 um reach puts clusters beside the voxel output           no released path loses more than 1 ps
+    stage, whose ``out_tready`` path holds the worst setup
+    and hold
+23  A lower top routing layer on a routed database stops   medium   the released layer range kept; the short tie  run 2026-12-22-eco2: the router
+    the router at the old guides of the released nets               nets take the low layers by themselves        log and the tie nets' layers
+=== ====================================================== ======== ============================================= ================================
