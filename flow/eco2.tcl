@@ -288,19 +288,17 @@ puts $channel {start = "$layout/eco1/final/iwate_bf.def"}
 puts $channel {keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic", "netlist"]}
 puts $channel "reason = \"release 1.2 adds spare cells to the final layout of release 1.1 and changes nothing of it:\
   the listed cells are the spares and their tie-low cells, in free sites, with every input tied low and every\
-  output open, so they drive nothing, are clocked by nothing and sit on no scan chain; the listed nets are their\
-  tie nets, which reach only spare inputs\""
+  output open, so they drive nothing, are clocked by nothing and sit on no scan chain\""
+puts $channel "# the tie nets reach only spare inputs and come with their cells; the check takes no net names here"
 puts $channel "except = \["
 foreach cluster [lsort -integer [array names extent]] {
   set members [lsort [lmap inst $spares {expr {[string match spare_${cluster}_* [$inst getName]] ? [$inst getName] : [continue]}}]]
-  set nets [lsort [lmap net $tie_nets {expr {[string match spare_${cluster}_* [$net getName]] ? [$net getName] : [continue]}}]]
-  puts $channel "  # cluster $cluster: [llength $members] cells and [llength $nets] tie nets"
+  puts $channel "  # cluster $cluster: [llength $members] cells on [llength [lmap net $tie_nets {expr {[string match spare_${cluster}_* [$net getName]] ? 1 : [continue]}}]] tie nets"
   toml_names $channel $members
-  toml_names $channel $nets
 }
 puts $channel "\]"
 close $channel
-puts "eco2: frozen exceptions [llength $spares] cells and [llength $tie_nets] nets"
+puts "eco2: frozen exceptions [llength $spares] cells"
 
 report_cell_figures
 write_db $out/$design.odb

@@ -64,3 +64,10 @@ eco2-reports: $(ECO2_DIR)/final/$(DESIGN).odb
 equiv-eco2: $(ECO2_DIR)/final/$(DESIGN).odb $(ECO1_SOURCES)/applied
 	@$(MAKE) --no-print-directory equiv EQUIV_STAGE=eco2/final EQUIV_RTL="$(ECO1_RTL)" \
 	  EQUIV_HINTS=$(ECO1_DIR)/synth/stages EQUIV_DIR=$(BUILD)/equiv-eco2
+
+# chain description of the layout, from the chain writer, which keeps the spares apart
+$(ECO2_DIR)/final/chains.txt: $(ECO2_DIR)/final/$(DESIGN).odb scripts/write_scan_chains.tcl
+	@CHAIN_FILE=$@ $(call layout_check,scripts/write_scan_chains.tcl,$<) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	@grep '^scan chains:' $@.log
+
+eco2: $(ECO2_DIR)/final/chains.txt
