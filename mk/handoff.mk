@@ -17,14 +17,26 @@ endif
 
 HANDOFF_CHECKS := gds lef netlist spef timing sdc
 
+# a layout with spare cells hands off their list too
+HANDOFF_SPARES ?=
+ifneq ($(HANDOFF_SPARES),)
+HANDOFF_VIEWS += $(HANDOFF_DIR)/$(DESIGN)_spares.csv
+HANDOFF_CHECKS += spares
+endif
+
 .PHONY: handoff handoff-check $(addprefix handoff-check-,$(HANDOFF_CHECKS)) handoff-check-selftest \
-  $(addprefix handoff-check-selftest-,$(HANDOFF_CHECKS)) handoff-eco1 handoff-check-eco1
+  $(addprefix handoff-check-selftest-,$(HANDOFF_CHECKS)) handoff-eco1 handoff-check-eco1 handoff-check-spares \
+  handoff-check-selftest-spares handoff-eco2 handoff-check-eco2 handoff-check-selftest-eco2
 
 handoff: $(HANDOFF_VIEWS)
 
 $(HANDOFF_DIR)/$(DESIGN).gds: $(HANDOFF_SOURCE)
 	@mkdir -p $(dir $@)
 	cp $(HANDOFF_STAGE)/$(DESIGN).gds $@
+
+$(HANDOFF_DIR)/$(DESIGN)_spares.csv: $(HANDOFF_SOURCE)
+	@mkdir -p $(dir $@)
+	cp $(HANDOFF_STAGE)/spares.csv $@
 
 $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_physical.v &: $(HANDOFF_SOURCE) \
   flow/handoff_lef.tcl flow/handoff_common.tcl
@@ -67,6 +79,7 @@ CHECK_LIBERTY_FF ?= $(HANDOFF_DIR)/$(DESIGN)_FF.lib
 CHECK_SPEF_SS ?= $(HANDOFF_DIR)/$(DESIGN)_SS.spef
 CHECK_SPEF_FF ?= $(HANDOFF_DIR)/$(DESIGN)_FF.spef
 CHECK_NETLIST ?= $(HANDOFF_DIR)/$(DESIGN).v
+CHECK_SPARES ?= $(HANDOFF_DIR)/$(DESIGN)_spares.csv
 CHECK_PHYSICAL_NETLIST ?= $(HANDOFF_DIR)/$(DESIGN)_physical.v
 CHECK_SDC_DIR ?= $(HANDOFF_DIR)
 HANDOFF_PARENT := $(HANDOFF_WORK)/parent.v
@@ -163,6 +176,10 @@ handoff-check-sdc:
 	  --project $(HANDOFF_WORK)/check_sdc_$(mode)_project.log --standalone-ports $(HANDOFF_WORK)/sdc_ports_$(mode).tsv \
 	  --project-ports $(HANDOFF_WORK)/sdc_ports_$(mode)_project.tsv)
 
+# each spare of the list at its cell, place and orientation in the layout, and every spare of the layout listed
+handoff-check-spares:
+	@python3 scripts/check_handoff.py spares --list $(CHECK_SPARES) --def $(HANDOFF_SOURCE)
+
 # each check on a damaged copy of its view must fail with its own message
 HANDOFF_SELFTEST ?= $(BUILD)/handoff-selftest
 comma := ,
@@ -216,6 +233,14 @@ handoff-check-selftest-sdc:
 	@$(call expect_handoff_failure,sdc,^func: port slack differs \(1 of [0-9]+\): out_tdata\[3\]) \
 	  CHECK_SDC_DIR=$(HANDOFF_SELFTEST)/sdc HANDOFF_MODES=func
 
+# one spare a site to the east, where only the layout shows it
+handoff-check-selftest-spares:
+	@mkdir -p $(HANDOFF_SELFTEST)/spares
+	@python3 scripts/mutate_file.py --pattern '^(spare_0_nand0,nand,[^,]+,[^,]+,0,)([0-9]+)\.([0-9]+)' \
+	  --replacement '\g<1>999.999' $(HANDOFF_DIR)/$(DESIGN)_spares.csv $(HANDOFF_SELFTEST)/spares/$(DESIGN)_spares.csv
+	@$(call expect_handoff_failure,spares,spare_0_nand0 is listed as .* 999999 ) \
+	  CHECK_SPARES=$(HANDOFF_SELFTEST)/spares/$(DESIGN)_spares.csv
+
 # a second layout of the same top, ports and constraints, with views and checks of its own
 ECO1_HANDOFF := HANDOFF_STAGE=$(BUILD)/eco1/final HANDOFF_DIR=$(BUILD)/handoff-eco1 HANDOFF_WORK=$(BUILD)/handoff-eco1-work
 
@@ -224,3 +249,16 @@ handoff-eco1:
 
 handoff-check-eco1:
 	@$(MAKE) --no-print-directory handoff-check $(ECO1_HANDOFF)
+
+# the layout with spares, its list among the views
+ECO2_HANDOFF := HANDOFF_STAGE=$(BUILD)/eco2/final HANDOFF_DIR=$(BUILD)/handoff-eco2 HANDOFF_WORK=$(BUILD)/handoff-eco2-work \
+  HANDOFF_SELFTEST=$(BUILD)/handoff-eco2-selftest HANDOFF_SPARES=1
+
+handoff-eco2:
+	@$(MAKE) --no-print-directory handoff $(ECO2_HANDOFF)
+
+handoff-check-eco2:
+	@$(MAKE) --no-print-directory handoff-check $(ECO2_HANDOFF)
+
+handoff-check-selftest-eco2:
+	@$(MAKE) --no-print-directory handoff-check-selftest $(ECO2_HANDOFF)

@@ -183,6 +183,78 @@ def check_sdc(args):
     print(f"handoff-check sdc: PASS {len(args.mode)} modes read clean with the project's slacks")
 
 
+SPARE_NAME = re.compile(r"^spare_(\d+)_([a-z]+)\d+$")
+DEF_ORIENT = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MX": "FS", "MYR90": "FW", "MXR90": "FE"}
+
+
+# the spare list against the components of the layout's DEF, row by row and spare by spare
+def check_spares(args):
+    reasons = []
+    lines = read(args.list, "spares")
+    header = "instance,function,cell,flavour,cluster,x_um,y_um,orientation"
+    if not lines or lines[0] != header:
+        fail("spares", [f"{args.list} does not start with the header {header}"])
+    listed = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split(",")
+        if len(fields) != 8:
+            reasons.append(f"line {number} has {len(fields)} fields: {line}")
+            continue
+        name, function, cell, flavour, cluster, x, y, orient = fields
+        match = SPARE_NAME.match(name)
+        if not match or match.group(1) != cluster or match.group(2) != function:
+            reasons.append(f"line {number}: {name} does not name cluster {cluster} and function {function}")
+        if not cell.endswith(f"_ASAP7_75t_{flavour}"):
+            reasons.append(f"line {number}: {cell} is not of flavour {flavour}")
+        if name in listed:
+            reasons.append(f"line {number}: {name} is listed twice")
+        try:
+            listed[name] = (cell, round(float(x) * 1000), round(float(y) * 1000), DEF_ORIENT.get(orient, orient))
+        except ValueError:
+            reasons.append(f"line {number}: location {x} {y} is not a number")
+    units = None
+    placed = {}
+    inside = False
+    pending = ""
+    for line in read(args.def_file, "spares"):
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            units = int(line.split()[3])
+        elif line.startswith("COMPONENTS "):
+            inside = True
+        elif line.startswith("END COMPONENTS"):
+            inside = False
+        elif inside:
+            pending += " " + line.strip()
+            if not pending.rstrip().endswith(";"):
+                continue
+            entry, pending = pending.split(), ""
+            if len(entry) < 3 or entry[0] != "-":
+                reasons.append(f"component line not read: {' '.join(entry)}")
+                continue
+            if not entry[1].startswith("spare_"):
+                continue
+            found = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", " ".join(entry))
+            if not found:
+                reasons.append(f"{entry[1]} is not placed in the layout")
+                continue
+            placed[entry[1]] = (entry[2], int(found.group(2)), int(found.group(3)), found.group(4))
+    if units != 1000:
+        reasons.append(f"the layout's DEF gives {units} units a micron, not 1000")
+    if not placed:
+        reasons.append("the layout has no spare cells")
+    for name in sorted(set(listed) - set(placed)):
+        reasons.append(f"{name} is listed but not in the layout")
+    for name in sorted(set(placed) - set(listed)):
+        reasons.append(f"{name} is in the layout but not listed")
+    for name in sorted(set(listed) & set(placed)):
+        if listed[name] != placed[name]:
+            reasons.append(f"{name} is listed as {' '.join(map(str, listed[name]))}, in the layout {' '.join(map(str, placed[name]))}")
+    if reasons:
+        fail("spares", reasons[:20] + ([f"and {len(reasons) - 20} more"] if len(reasons) > 20 else []))
+    clusters = {SPARE_NAME.match(name).group(1) for name in listed}
+    print(f"handoff-check spares: PASS {len(listed)} spare cells of {len(clusters)} clusters listed as placed")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -203,8 +275,11 @@ def main():
     sdc = commands.add_parser("sdc")
     for option in ("--mode", "--sdc", "--standalone", "--project", "--standalone-ports", "--project-ports"):
         sdc.add_argument(option, action="append", required=True)
+    spares = commands.add_parser("spares")
+    spares.add_argument("--list", required=True)
+    spares.add_argument("--def", dest="def_file", required=True)
     args = parser.parse_args()
-    {"log": check_log, "gds": check_gds, "ports": check_ports, "sdc": check_sdc}[args.command](args)
+    {"log": check_log, "gds": check_gds, "ports": check_ports, "sdc": check_sdc, "spares": check_spares}[args.command](args)
 
 
 if __name__ == "__main__":
