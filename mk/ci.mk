@@ -31,4 +31,12 @@ ci:
 	  ECO1_START=$(BUILD)/$(CI_STAGE)/$(DESIGN).odb
 	@scripts/ci_step.sh $(CI_DIR) eco1-equivalence 30 $(MAKE) --no-print-directory equiv-eco1 \
 	  ECO1_START=$(BUILD)/$(CI_STAGE)/$(DESIGN).odb
+	@scripts/ci_step.sh $(CI_DIR) eco2-flow 15 $(MAKE) --no-print-directory eco2-stage \
+	  ECO1_START=$(BUILD)/$(CI_STAGE)/$(DESIGN).odb
+	@scripts/ci_step.sh $(CI_DIR) eco2-reach 5 $(MAKE) --no-print-directory check-spare-reach
+	@scripts/ci_step.sh $(CI_DIR) eco2-selftests 15 $(MAKE) --no-print-directory checks-eco2-selftest
+	@scripts/ci_step.sh $(CI_DIR) eco2-reports 5 $(MAKE) --no-print-directory eco2-reports \
+	  ECO1_START=$(BUILD)/$(CI_STAGE)/$(DESIGN).odb
+	@scripts/ci_step.sh $(CI_DIR) eco2-equivalence 30 $(MAKE) --no-print-directory equiv-eco2 \
+	  ECO1_START=$(BUILD)/$(CI_STAGE)/$(DESIGN).odb
 	@scripts/ci_step.sh $(CI_DIR) --summary
