@@ -108,6 +108,10 @@ Not done
 - No new leaf buffer was needed. No leaf's slew or load limit was reached with three new sinks a leaf, and the
   clocks check passed (run 2026-12-21-eco1-signoff).
 - The router could not be kept off the released wires. It moves neighbours of the rerouted nets, which is why
-  sign-off counts 2,119 rerouted nets against the 1,807 the stage destroyed.
+  sign-off counts more rerouted nets than the stage drew again. On pass 12, the run of record, that is 2,010
+  rerouted nets against 1,682 drawn again (run 2026-12-21-eco1-signoff and the table above). Sign-off's
+  ``--only`` runs of the frozen check on pass 11 (1,242 cells added, before its new flip-flops left the gated
+  leaves) counted 2,119 rerouted nets against the 1,807 that pass drew again; an earlier version of this record
+  gave that pair without naming the pass.
 - The stage on the routed database that CI builds (without release 1.0's ECO and final stages) is checked by
   CI only for router violations and slack.
