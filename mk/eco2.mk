@@ -71,3 +71,9 @@ $(ECO2_DIR)/final/chains.txt: $(ECO2_DIR)/final/$(DESIGN).odb scripts/write_scan
 	@grep '^scan chains:' $@.log
 
 eco2: $(ECO2_DIR)/final/chains.txt
+
+# where the clusters sit, with the reach of each
+$(ECO2_DIR)/final/spares.png: $(ECO2_DIR)/final/$(DESIGN).odb scripts/spare_map.py scripts/check_spare_reach.py
+	@python3 scripts/spare_map.py $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) -o $@ $(ECO2_DIR)/final/$(DESIGN).def
+
+eco2: $(ECO2_DIR)/final/spares.png
