@@ -84,7 +84,7 @@ timing  the abstract in an empty parent against flat timing, port by     the FF 
 sdc     each standalone file read without messages, with the worst and   the ``func`` file without the load of
         total slack and the slack of every port that the project's       ``out_tdata[3]``
         constraints give, in each mode
-spares  the spare list against the spare and tie cells of the layout,    @@FIG: damage given to the spare list@@
+spares  the spare list against the spare and tie cells of the layout,    the x of ``spare_0_nand0`` set to 999.999 um
         release 1.2 only
 ======= ================================================================ ==============================================
 
@@ -123,8 +123,8 @@ Column          Content
 ``make handoff-eco2`` builds every view of release 1.2, the spare list among them, from ``build/eco2/final`` into
 ``build/handoff-eco2/``, and ``make handoff-check-eco2`` reads them back as the checks above do, with one more
 check (``spares`` in the table above) that compares the spare list with the layout. The damaged-view self-test
-covers the spare list too. @@FIG: result of make handoff-check-eco2 and of its self-test on the spare list, with
-the run that gave it@@
+covers the spare list too. On the layout of run 2026-12-22-eco2, ``make handoff-check-eco2`` passed 7 of 7 (the
+spare list: 2,280 cells of 95 clusters listed as placed), and ``make handoff-check-selftest-eco2`` 7 of 7.
 
 The checks leave these open:
 
@@ -323,7 +323,7 @@ patterns must be made from the scan chain description of the release that is tes
 Spare cells
 -----------
 
-Release 1.2 holds @@FIG: cluster count@@ clusters of 22 spares and two tie-low cells, so that every placed cell of
+Release 1.2 holds 95 clusters of 22 spares and two tie-low cells, so that every placed cell of
 the block lies within 40 um of one. Every input of a spare is on its cluster's tie net, every output is open, and
 the spares are do-not-touch. The spare list gives each one with its cell, flavour, cluster and place.
 
@@ -361,7 +361,8 @@ run of record of the ECO, which gave SIGNOFF PASS (run 2026-12-21-eco1-signoff).
 
 Release 1.2 has the sign-off configuration ``iwate_bf_eco2``, with the same limits. Its frozen table starts from the
 final layout of release 1.1, keeps its ports, pins, pin order, outline, placement, clock tree, logic and netlist,
-and names the spare and tie cells and their tie nets as its only exceptions. Its result comes from the run of
+and names the 2,280 spare and tie cells as its only exceptions (sign-off's frozen check counts the tie nets with
+their cells). Its result comes from the run of
 record of release 1.2 (run 2026-12-22-eco2-signoff), which gave @@FIG: sign-off verdict of iwate_bf_eco2 in func,
 bist and shift, and the own checks passed@@. The worst setup slack at SS is @@FIG: worst setup slack and its
 endpoint@@ and the worst hold slack at FF @@FIG: worst hold slack at FF and its endpoint@@, against +2.7 ps and

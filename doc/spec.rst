@@ -563,22 +563,30 @@ The sites are found by querying the floorplan, and a cluster takes free sites of
 =========== ============================================================================ ===========================
 Band        Clusters                                                                     Count
 =========== ============================================================================ ===========================
-north       at least four in each of the eight channels between the spectrum strips      @@FIG: clusters, north@@
-middle      two rows, one in each half of the band's height, about 35 um apart along it  @@FIG: clusters, middle@@
-south       in the logic of the band                                                     @@FIG: clusters, south@@
-pin band    beside the BIST controller and the register logic                            @@FIG: clusters, pin band@@
-all                                                                                      @@FIG: cluster count@@
+north       four up each channel between the spectrum strips and up the column east of   36
+            the last strip, 9 columns
+middle      two rows, at a quarter and three quarters of the band's height, 14 a row     28
+            about 35 um apart along it
+south       two up each channel between the FFT and delay macros and in the logic east   16
+            of the last delay macro (two columns there), 7 channels
+pin band    one every 35 um along the pin band's logic, the register port, register      14
+            crossings and BIST controller among it
+reach       one more where the band sites leave a cell beyond 36 um                      1
+all                                                                                      95
 =========== ============================================================================ ===========================
 
 The spacings follow from the reach. A channel is 167 um tall and 18.5 um wide, and four clusters along it stand
 about 42 um apart, so no cell of the channel is more than about 21 + 9 = 30 um from a centre. In the middle band,
-about 60 um tall, the two rows leave a cell at most 17.5 um along the band and 15 um across it from a centre,
-32.5 um in all.
+52 um tall, the two rows leave a cell at most 17.5 um along the band and 13 um across it from a centre, 30.5 um
+in all. A site goes to the nearest bin of 2 um by 8 rows that lies wholly in rows, away from macros and
+blockages, with a third of its row length free and at most half of its M2 and M3 tracks in use; two sites of
+the middle band fall on inverse-FFT macros and move 10.6 and 20.3 um. The stage plans with 36 um, so that
+legalization leaves a margin under 40 um.
 
 The reach check (``make check-spare-reach``) measures the distance from every placed standard cell to the nearest
 cluster centre on the final DEF, and fails above 40 um. It is part of ``make checks-eco2`` and of CI. In release
-1.2 the farthest cell is @@FIG: the placed cell farthest from a cluster centre@@, @@FIG: its distance to the
-nearest cluster centre@@ from a centre (run 2026-12-22-eco2).
+1.2 the farthest cell is a tap cell at the east edge of the south band, 34.32 um from a centre (run
+2026-12-22-eco2).
 
 Spare stage
 ~~~~~~~~~~~
@@ -589,11 +597,13 @@ Spare stage
 
 1. The fill cells are removed.
 2. The spares and tie cells of every cluster are created at its site and legalized into free sites, with every
-   released cell locked.
+   released cell locked. A spare whose pins would meet released M1, or a flip-flop whose own M2 would meet
+   released M2, takes the nearest free site within 20 um that does not.
 3. The tie nets are routed in a scratch session, read from a DEF in which every released net, the clock nets
-   included, is held as special wiring that the router does not touch. Only the wiring of the tie nets is copied
-   back into the layout.
-4. Fill is inserted again, and the GDS and the picture are written.
+   included, is held as special wiring that the router does not touch. A spare whose pins the held wires shut
+   in, or whose tie wire the router cannot clear of them, moves a few sites and the tie nets are routed again.
+   Only the wiring of the tie nets, and the places of the moved spares, are copied back into the layout.
+4. Fill is inserted again, and the GDS, the picture, the chain description and the spare list are written.
 
 An incremental route into the finished layout would also move neighbouring wires and clock trunks. In release
 1.1 sign-off counted 2,010 rerouted nets for the 1,682 that the ECO stage drew again, and the clusters near the
@@ -605,13 +615,13 @@ reports setup and hold slack before fill.
 ============================== =================================================================
 Figure of the stage            Run 2026-12-22-eco2
 ============================== =================================================================
-clusters, cells added          @@FIG: cluster count@@, @@FIG: cells added (24 a cluster)@@
-tie nets, tie pins             @@FIG: tie net count@@, @@FIG: tie pin count@@
-released cells moved           @@FIG: released cells moved@@
-router violations              @@FIG: router violations@@
-layers of the tie nets         @@FIG: layers used by the tie nets@@
-setup slack before fill        @@FIG: setup slack before fill@@
-hold slack at FF before fill   @@FIG: hold slack at FF before fill@@
+clusters, cells added          95, 2,280 (24 a cluster)
+tie nets, tie pins             190, 4,750
+released cells moved           0; no released wire changed
+router violations              0 in the scratch route, 0 in the final layout with fill
+layers of the tie nets         M1 (pin access) to M5; none on M6 or M7
+setup slack before fill        +1.63 ps (the stage's extraction; +1.64 ps at the start)
+hold slack at FF before fill   +4.96 ps (the stage's extraction; +4.96 ps at the start)
 ============================== =================================================================
 
 Checks of the spares
@@ -629,8 +639,10 @@ Sign-off and budgets
 
 Release 1.2 has a sign-off configuration of its own, ``signoff/iwate_bf_eco2.toml``, with the same locked limits as
 ``iwate_bf``. Its frozen table starts from the final layout of release 1.1 and keeps the ports, pins, pin order,
-outline, placement, clock tree, logic and netlist. The spare and tie cells and the tie nets are its only exceptions,
-each by name. The spares touch no released net, and a released path may lose at most 1 ps against release 1.1.
+outline, placement, clock tree, logic and netlist. The 2,280 spare and tie cells are its only exceptions, each by
+name. The tie nets are not named: sign-off's frozen check counts them with the cells that they tie, and refuses a
+name that matches no change of its own. The spares touch no released net, and a released path may lose at most
+1 ps against release 1.1.
 
 =================================== ============================================= ==============================
 Target                              Limit                                         Release 1.2

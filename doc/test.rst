@@ -338,12 +338,13 @@ flip-flops).
 Spare flip-flops
 ~~~~~~~~~~~~~~~~
 
-Release 1.2 adds two spare flip-flops to each of its @@FIG: cluster count@@ clusters of spare cells,
-@@FIG: spare flip-flop count@@ in all, named ``spare_<c>_dff0`` and ``spare_<c>_dff1``. Each is an
+Release 1.2 adds two spare flip-flops to each of its 95 clusters of spare cells,
+190 in all, named ``spare_<c>_dff0`` and ``spare_<c>_dff1``. Each is an
 ``SDFHx1_ASAP7_75t_R``, the cell of most of the design's flip-flops, with ``CLK``, ``D``, ``SI`` and ``SE`` on the
 cluster's tie-low net and ``QN`` open. The spares are clocked by nothing and are on no chain. The 32 chains, their
 lengths of 426 and 427, the lockup latch and the shift sequence are therefore those of release 1.1, and so is the
-test description. @@FIG: comparison of the release 1.2 scan chain description with that of release 1.1@@
+test description. The chain writer's description of the release 1.2 layout equals, line for line below its
+header, the one that it writes for release 1.1 (``build/handoff-eco1``), run 2026-12-22-eco2.
 
 Three checks count the flip-flops named ``spare_*`` apart from the others:
 
@@ -359,8 +360,10 @@ scan shift check     every chain shifts through the release 1.2 netlist, and a s
 
 Each check has a self-test in ``make checks-eco2-selftest``, which gives it a copy of the release 1.2 design
 with a spare left untied and one with a spare put on a chain, and passes only if the check fails on both
-(@@FIG: result of make checks-eco2-selftest, run 2026-12-22-eco2@@). @@FIG: result of the chain writer and the
-scan shift check on the release 1.2 layout, and the run@@
+(4 of 4 self-tests passed on the layout of run 2026-12-22-eco2, the reach check's among them). On that layout
+the chain writer found 32 chains of 426 to 427 flip-flops, 13,657 scan flip-flops and 2,090 spares off the
+chains with every input tied, and the scan shift check shifted every chain through its netlist (run
+2026-12-22-eco2-signoff).
 
 A fix that takes a spare flip-flop into use connects it in metal alone. ``CLK`` goes to the nearest clock leaf net
 of the flip-flop's domain, ``SE`` to ``scan_en`` through the local scan-enable buffer net, and the flip-flop is
