@@ -65,12 +65,16 @@ equiv-eco2: $(ECO2_DIR)/final/$(DESIGN).odb $(ECO1_SOURCES)/applied
 	@$(MAKE) --no-print-directory equiv EQUIV_STAGE=eco2/final EQUIV_RTL="$(ECO1_RTL)" \
 	  EQUIV_HINTS=$(ECO1_DIR)/synth/stages EQUIV_DIR=$(BUILD)/equiv-eco2
 
-# chain description of the layout, from the chain writer, which keeps the spares apart
-$(ECO2_DIR)/final/chains.txt: $(ECO2_DIR)/final/$(DESIGN).odb scripts/write_scan_chains.tcl
+# release 1.1's chain report, which the scan shift check follows through the netlist with spares, and the
+# description that the chain writer, which keeps the spares apart, makes of the layout
+$(ECO2_DIR)/final/chains.txt: $(ECO1_DIR)/final/chains.txt $(ECO2_DIR)/final/$(DESIGN).odb
+	@cp $< $@
+
+$(ECO2_DIR)/final/chain_description.txt: $(ECO2_DIR)/final/$(DESIGN).odb scripts/write_scan_chains.tcl
 	@CHAIN_FILE=$@ $(call layout_check,scripts/write_scan_chains.tcl,$<) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	@grep '^scan chains:' $@.log
 
-eco2: $(ECO2_DIR)/final/chains.txt
+eco2: $(ECO2_DIR)/final/chains.txt $(ECO2_DIR)/final/chain_description.txt
 
 # where the clusters sit, with the reach of each
 $(ECO2_DIR)/final/spares.png: $(ECO2_DIR)/final/$(DESIGN).odb scripts/spare_map.py scripts/check_spare_reach.py
