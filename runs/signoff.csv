@@ -39,3 +39,23 @@ iwate_bf_eco1,setup_slack_ns,0.002729
 iwate_bf_eco1,synth_cells,86825
 iwate_bf_eco1,timed_endpoints,94727
 iwate_bf_eco1,wire_length_um,1.06263e+06
+iwate_bf_eco2,bench_echo_cycles,3584
+iwate_bf_eco2,bench_form_end_ns,95908
+iwate_bf_eco2,bench_form_start_ns,71826
+iwate_bf_eco2,bench_lanes,2
+iwate_bf_eco2,bench_line_cycles,8192
+iwate_bf_eco2,bench_mbist_cycles,41059
+iwate_bf_eco2,cell_area_um2,14408.9
+iwate_bf_eco2,core_area_um2,157068
+iwate_bf_eco2,die_area_um2,160594
+iwate_bf_eco2,excepted_endpoints,1172
+iwate_bf_eco2,exceptions,17
+iwate_bf_eco2,hold_slack_ns,0.007811
+iwate_bf_eco2,line_rate,16384
+iwate_bf_eco2,max_delays_ns,0.68
+iwate_bf_eco2,period_ns,0.68
+iwate_bf_eco2,power_mw,120.695
+iwate_bf_eco2,setup_slack_ns,0.002726
+iwate_bf_eco2,synth_cells,86825
+iwate_bf_eco2,timed_endpoints,94727
+iwate_bf_eco2,wire_length_um,1.06396e+06
