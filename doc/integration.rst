@@ -363,8 +363,8 @@ Release 1.2 has the sign-off configuration ``iwate_bf_eco2``, with the same limi
 final layout of release 1.1, keeps its ports, pins, pin order, outline, placement, clock tree, logic and netlist,
 and names the 2,280 spare and tie cells as its only exceptions (sign-off's frozen check counts the tie nets with
 their cells). Its result comes from the run of
-record of release 1.2 (run 2026-12-22-eco2-signoff), which gave @@FIG: sign-off verdict of iwate_bf_eco2 in func,
-bist and shift, and the own checks passed@@. The worst setup slack at SS is @@FIG: worst setup slack and its
-endpoint@@ and the worst hold slack at FF @@FIG: worst hold slack at FF and its endpoint@@, against +2.7 ps and
-+7.8 ps in release 1.1. The release run is run 2026-12-22-release-1.2 (@@FIG: designs and verdicts of the release
+record of release 1.2 (run 2026-12-22-eco2-signoff), which gave SIGNOFF PASS in ``func``, ``bist`` and
+``shift``, and the seven own checks passed. The worst setup slack at SS is +2.726 ps, from ``out_tready`` into
+``u_voxel_out.skid_data[59]``, and the worst hold slack at FF +7.811 ps, from ``out_tready`` into
+``u_voxel_out.out_tvalid``, against +2.729 ps and +7.750 ps on the same paths in release 1.1. The release run is run 2026-12-22-release-1.2 (@@FIG: designs and verdicts of the release
 run@@).

@@ -7,9 +7,13 @@ It is one flat level, `iwate_bf`, on ASAP7 at 1.47 GHz (680 ps), with 40 SRAM ma
 them, full scan with clock gating, and three timing modes (`func`, `bist`, `shift`). The lane count C is 2.
 
 Release 1.1 adds a first-failure record to the memory BIST (BIST_FIRST_FAIL), made as a functional ECO on the
-signed-off layout of release 1.0, whose RTL and scripts are kept and still build it.
+signed-off layout of release 1.0, whose RTL and scripts are kept and still build it. Release 1.2 adds 95 clusters
+of spare cells to the release 1.1 layout before tape-out, so that a fix found later can be made in metal alone;
+its function, RTL and bench are those of release 1.1.
 
-![release 1.1 layout](runs/pictures/2026-12-21-eco1-signoff.png)
+![release 1.2 layout](runs/pictures/2026-12-22-eco2-signoff.png)
+
+![release 1.2 spare clusters and their 40 um reach](runs/pictures/2026-12-22-eco2-spares.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports, records, registers and resets are in
 [doc/interface.rst](doc/interface.rst), and the review cases are in [doc/design_review.rst](doc/design_review.rst).
@@ -17,6 +21,30 @@ What a parent design must provide is in [doc/integration.rst](doc/integration.rs
 for the test team are in [doc/test.rst](doc/test.rst).
 
 ## Status
+
+**Release 1.2** is the design with spare cells, `iwate_bf_eco2`, commit 6fd39cb. `make eco2` builds it from
+release 1.1's final layout by the spare stage (run 2026-12-22-eco2): 95 clusters, each of 2 scan flip-flops, 4
+NAND2, 4 NOR2, 2 AOI22, 2 OAI22, an XOR2, an XNOR2, 4 inverters, 2 buffers and 2 tie-low cells, every input tied
+low and every output open, legalized into free sites with every released cell locked. The tie nets were routed
+in a scratch session with every released net held as special wiring, and only their wires were copied back. The
+spare list (`spares.csv`) is a hand-off view. `make signoff` builds all three designs and runs the sign-off and
+the project's own checks on each. The run of record,
+`make signoff SIGNOFF_DESIGNS=iwate_bf_eco2 SIGNOFF_OPTIONS=--record` on a clean checkout of 8321b24, gave SIGNOFF
+PASS for `iwate_bf_eco2` in `func`, `bist` and `shift`, with the same limits as `iwate_bf` and the frozen check
+(run 2026-12-22-eco2-signoff). Its own checks first stopped on the format of the chain report given to the scan
+shift check; after the fix in d6e8b19 they passed 7 of 7 on the same build. @@RELEASE-RUN@@
+
+| Target of the spare stage | Limit | Measured | Run |
+|---|---|---|---|
+| Sign-off of `iwate_bf_eco2` | SIGNOFF PASS with the same limits, frozen check included | SIGNOFF PASS, 30 passed | eco2-signoff |
+| Sign-off of `iwate_bf` and `iwate_bf_eco1` | still SIGNOFF PASS, figures within runs/signoff.csv | @@B-RESULT@@ | release-1.2 |
+| Spares | about 90 clusters of the listed set (about 2,200 cells); every placed cell within 40 um of a cluster; 0 released cells moved | 95 clusters, 2,280 cells (271 um2); worst reach 34.32 um; 0 moved | eco2, eco2-signoff (`make checks-eco2`) |
+| Nets rerouted | the tie nets alone | 190, the 190 tie nets | eco2-signoff |
+| Released paths | none loses more than 1 ps: setup at least +1.7 ps, hold at FF at least +6.8 ps | setup +2.726 ps (release 1.1 +2.729 ps, `out_tready`), hold +7.811 ps (+7.750 ps) | eco2-signoff |
+| March and first-failure record | 41,059 cycles; every run of the bench passes on the RTL and the release 1.2 netlist | 41,059 cycles; 12 runs pass on the RTL and both netlists | eco2-signoff (bench, gatesim) |
+| Functional macro paths, `func` and `bist` | at least 30 ps at SS, extracted | 64.2 ps; `bist` legs 51.3 ps | eco2-signoff (`make checks-eco2`) |
+| Scan | release 1.1's 32 chains shifted through the release 1.2 netlist; no spare on a chain | 32 chains of 426 and 427 shifted, 0 macros accessed; 2,090 spares off the chains, every input tied | eco2-signoff (`make checks-eco2`) |
+| Static IR drop | at most 3% per rail | 2.16% | eco2-signoff |
 
 **Release 1.1** is the design after the ECO, `iwate_bf_eco1`, commit 0852433. Its RTL and bench changes are the patches in
 eco/, which make applies to copies of rtl/ and tb/, and `make eco1` builds its layout from release 1.0's final
@@ -80,16 +108,29 @@ estimate, as are the power of the macros (their stated figures) and the IR drop 
 
 Known weaknesses, each in its run record:
 
+- Release 1.2: the scratch session finds the spares that it must move from the router's messages and violation
+  report, not from a check of its own, and the stage compares released wires with the start by their length and
+  shape counts only; sign-off's frozen check and nets-rerouted figure judge them in full. The tie nets use M1 for
+  short paths into pins, below the M2 at which the signal layers start, as the released nets do. The tie nets are
+  not named in the frozen exceptions, because sign-off's frozen check counts them with their cells and refuses a
+  name that matches no change (run 2026-12-22-eco2).
+- Release 1.2: CI runs the spare stage on the ECO stage that it builds from the routed database, not on release
+  1.1's final layout. The reach check counts tap cells, so its worst cell is a tap at the core's edge.
+- Releases 1.1 and 1.2 share the bench patch. Its stuck-bit cases now put the bit in one word near the top of each
+  macro kind, so the record's address field is checked away from 0; they always fail first in element 1 or 2 of
+  the solid background, and only the all-word stuck case still checks address 0. The one-word expectations come
+  from the bench alone, since the reference model has no one-word fault. Release 1.1's commit 0852433 holds the
+  earlier bench, whose stuck cases all failed at word 0.
+
 - Release 1.1: the bench plants its bit flips at fixed cycles, about 2,000 cycles from the nearest access of the
   word. A change of the march or of the bench steps before it moves them, and the bench then stops with a message
-  rather than passing. Every stuck-bit case fails at word 0 in element 1 or 2, so the record's element and
-  address are varied only by the flips. Reads of the record during a march are checked only while BIST_CYCLES is
-  below 40,960. The bench's 12 runs take about 24 s against sign-off's 40 s, which leaves a thin margin on a
-  loaded machine.
+  rather than passing. Reads of the record during a march are checked only while BIST_CYCLES is below 40,960.
+  The bench's 12 runs take about 24 s against sign-off's 40 s (24.2 s in run 2026-12-22-eco2-signoff), which
+  leaves a thin margin on a loaded machine.
 - Release 1.1: the ECO stage does no setup repair. On estimated wires the released paths read up to 70 ps worse
   than extracted, and the repair took its changes back for the hold slack they cost. The copied gates take the
   fastest flavour instead (SLVT 12.39%). The router reroutes neighbours of the changed nets, so sign-off counts
-  2,010 rerouted nets against the 1,682 that the stage drew again (run 2026-12-21-eco1).
+  2,010 rerouted nets against the 1,682 that the stage drew again (pass 12 of run 2026-12-21-eco1).
 - Release 1.1: CI runs the ECO stage on the routed database that it builds, not on release 1.0's final layout,
   and judges it by router violations, slack and equivalence only.
 
@@ -111,7 +152,10 @@ abstracts at SS and FF for `func`, the netlist with and without physical cells, 
 standalone SDC per mode, and the scan chain description), and `make handoff-check` reads each back once and
 compares it with the layout, the SS and FF abstracts with flat timing among them. `make handoff-check-selftest`
 runs each check on a damaged copy of its view and passes only if the check fails. `make handoff-eco1` and
-`make handoff-check-eco1` do the same for the functional ECO in `build/eco1/final/`, in folders of its own. The
+`make handoff-check-eco1` do the same for the functional ECO in `build/eco1/final/`, in folders of its own, and
+`make handoff-eco2`, `make handoff-check-eco2` and `make handoff-check-selftest-eco2` for release 1.2 in
+`build/eco2/final/`, with the spare list among the views, checked against the layout (7 of 7 and 7 of 7 on the
+layout of run 2026-12-22-eco2). The
 integration notes describe the views and checks, run 2026-12-21-handoff records the views of the signed-off
 layout, and run 2026-12-21-handoff-2 the comparison at both corners and the self-test.
 
@@ -124,10 +168,13 @@ Every command of the team tools, with its options, is in tools/.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the model's tests, the unit bench and formal proof of the voxel output stage with their self-test, sign-off's lock, design, bench, coverage and mutants checks, the flow at full size through detailed routing, sign-off's early check on the routed layout, equivalence of the routed netlist with the RTL, the floorplan check and the flow report check; then for release 1.1 sign-off's lock, design and bench checks on the patched sources, the ECO stage on the routed layout, its flow report check and its equivalence with the patched RTL |
+| `make ci` | the test command: the model's tests, the unit bench and formal proof of the voxel output stage with their self-test, sign-off's lock, design, bench, coverage and mutants checks, the flow at full size through detailed routing, sign-off's early check on the routed layout, equivalence of the routed netlist with the RTL, the floorplan check and the flow report check; then for release 1.1 sign-off's lock, design and bench checks on the patched sources, the ECO stage on the routed layout, its flow report check and its equivalence with the patched RTL; then for release 1.2 the spare stage on that ECO layout, the reach check, the spare checks' self-tests, the stage's report check and its equivalence |
 | `make final` | synthesis and layout to `build/final/iwate_bf.gds`, the netlist, DEF and picture; each stage saves `build/STAGE/iwate_bf.odb` and `.def` |
-| `make signoff` | both layouts, then for `iwate_bf` and `iwate_bf_eco1` the whole sign-off and the project's own checks (`SIGNOFF_DESIGNS=` one name runs one design; `SIGNOFF_OPTIONS=--record` writes runs/signoff.csv) |
+| `make signoff` | the three layouts, then for `iwate_bf`, `iwate_bf_eco1` and `iwate_bf_eco2` the whole sign-off and the project's own checks (`SIGNOFF_DESIGNS=` names a subset; `SIGNOFF_OPTIONS=--record` writes runs/signoff.csv) |
 | `make eco1` | release 1.1: the patched sources in `build/eco1/src/`, their synthesis, and the ECO stage on `build/final/` to `build/eco1/final/iwate_bf.gds`, its netlist, DEF, chain description and picture |
+| `make eco2` | release 1.2: the spare stage on `build/eco1/final/` to `build/eco2/final/`, with the GDS, netlist, DEF, spare list, chain report and description, and pictures of the layout and of the clusters |
+| `make checks-eco2`, `make checks-eco2-selftest`, `make equiv-eco2` | the own checks on the layout with spares, the reach check among them; the self-tests of the spare checks (chain writer, floorplan check, scan shift check, reach check) on damaged copies; equivalence of its netlist with the patched RTL |
+| `make handoff-eco2`, `make handoff-check-eco2` | the views of the layout with spares, the spare list among them, and their read-back checks |
 | `make eco1-bench`, `make checks-eco1`, `make equiv-eco1` | sign-off's lock, design and bench checks on the patched sources; the own checks on the ECO's layout; equivalence of the ECO's netlist with the patched RTL |
 | `make handoff`, `make handoff-check` | the hand-off views of the final layout, and their read-back checks |
 | `make handoff-check-selftest` | each read-back check on a damaged view, where it must fail |
@@ -148,7 +195,7 @@ Every command of the team tools, with its options, is in tools/.
 |---|---|
 | rtl/ | SystemVerilog, one module per file; `bf_pkg.sv` holds the lane count and pipeline constants |
 | tb/ | the self-checking testbench and the behavioural macro models |
-| eco/ | release 1.1: the RTL and bench patches and the design description of the patched sources |
+| eco/ | releases 1.1 and 1.2: the RTL and bench patches and the design description of the patched sources |
 | model/ | the bit-exact reference model |
 | tests/ | model tests, the generated cases and the harnesses of the project's checks |
 | constraints/ | SDC by mode |
