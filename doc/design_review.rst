@@ -129,8 +129,8 @@ Change 2
 --------
 
 Release 1.2 adds spare cells to the final layout of release 1.1 and keeps its function, RTL and architecture, so it
-has no review round of its own. The cases below failed on the first plan for the spare stage and are worked in the
-same way.
+has no review round of its own. The table gets the three faults found in the plan of the spare stage, each with
+the test or run that covers it.
 
 === ====================================================== ======== ============================================= ================================
 #   Failing case                                           Severity Fix                                           Covered by
@@ -152,3 +152,10 @@ same way.
 23  A lower top routing layer on a routed database stops   medium   the released layer range kept; the short tie  run 2026-12-22-eco2: the router
     the router at the old guides of the released nets               nets take the low layers by themselves        log and the tie nets' layers
 === ====================================================== ======== ============================================= ================================
+
+Results: case 21, ``make checks-eco2-selftest`` passed 4 of 4 on the layout of run 2026-12-22-eco2, and the chain
+writer, floorplan check and scan shift check passed on it with 2,090 spares off the chains. Case 22, sign-off
+passed with the frozen check, 190 nets rerouted (the tie nets), setup +2.726 ps and hold at FF +7.811 ps against
++2.729 ps and +7.750 ps in release 1.1 (run 2026-12-22-eco2-signoff); the stage's own extraction gave +1.63 ps
+setup and +4.96 ps hold, against +1.64 ps and +4.96 ps at its start. Case 23, the tie nets lie on M1 to M5, with
+the layer range of the release kept (run 2026-12-22-eco2).
