@@ -36,6 +36,10 @@ copy back                    190 nets, step by step, checked against the scratch
                              resized 0; released nets with other wires 0
 final layout                 0 router violations with the fill (the router's check of the whole layout)
 worst reach                  34.32 um, a tap cell at the east edge of the south band, row 210
+checks of the spares         chain writer: 32 chains of 426 to 427, 13,657 scan flip-flops, 2,090 spares off the
+                             chains with every input tied, description equal to release 1.1's below its header;
+                             floorplan check (``make check-floorplan FLOORPLAN_DB=build/eco2/final/iwate_bf.odb``):
+                             0 failures; ``make checks-eco2-selftest``: 4 of 4
 slack (stage's extraction)   start: setup +1.64 ps, hold at FF +4.96 ps; after the wires and fill: setup
                              +1.63 ps, hold at FF +4.96 ps. The fill adds no wire, so the figures before fill
                              are the same.
