@@ -366,5 +366,6 @@ their cells). Its result comes from the run of
 record of release 1.2 (run 2026-12-22-eco2-signoff), which gave SIGNOFF PASS in ``func``, ``bist`` and
 ``shift``, and the seven own checks passed. The worst setup slack at SS is +2.726 ps, from ``out_tready`` into
 ``u_voxel_out.skid_data[59]``, and the worst hold slack at FF +7.811 ps, from ``out_tready`` into
-``u_voxel_out.out_tvalid``, against +2.729 ps and +7.750 ps on the same paths in release 1.1. The release run is run 2026-12-22-release-1.2 (@@FIG: designs and verdicts of the release
-run@@).
+``u_voxel_out.out_tvalid``, against +2.729 ps and +7.750 ps on the same paths in release 1.1. The release run is run 2026-12-22-release-1.2: with the release bars, SIGNOFF PASS for
+``iwate_bf_eco2`` (31 passed, record included, own checks 7 of 7) and for ``iwate_bf`` and ``iwate_bf_eco1`` (own
+checks 6 of 6 each), from clean checkouts.

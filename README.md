@@ -32,12 +32,12 @@ the project's own checks on each. The run of record,
 `make signoff SIGNOFF_DESIGNS=iwate_bf_eco2 SIGNOFF_OPTIONS=--record` on a clean checkout of 8321b24, gave SIGNOFF
 PASS for `iwate_bf_eco2` in `func`, `bist` and `shift`, with the same limits as `iwate_bf` and the frozen check
 (run 2026-12-22-eco2-signoff). Its own checks first stopped on the format of the chain report given to the scan
-shift check; after the fix in d6e8b19 they passed 7 of 7 on the same build. @@RELEASE-RUN@@
+shift check; after the fix in d6e8b19 they passed 7 of 7 on the same build. With the release bars, `make signoff SIGNOFF_DESIGNS=iwate_bf_eco2 SIGNOFF_OPTIONS=--release` on a clean checkout of 6fd39cb gave SIGNOFF PASS (31 passed, the record check included) and 7 of 7 own checks, and `SIGNOFF_DESIGNS="iwate_bf iwate_bf_eco1"` on a clean checkout of 949aa9c gave SIGNOFF PASS for both within their recorded figures, each with 6 of 6 own checks (run 2026-12-22-release-1.2). The whole of `make signoff` thus ran, split over two clean checkouts; a single run of all three designs in one checkout was not made. Later commits change only documents and run records.
 
 | Target of the spare stage | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off of `iwate_bf_eco2` | SIGNOFF PASS with the same limits, frozen check included | SIGNOFF PASS, 30 passed | eco2-signoff |
-| Sign-off of `iwate_bf` and `iwate_bf_eco1` | still SIGNOFF PASS, figures within runs/signoff.csv | @@B-RESULT@@ | release-1.2 |
+| Sign-off of `iwate_bf` and `iwate_bf_eco1` | still SIGNOFF PASS, figures within runs/signoff.csv | SIGNOFF PASS for both with the release bars, record check included; own checks 6 of 6 each | release-1.2 |
 | Spares | about 90 clusters of the listed set (about 2,200 cells); every placed cell within 40 um of a cluster; 0 released cells moved | 95 clusters, 2,280 cells (271 um2); worst reach 34.32 um; 0 moved | eco2, eco2-signoff (`make checks-eco2`) |
 | Nets rerouted | the tie nets alone | 190, the 190 tie nets | eco2-signoff |
 | Released paths | none loses more than 1 ps: setup at least +1.7 ps, hold at FF at least +6.8 ps | setup +2.726 ps (release 1.1 +2.729 ps, `out_tready`), hold +7.811 ps (+7.750 ps) | eco2-signoff |
