@@ -1,10 +1,10 @@
 include tools/eco.mk
 
 # release 1.1: the first-failure record of the memory BIST, made as a functional change on the final layout of
-# release 1.0; rtl/ and tb/ stay as released and eco/*.patch is applied to copies of them
+# release 1.0; rtl/ and tb/ stay as released and the first patch pair is applied to copies of them
 ECO1_DIR := $(BUILD)/eco1
 ECO1_SOURCES := $(ECO1_DIR)/src
-ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO1_PATCHES := eco/01-rtl.patch eco/02-bench.patch
 ECO1_RTL := $(patsubst rtl/%,$(ECO1_SOURCES)/rtl/%,$(RTL))
 ECO1_START ?= $(BUILD)/final/$(DESIGN).odb
 ECO1_CONFIG := signoff/$(DESIGN)_eco1.toml
