@@ -37,3 +37,77 @@ eco3-synth: $(ECO3_DIR)/synth/$(DESIGN).v
 # sign-off's lock, design and bench checks on the patched sources
 eco3-bench: $(ECO3_SOURCES)/applied
 	signoff run $(ECO3_CONFIG) -j $(or $(CI_THREADS),$(THREADS)) --only lock,design,bench --out $(BUILD)/signoff-eco3-bench
+
+.PHONY: eco3-map eco3-route eco3-stage eco3 eco3-reports equiv-eco3
+
+# the change list mapped onto the nearest free spares, by connections alone
+ECO3_CHANGES := eco/03-change.txt
+ECO3_SPARES ?= $(ECO2_DIR)/final/spares.csv
+
+$(ECO3_DIR)/map/inputs.sha: $(ECO3_START) $(ECO3_CHANGES) $(ECO3_SPARES) flow/eco3_map.tcl flow/eco3_wires.tcl $(LAYOUT_COMMON) tools/eco.mk FORCE
+	@scripts/stage_hash $@ "$(LAYOUT_SDC) $(CELL_LEFS) $(MACRO_LEFS)" $(filter-out FORCE,$^) $(LAYOUT_INPUTS)
+
+$(ECO3_DIR)/map/$(DESIGN).odb: export ECO3_START := $(ECO3_START)
+$(ECO3_DIR)/map/$(DESIGN).odb: export ECO3_CHANGES := $(ECO3_CHANGES)
+$(ECO3_DIR)/map/$(DESIGN).odb: export ECO3_SPARES := $(ECO3_SPARES)
+$(ECO3_DIR)/map/$(DESIGN).odb: export ECO3_OUT := $(ECO3_DIR)/map
+$(ECO3_DIR)/map/$(DESIGN).odb: $(ECO3_DIR)/map/inputs.sha
+	@echo "layout: eco3 map"
+	$(call layout_run,flow/eco3_map.tcl,$(ECO3_DIR)/map/eco3_map.log)
+
+eco3-map: $(ECO3_DIR)/map/$(DESIGN).odb
+
+# the changed nets routed in a scratch session from the DEF, every other net held as special wiring
+$(ECO3_DIR)/route/inputs.sha: $(ECO3_DIR)/map/$(DESIGN).odb flow/eco3_route.tcl flow/eco3_wires.tcl $(LAYOUT_COMMON) tools/eco.mk FORCE
+	@scripts/stage_hash $@ "$(LAYOUT_SDC) $(CELL_LEFS) $(MACRO_LEFS)" $(ECO3_DIR)/map/$(DESIGN).def \
+	  $(ECO3_DIR)/map/nets.txt $(filter-out FORCE $<,$^) $(LAYOUT_INPUTS)
+
+$(ECO3_DIR)/route/wires.tcl: export ECO3_DEF := $(ECO3_DIR)/map/$(DESIGN).def
+$(ECO3_DIR)/route/wires.tcl: export ECO3_NETS := $(ECO3_DIR)/map/nets.txt
+$(ECO3_DIR)/route/wires.tcl: export ECO3_OUT := $(ECO3_DIR)/route
+$(ECO3_DIR)/route/wires.tcl: $(ECO3_DIR)/route/inputs.sha
+	@echo "layout: eco3 route"
+	$(call layout_run,flow/eco3_route.tcl,$(ECO3_DIR)/route/eco3_route.log)
+
+eco3-route: $(ECO3_DIR)/route/wires.tcl
+
+# the changed nets' wires into the mapped layout, the comparison with the base, and the views
+$(ECO3_DIR)/final/inputs.sha: $(ECO3_DIR)/map/$(DESIGN).odb $(ECO3_DIR)/route/wires.tcl flow/eco3.tcl flow/eco3_wires.tcl \
+  $(LAYOUT_COMMON) tools/eco.mk FORCE
+	@scripts/stage_hash $@ "$(LAYOUT_SDC) $(CELL_LEFS) $(MACRO_LEFS)" $(ECO3_DIR)/map/$(DESIGN).def \
+	  $(ECO3_DIR)/map/nets.txt $(ECO3_DIR)/map/base.txt $(ECO3_DIR)/map/mapping.csv $(filter-out FORCE $<,$^) $(LAYOUT_INPUTS)
+
+$(ECO3_DIR)/final/$(DESIGN).odb: export ECO3_MAPPED := $(ECO3_DIR)/map
+$(ECO3_DIR)/final/$(DESIGN).odb: export ECO3_WIRES := $(ECO3_DIR)/route/wires.tcl
+$(ECO3_DIR)/final/$(DESIGN).odb: export ECO3_OUT := $(ECO3_DIR)/final
+$(ECO3_DIR)/final/$(DESIGN).odb: $(ECO3_DIR)/final/inputs.sha
+	@echo "layout: eco3"
+	@mkdir -p $(ECO3_DIR)/final
+	$(call layout_run,flow/eco3.tcl,$(ECO3_DIR)/final/eco3.log)
+
+$(ECO3_DIR)/final/$(DESIGN).gds: $(ECO3_DIR)/final/$(DESIGN).odb scripts/merge_gds.py
+	$(call merge_gds,$(ECO3_DIR)/final,$@)
+
+$(ECO3_DIR)/final/$(DESIGN).png: $(ECO3_DIR)/final/$(DESIGN).odb scripts/layout_image.tcl
+	$(call layout_image,$(ECO3_DIR)/final,$@)
+
+eco3-stage: $(ECO3_DIR)/final/$(DESIGN).odb
+
+eco3: $(ECO3_DIR)/final/$(DESIGN).gds $(ECO3_DIR)/final/$(DESIGN).png
+
+# release 1.1's chain report, which the scan shift check follows through the release 1.3 netlist, and the chain
+# writer's description of the layout
+$(ECO3_DIR)/final/chains.txt: $(ECO2_DIR)/final/chains.txt $(ECO3_DIR)/final/$(DESIGN).odb
+	@cp $< $@
+
+eco3: $(ECO3_DIR)/final/chains.txt
+
+# router violations and negative slack of the metal stage, unless signoff/pending names them
+eco3-reports: $(ECO3_DIR)/final/$(DESIGN).odb
+	python3 scripts/check_flow_reports.py --build $(BUILD) --design $(DESIGN) --stages eco3/final --last eco3/final \
+	  $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) --pending signoff/pending --name $(DESIGN)_eco3
+
+# equivalence of the release 1.3 netlist with the patched RTL
+equiv-eco3: $(ECO3_DIR)/final/$(DESIGN).odb $(ECO3_SOURCES)/applied
+	@$(MAKE) --no-print-directory equiv EQUIV_STAGE=eco3/final EQUIV_RTL="$(ECO3_RTL)" \
+	  EQUIV_HINTS=$(ECO3_DIR)/synth/stages EQUIV_DIR=$(BUILD)/equiv-eco3

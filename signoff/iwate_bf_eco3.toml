@@ -1,4 +1,4 @@
-include = ["signoff/iwate_bf_eco3.limits.toml", "signoff/iwate_bf.sources.toml"]
+include = ["signoff/iwate_bf_eco3.limits.toml", "signoff/iwate_bf.sources.toml", "signoff/iwate_bf_eco3.frozen.toml"]
 design = "eco/design_eco3.json"
 patience = 3
 
@@ -51,6 +51,10 @@ to_ns = "form_end_ns"
 [[rebuilt]]
 committed = "signoff/iwate_bf.sources.toml"
 built = "$layout/power/iwate_bf.sources.toml"
+
+[[rebuilt]]
+committed = "signoff/iwate_bf_eco3.frozen.toml"
+built = "$layout/eco3/final/frozen.toml"
 
 [[allow]]
 what = "latch"
@@ -121,3 +125,19 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# the change list's 15 nets (8 new, 4 released nets that gain a sink, 3 whose sink moves) and the 4 tie nets of the
+# two clusters that give the spares
+[[goal]]
+figure = "nets_rerouted"
+max = 19
+
+# release 1.2's worst slacks (run 2026-12-22-eco2-signoff) less 1 ps
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0017
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0068
+
