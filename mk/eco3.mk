@@ -111,3 +111,10 @@ eco3-reports: $(ECO3_DIR)/final/$(DESIGN).odb
 equiv-eco3: $(ECO3_DIR)/final/$(DESIGN).odb $(ECO3_SOURCES)/applied
 	@$(MAKE) --no-print-directory equiv EQUIV_STAGE=eco3/final EQUIV_RTL="$(ECO3_RTL)" \
 	  EQUIV_HINTS=$(ECO3_DIR)/synth/stages EQUIV_DIR=$(BUILD)/equiv-eco3
+
+# where the change lies: used spares and the changed nets' wires
+$(ECO3_DIR)/final/change.png: $(ECO3_DIR)/final/$(DESIGN).odb scripts/change_map.py scripts/spare_map.py
+	@python3 scripts/change_map.py $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) --spares $(ECO3_DIR)/final/spares.csv \
+	  --nets $(ECO3_DIR)/map/nets.txt -o $@ $(ECO3_DIR)/final/$(DESIGN).def
+
+eco3: $(ECO3_DIR)/final/change.png
