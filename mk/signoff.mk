@@ -28,38 +28,47 @@ checks-eco3: $(ECO3_SOURCES)/applied $(ECO3_DIR)/final/chains.txt
 	  CHECK_MODELS="$(sort $(wildcard $(ECO3_SOURCES)/tb/models/*.sv))" SPARE_LIST=$(ECO3_DIR)/final/spares.csv \
 	  $(CHECKS_ECO3_OPTIONS)
 
-# one design's sign-off and then its own checks, the macro paths timed with sign-off's extracted parasitics at
-# the slow corner: config, out folder, checks target and its settings
-define signoff_design
-signoff run $(1) -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out $(2) > $(2).log 2>&1 || status=1; \
-echo "$(notdir $(2)): $$(tail -1 $(2).log)"; \
-$(MAKE) --no-print-directory $(3) > $(2).checks.log 2>&1 || status=1; \
-echo "$(notdir $(2)): $$(tail -1 $(2).checks.log)"
+# one design's sign-off: config, out folder, options of its own
+define signoff_run
+signoff run $(1) -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) $(3) --out $(2) > $(2).log 2>&1 || status=1; \
+echo "$(notdir $(2)): $$(tail -1 $(2).log)"
 endef
 
-# the whole sign-off of releases 1.0 to 1.3, each from its final layout, then the own checks on each; designs run
-# two side by side, as memory allows, and release 1.3 after release 1.2, whose reports its comparisons read; all
-# always run
+# one design's own checks, the macro paths timed with sign-off's extracted parasitics at the slow corner:
+# out folder, checks target and its settings
+define signoff_checks
+$(MAKE) --no-print-directory $(2) > $(1).checks.log 2>&1 || status=1; \
+echo "$(notdir $(1)) own checks: $$(tail -1 $(1).checks.log)"
+endef
+
+signoff_wanted = $(filter $(1),$(SIGNOFF_DESIGNS))
+
+# the whole sign-off of releases 1.0 to 1.3, each from its final layout, two designs side by side as memory
+# allows, the newest releases first; then the own checks of each, two side by side, once every sign-off has
+# ended, since release 1.3's comparisons read release 1.2's reports; all always run
+SIGNOFF_ECO3_OPTIONS ?=
+
 signoff:
-	@$(MAKE) --no-print-directory $(if $(filter $(DESIGN),$(SIGNOFF_DESIGNS)),final) \
-	  $(if $(filter $(DESIGN)_eco1,$(SIGNOFF_DESIGNS)),eco1) $(if $(filter $(DESIGN)_eco2,$(SIGNOFF_DESIGNS)),eco2) \
-	  $(if $(filter $(DESIGN)_eco3,$(SIGNOFF_DESIGNS)),eco3)
+	@$(MAKE) --no-print-directory $(if $(call signoff_wanted,$(DESIGN)),final) \
+	  $(if $(call signoff_wanted,$(DESIGN)_eco1),eco1) $(if $(call signoff_wanted,$(DESIGN)_eco2),eco2) \
+	  $(if $(call signoff_wanted,$(DESIGN)_eco3),eco3)
 	@mkdir -p $(BUILD)/signoff
 	@( status=0; \
-	  if [ -n "$(filter $(DESIGN),$(SIGNOFF_DESIGNS))" ]; then \
-	    $(call signoff_design,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),checks CHECK_STAGE=final MACRO_SLACK_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef); \
-	  fi; \
-	  if [ -n "$(filter $(DESIGN)_eco1,$(SIGNOFF_DESIGNS))" ]; then \
-	    $(call signoff_design,$(ECO1_CONFIG),$(SIGNOFF_ECO1_OUT),checks-eco1 CHECKS_ECO1_OPTIONS=MACRO_SLACK_SPEF=$(SIGNOFF_ECO1_OUT)/parasitics/SS.spef); \
-	  fi; \
+	  $(if $(call signoff_wanted,$(DESIGN)_eco2),$(call signoff_run,$(ECO2_CONFIG),$(SIGNOFF_ECO2_OUT));) \
+	  $(if $(call signoff_wanted,$(DESIGN)),$(call signoff_run,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT));) \
 	  exit $$status ) & first=$$!; \
 	( status=0; \
-	  if [ -n "$(filter $(DESIGN)_eco2,$(SIGNOFF_DESIGNS))" ]; then \
-	    $(call signoff_design,$(ECO2_CONFIG),$(SIGNOFF_ECO2_OUT),checks-eco2 CHECKS_ECO2_OPTIONS=MACRO_SLACK_SPEF=$(SIGNOFF_ECO2_OUT)/parasitics/SS.spef); \
-	  fi; \
-	  if [ -n "$(filter $(DESIGN)_eco3,$(SIGNOFF_DESIGNS))" ]; then \
-	    $(call signoff_design,$(ECO3_CONFIG),$(SIGNOFF_ECO3_OUT),checks-eco3 CHECKS_ECO3_OPTIONS=MACRO_SLACK_SPEF=$(SIGNOFF_ECO3_OUT)/parasitics/SS.spef); \
-	  fi; \
+	  $(if $(call signoff_wanted,$(DESIGN)_eco3),$(call signoff_run,$(ECO3_CONFIG),$(SIGNOFF_ECO3_OUT),$(SIGNOFF_ECO3_OPTIONS));) \
+	  $(if $(call signoff_wanted,$(DESIGN)_eco1),$(call signoff_run,$(ECO1_CONFIG),$(SIGNOFF_ECO1_OUT));) \
 	  exit $$status ) & second=$$!; \
 	status=0; wait $$first || status=1; wait $$second || status=1; \
+	( status=0; \
+	  $(if $(call signoff_wanted,$(DESIGN)_eco2),$(call signoff_checks,$(SIGNOFF_ECO2_OUT),checks-eco2 CHECKS_ECO2_OPTIONS=MACRO_SLACK_SPEF=$(SIGNOFF_ECO2_OUT)/parasitics/SS.spef);) \
+	  $(if $(call signoff_wanted,$(DESIGN)),$(call signoff_checks,$(SIGNOFF_OUT),checks CHECK_STAGE=final MACRO_SLACK_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef);) \
+	  exit $$status ) & first=$$!; \
+	( status=0; \
+	  $(if $(call signoff_wanted,$(DESIGN)_eco3),$(call signoff_checks,$(SIGNOFF_ECO3_OUT),checks-eco3 CHECKS_ECO3_OPTIONS=MACRO_SLACK_SPEF=$(SIGNOFF_ECO3_OUT)/parasitics/SS.spef);) \
+	  $(if $(call signoff_wanted,$(DESIGN)_eco1),$(call signoff_checks,$(SIGNOFF_ECO1_OUT),checks-eco1 CHECKS_ECO1_OPTIONS=MACRO_SLACK_SPEF=$(SIGNOFF_ECO1_OUT)/parasitics/SS.spef);) \
+	  exit $$status ) & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
 	exit $$status
