@@ -164,7 +164,7 @@ $(BUILD)/detail_place/congestion.txt: $(BUILD)/detail_place/$(DESIGN).odb flow/c
 FLOORPLAN_DB ?= $(BUILD)/detail_place/$(DESIGN).odb
 
 check-floorplan: $(FLOORPLAN_DB)
-	$(call layout_check,scripts/check_floorplan.tcl,$<)
+	SPARE_LIST=$(SPARE_LIST) $(call layout_check,scripts/check_floorplan.tcl,$<)
 
 # the check must fail on a strip turned away from its channel, a stream pin on the wrong edge, a broken chain
 # and a starting utilization outside its range

@@ -23,6 +23,9 @@ CHECK_SELFTESTS := $(addsuffix -selftest,$(filter-out check-macro-slack-bist,$(C
 SPARE_SELFTESTS := check-scan-shift-spare-selftest check-floorplan-spare-selftest scan-chains-spare-selftest \
   check-spare-reach-selftest
 
+# a metal change's spare list, whose used spares the spare checks take as live cells
+SPARE_LIST ?=
+
 .PHONY: checks checks-selftest checks-eco2-selftest $(CHECKS) $(CHECK_SELFTESTS) $(SPARE_SELFTESTS) check-spare-reach
 
 # every check runs even after one has failed
@@ -69,7 +72,7 @@ python3 scripts/cell_models.py --kit $(CHECK_CELL_MODELS) $(CHECK_LEF_OPTIONS) $
   || { echo "check-scan-shift: FAIL no cell models, see $(1)/cells.log"; exit 1; }
 printf '%s\n' $(1)/cells.v $(1)/$(DESIGN).v $(CHECK_MODELS) > $(1)/files.f
 python3 scripts/check_scan_shift.py --chains $(2) --netlist $(1)/$(DESIGN).v $(CHECK_LEF_OPTIONS) --work $(1) \
-  --seed $(CHECK_SEED) -- \
+  --seed $(CHECK_SEED) $(if $(SPARE_LIST),--spares $(SPARE_LIST)) -- \
   $(call check_netlist_simulation,$(1)/files.f,$(SCAN_BENCH),scan_tb,$(CHECK_SEED))
 endef
 
@@ -227,7 +230,8 @@ SPARE_REACH_LIMIT ?= 40
 SPARE_REACH_DIR := $(CHECK_DIR)/spare-reach
 
 check-spare-reach:
-	@python3 scripts/check_spare_reach.py $(CHECK_LEF_OPTIONS) --limit $(SPARE_REACH_LIMIT) $(SPARE_DEF)
+	@python3 scripts/check_spare_reach.py $(CHECK_LEF_OPTIONS) --limit $(SPARE_REACH_LIMIT) \
+	  $(if $(SPARE_LIST),--spares $(SPARE_LIST)) $(SPARE_DEF)
 
 # the layout passes, and fails without the cluster that the check names as the only one in reach of the most cells
 check-spare-reach-selftest:

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source scripts/spare_list.tcl
 
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/detail_place/iwate_bf.odb"}]
 read_db $database
@@ -15,6 +16,15 @@ proc fail {text} {
 
 proc pass {text} {
   puts "ok: $text"
+}
+
+# a spare list marks the spares that a metal change uses, which are live cells
+set spare_list [expr {[info exists ::env(SPARE_LIST)] ? $::env(SPARE_LIST) : ""}]
+set listed [dict create]
+if {$spare_list ne "" && [catch {read_spare_list $spare_list} message]} {
+  fail $message
+} elseif {$spare_list ne ""} {
+  set listed $message
 }
 
 proc um {value} {
@@ -350,10 +360,13 @@ proc follow_buffers {net} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
-      if {[spare_cluster $inst] ne ""} {
+      set beyond [follow_buffers [[$inst findITerm Y] getNet]]
+
+      # a used spare may tap the scan path, and is on it only where the path goes on through it
+      if {[spare_cluster $inst] ne "" && (![spare_used [$inst getName]] || [llength $beyond])} {
         set ::spare_chain($inst) $::tracing_chain
       }
-      lappend found {*}[follow_buffers [[$inst findITerm Y] getNet]]
+      lappend found {*}$beyond
     }
   }
   return $found
@@ -376,12 +389,24 @@ proc reaches_port {net name} {
   return 0
 }
 
-# spare cells and their tie cells are counted apart from the scan flops
+# spare cells and their tie cells are counted apart from the scan flops, but for a used spare flip-flop that the
+# list puts on the scan enable
 set scan_flops 0
 set spares {}
+set spare_insts {}
+set used_spares 0
 foreach inst $cells {
   if {[spare_cluster $inst] ne ""} {
-    if {![regexp {^spare_[0-9]+_tie[0-9]+$} [$inst getName]]} {
+    lappend spare_insts $inst
+    if {[regexp {^spare_[0-9]+_tie[0-9]+$} [$inst getName]]} {
+      continue
+    }
+    incr used_spares [spare_used [$inst getName]]
+    if {[scan_use $inst]} {
+      set live_flop($inst) 1
+      incr scan_flops
+      set domain($inst) [clock_root [[$inst findITerm CLK] getNet]]
+    } else {
       lappend spares $inst
     }
   } elseif {[string match spare_* [$inst getName]]} {
@@ -419,7 +444,7 @@ for {set index 0} {$index < $scan_chains} {incr index} {
     set inst [lindex $next 0]
 
     # a spare on the path is noted and passed over, so the rest of the chain is still traced
-    if {[spare_cluster $inst] ne ""} {
+    if {[spare_cluster $inst] ne "" && ![info exists live_flop($inst)]} {
       if {[info exists spare_chain($inst)]} {
         fail "chain $index reaches [$inst getName] again"
         break
@@ -480,21 +505,41 @@ if {$failures == 0 || $stitched == $scan_flops} {
   pass "$stitched scan flops on [llength $chain_lengths] chains of [tcl::mathfunc::min {*}$chain_lengths] to [tcl::mathfunc::max {*}$chain_lengths]"
 }
 
-# spares off the chains, every input tied
+# spares off the chains, every input of a free one tied and, with a list, its outputs open
 set spare_failures 0
+if {[dict size $listed]} {
+  foreach problem [listed_spare_problems $spare_insts] {
+    fail $problem
+    incr spare_failures
+  }
+}
 foreach inst $spares {
   if {[info exists spare_chain($inst)]} {
     fail "spare [$inst getName] sits on chain $spare_chain($inst)"
     incr spare_failures
+  }
+  if {[spare_used [$inst getName]]} {
+    continue
   }
   set problem [untied_input $inst [spare_cluster $inst]]
   if {$problem ne ""} {
     fail "spare [$inst getName] is not tied: $problem"
     incr spare_failures
   }
+  set problem [expr {$spare_list eq "" ? "" : [open_output_problem $inst]}]
+  if {$problem ne ""} {
+    fail "spare [$inst getName] is not open: $problem"
+    incr spare_failures
+  }
+}
+set spare_figure [expr {[llength $spares] ? ", [llength $spares] spares off the chains, every input tied" : ""}]
+if {$spare_list ne ""} {
+  set total [expr {[llength $spares] + [array size live_flop]}]
+  set spare_figure ", $total spares as listed: $used_spares used, [expr {$total - $used_spares}] free off the chains\
+    with every input tied and every output open"
 }
 if {[llength $spares] && $spare_failures == 0} {
-  pass "[llength $spares] spares off the chains, every input tied"
+  pass [string range $spare_figure 2 end]
 }
 
 # scan_en tree
@@ -509,4 +554,4 @@ if {$failures} {
   puts "check-floorplan: FAIL $failures failures in $database: [join [lrange $failure_texts 0 5] {; }]"
   exit 1
 }
-puts "check-floorplan: PASS 0 failures in $database[expr {[llength $spares] ? ", [llength $spares] spares off the chains, every input tied" : ""}]"
+puts "check-floorplan: PASS 0 failures in $database$spare_figure"

@@ -7,6 +7,7 @@ import sys
 
 from check_support import command_after_dashes, failure, run_logged, verdict
 from netlist_cells import netlist_instances, open_text
+from spare_list import check_listed_spares, lef_pins, read_spare_list
 
 NAME = "check-scan-shift"
 SCAN_FLOP = re.compile(r"^SDF\w*_ASAP7_75t_(R|L|SL)$")
@@ -54,9 +55,10 @@ def read_chains(path):
     return chains
 
 
-def structure_problems(chains, instances):
-    # spares are checked apart, so a listed spare of the netlist is neither unknown nor counted
-    spares = {name.replace("\\", "") for name, _ in instances if name.replace("\\", "").startswith("spare_")}
+def structure_problems(chains, instances, live=frozenset()):
+    # spares are checked apart, so a listed spare of the netlist is neither unknown nor counted, but for a used spare
+    # that serves as a scan flop
+    spares = {name.replace("\\", "") for name, _ in instances if name.replace("\\", "").startswith("spare_")} - live
     scan_flops = {name.replace("\\", "") for name, master in instances if SCAN_FLOP.match(master)} - spares
     listed = [name for chain in chains.values() for _, name in chain["flops"] if name not in spares]
     problems = []
@@ -71,30 +73,6 @@ def structure_problems(chains, instances):
         if unlisted:
             problems.append(f"{len(unlisted)} scan flops in no chain, such as {unlisted[0]}")
     return len(scan_flops), problems
-
-
-def lef_pins(paths):
-    # signal pins of every cell and macro, with their directions
-    pins = {}
-    for path in paths:
-        master = pin = None
-        with open_text(path) as handle:
-            for line in handle:
-                words = line.split()
-                if len(words) >= 2 and words[0] == "MACRO":
-                    master = words[1]
-                    pins[master] = {}
-                elif master and len(words) >= 2 and words[0] == "PIN":
-                    pin = words[1]
-                    pins[master][pin] = "INOUT"
-                elif master and pin and len(words) >= 2 and words[0] == "DIRECTION":
-                    pins[master][pin] = words[1]
-                elif master and pin and len(words) >= 2 and words[0] == "USE" and words[1] in ("POWER", "GROUND"):
-                    del pins[master][pin]
-                    pin = None
-                elif master and pin and words == ["END", pin]:
-                    pin = None
-    return pins
 
 
 class Netlist:
@@ -208,8 +186,7 @@ def port_of(net):
     return re.sub(r"\[\d+\]$", "", net)
 
 
-def spare_problems(netlist, pins, chains):
-    # every spare on no chain, each of its inputs on a net that only a tie-low cell of its cluster drives
+def net_maps(netlist, pins):
     drivers = {}
     loads = {}
     for name, (master, connections) in netlist.instances.items():
@@ -226,7 +203,12 @@ def spare_problems(netlist, pins, chains):
     for target, source in netlist.assigns:
         drivers.setdefault(target, []).append(("assign", source, "assign"))
         loads.setdefault(source, []).append(("assign", target, "assign"))
+    return drivers, loads
 
+
+def spare_problems(netlist, pins, chains):
+    # every spare on no chain, each of its inputs on a net that only a tie-low cell of its cluster drives
+    drivers, loads = net_maps(netlist, pins)
     on_chain = {name: index for index, chain in chains.items() for _, name in chain["flops"]}
     spares = []
     problems = []
@@ -274,6 +256,58 @@ def spare_problems(netlist, pins, chains):
                                 f"{', '.join(sources) or 'nothing'}, not by a tie-low cell of cluster {cluster} alone")
                 break
     return spares, problems
+
+
+def listed_spare_problems(netlist, pins, chains, listed):
+    # with the spare list: a used spare on its listed nets, and off the chains unless it is a flop on the scan
+    # enable; a free one as without the list, with its outputs open
+    drivers, loads = net_maps(netlist, pins)
+    problems = [f"{name} is named as a spare but not as spare_<cluster>_<function><n>"
+                for name in sorted(netlist.instances) if name.startswith("spare_") and not SPARE.match(name)]
+    layout = {name: (master, {pin: net for pin, net in connections.items() if net})
+              for name, (master, connections) in netlist.instances.items() if SPARE.match(name)}
+
+    def sources(net):
+        found = [(f"port {net}", None, None) for port in [port_of(net), net]
+                 if netlist.ports.get(port) in ("input", "inout")][:1]
+        if "'" in net:
+            found.append((f"the constant {net}", None, None))
+        for driver, driver_pin, driver_master in drivers.get(net, []):
+            if driver == "assign":
+                found.append((f"an assignment from {driver_pin}", None, None))
+            else:
+                found.append((f"{driver}/{driver_pin}", driver, driver_master))
+        return found
+
+    def others(net, owner):
+        found = [f"port {net}" for port in [port_of(net), net] if netlist.ports.get(port) in ("output", "inout")][:1]
+        for instance, pin, _ in loads.get(net, []) + drivers.get(net, []):
+            if instance == "assign":
+                found.append(f"an assignment to {pin}")
+            elif instance != owner:
+                found.append(f"{instance}/{pin}")
+        return found
+
+    used, free, found = check_listed_spares(listed, layout, pins, sources, others)
+    problems += found
+    live = set()
+    for name in used:
+        master, connections = layout[name]
+        enable = [driver for driver, _, driver_master in drivers.get(connections.get("SE"), [])
+                  if driver_master.startswith("TIELO")]
+        if SCAN_FLOP.match(master) and connections.get("SE") and not enable:
+            live.add(name)
+
+    on_chain = {name: index for index, chain in chains.items() for _, name in chain["flops"]}
+    for name in sorted(set(used + free) - live):
+        master, connections = netlist.instances[name]
+        if name in on_chain:
+            problems.append(f"spare {name} is on chain {on_chain[name]} in the chain report")
+        reached = scan_path_reached(name, connections, pins.get(master, {}), netlist, pins, loads)
+        if reached:
+            where = f" ({reached} is on chain {on_chain[reached]})" if reached in on_chain else ""
+            problems.append(f"spare {name} is on a chain: it drives the scan path into {reached}{where}")
+    return used, free, live, problems
 
 
 def scan_path_reached(name, connections, directions, netlist, pins, loads):
@@ -334,6 +368,7 @@ def main():
     parser.add_argument("--work", required=True, help="folder for the stimulus and the log")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--margin", type=int, default=64, help="cycles compared beyond twice the longest chain")
+    parser.add_argument("--spares", help="spare list with the used spares of a metal change")
     parser.add_argument("command", nargs=argparse.REMAINDER)
     args = parser.parse_args()
     command = command_after_dashes(args.command)
@@ -352,19 +387,37 @@ def main():
     if min(lengths) < 1:
         return failure(NAME, "a chain of no flops in the report")
 
+    listed = None
+    if args.spares:
+        if not args.netlist or not args.lef or args.netlist.endswith((".def", ".def.gz")):
+            return failure(NAME, "the spare list needs the Verilog netlist and the LEF views")
+        try:
+            listed = read_spare_list(args.spares)
+            netlist = Netlist(args.netlist)
+            pins = lef_pins(args.lef)
+            used, free, live, spare_problems_found = listed_spare_problems(netlist, pins, chains, listed)
+        except (OSError, ValueError) as error:
+            return failure(NAME, str(error))
+
     scan_flops = None
     spares = []
     if args.netlist:
         try:
             instances = netlist_instances(args.netlist)
-            scan_flops, problems = structure_problems(chains, instances)
+            scan_flops, problems = structure_problems(chains, instances, live if listed else frozenset())
         except (OSError, ValueError) as error:
             return failure(NAME, str(error))
         if problems:
             return failure(NAME, "; ".join(problems))
+        if listed:
+            spares = used + free
+            if spare_problems_found:
+                more = f" and {len(spare_problems_found) - 4} more" if len(spare_problems_found) > 4 else ""
+                return failure(NAME, f"{'; '.join(spare_problems_found[:4])}{more}; {len(spares)} spares in the "
+                                     f"netlist, {len(used)} used in the list")
 
         # spares need the connections, which only the Verilog netlist gives here
-        if any(name.replace("\\", "").startswith("spare_") for name, _ in instances):
+        if not listed and any(name.replace("\\", "").startswith("spare_") for name, _ in instances):
             if args.netlist.endswith((".def", ".def.gz")):
                 return failure(NAME, f"{args.netlist} holds spares, whose ties are read from a Verilog netlist only")
             if not args.lef:
@@ -422,7 +475,10 @@ def main():
               f"{len(macros)} macros watched, {len(accessed)} accessed")
     if scan_flops is not None:
         figure += f", {scan_flops} scan flops in the netlist"
-    if spares:
+    if listed:
+        figure += (f", {len(spares)} spares as listed: {len(used)} used, {len(free)} free off the chains with every "
+                   "input tied and every output open")
+    elif spares:
         figure += f", {len(spares)} spares off the chains, every input tied"
     if problems:
         return failure(NAME, f"{'; '.join(problems[:4])}; {figure}, see {log}")

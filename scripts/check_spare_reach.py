@@ -6,6 +6,7 @@ import sys
 
 from check_support import failure, verdict
 from netlist_cells import open_text
+from spare_list import check_listed_spares, def_connectivity, lef_pins, read_def_nets, read_spare_list
 
 NAME = "check-spare-reach"
 SPARE = re.compile(r"^spare_(\d+)_([a-z]+\d+)$")
@@ -99,10 +100,117 @@ def parse_component(words, path, number):
     raise ValueError(f"{path}:{number}: unparsed component line: {' '.join(words)[:120]}")
 
 
+def measure(cells, centres, limit):
+    # buckets one limit wide, so every cluster within the limit lies in the 3 by 3 buckets around a cell
+    size = limit
+    buckets = {}
+    for cluster, (x, y) in centres.items():
+        buckets.setdefault((math.floor(x / size), math.floor(y / size)), []).append((cluster, x, y))
+    columns = [key[0] for key in buckets]
+    rows = [key[1] for key in buckets]
+    span = max(max(columns) - min(columns), max(rows) - min(rows)) + 2
+    neighbours = {}
+
+    def ring(column, row, radius):
+        found = []
+        for i in range(column - radius, column + radius + 1):
+            for j in range(row - radius, row + radius + 1):
+                if max(abs(i - column), abs(j - row)) == radius:
+                    found += buckets.get((i, j), [])
+        return found
+
+    worst = (-1.0, None, None)
+    beyond = 0
+    alone = {}
+    for name, master, x, y in cells:
+        key = (math.floor(x / size), math.floor(y / size))
+        if key not in neighbours:
+            neighbours[key] = ring(*key, 0) + ring(*key, 1)
+        best = math.inf
+        nearest = None
+        within = []
+        for cluster, cx, cy in neighbours[key]:
+            distance = abs(x - cx) + abs(y - cy)
+            if distance <= limit:
+                within.append(cluster)
+            if distance < best:
+                best, nearest = distance, cluster
+        radius = 1
+        while best > radius * size and radius < span + abs(key[0]) + abs(key[1]):
+            radius += 1
+            for cluster, cx, cy in ring(*key, radius):
+                distance = abs(x - cx) + abs(y - cy)
+                if distance < best:
+                    best, nearest = distance, cluster
+        if len(within) == 1:
+            alone[within[0]] = alone.get(within[0], 0) + 1
+        if not within:
+            beyond += 1
+        if best > worst[0]:
+            worst = (best, f"{name} ({master})", nearest)
+    return worst, beyond, alone
+
+
+def free_reach(args, components, centres, cells):
+    # each function reaches as far as the clusters that still hold a free spare of it
+    masters = {name: master for name, master, *_ in components}
+    pins = lef_pins(args.lef)
+    try:
+        listed = read_spare_list(args.spares)
+        nets = read_def_nets(args.def_file, {name for name in masters if name.startswith("spare_")})
+    except (OSError, ValueError) as error:
+        return failure(NAME, str(error))
+    layout, sources, others = def_connectivity(nets, masters, pins)
+    used, free, problems = check_listed_spares(listed, layout, pins, sources, others)
+    counts = f"spares {len(used)} used, {len(free)} free"
+    if problems:
+        more = f" and {len(problems) - 4} more" if len(problems) > 4 else ""
+        return failure(NAME, f"{'; '.join(problems[:4])}{more}; {counts}")
+
+    measured = {}
+    shortfalls = []
+    worst = None
+    for function in sorted({listed[name]["function"] for name in used + free}):
+        spares = [name for name in free if listed[name]["function"] == function]
+        holding = tuple(sorted({int(listed[name]["cluster"]) for name in spares}))
+        if not holding:
+            shortfalls.append(f"no free {function} left")
+            continue
+        if holding not in measured:
+            measured[holding] = measure(cells, {cluster: centres[cluster] for cluster in holding}, args.limit)
+        (reach, cell, nearest), beyond, _ = measured[holding]
+        print(f"free {function}: {len(spares)} spares in {len(holding)} clusters, worst reach {reach:.2f} um at {cell} "
+              f"from cluster {nearest}")
+        if beyond:
+            shortfalls.append(f"{beyond} cell{'s' if beyond != 1 else ''} beyond {args.limit:g} um of every free "
+                              f"{function}")
+        if worst is None or reach > worst[0]:
+            worst = (reach, cell, nearest, function)
+    if worst is None:
+        return failure(NAME, f"no free spares; {counts}")
+
+    reach, cell, nearest, function = worst
+    figure = (f"{len(centres)} clusters, {len(cells)} cells measured, {counts}, worst reach of a free spare "
+              f"{reach:.2f} um ({function}) at {cell} from cluster {nearest}, limit {args.limit:g} um")
+    if shortfalls:
+        return failure(NAME, f"{'; '.join(shortfalls)}; {figure}")
+    holding = tuple(sorted({int(listed[name]["cluster"]) for name in free}))
+    if holding not in measured:
+        measured[holding] = measure(cells, {cluster: centres[cluster] for cluster in holding}, args.limit)
+    alone = measured[holding][2]
+    if alone:
+        cluster = max(sorted(alone), key=lambda key: alone[key])
+        figure += f"; cluster {cluster} alone reaches {alone[cluster]} cells"
+    else:
+        figure += "; every cell within reach of two clusters or more"
+    return verdict(NAME, True, figure)
+
+
 def main():
     parser = argparse.ArgumentParser(description="distance of every standard cell to the nearest spare cluster")
     parser.add_argument("--lef", action="append", default=[], help="cell and macro views, for the cell sizes")
     parser.add_argument("--limit", type=float, default=40.0, help="largest Manhattan distance, in um")
+    parser.add_argument("--spares", help="spare list with the used spares of a metal change")
     parser.add_argument("def_file")
     args = parser.parse_args()
 
@@ -152,55 +260,10 @@ def main():
                             (min(box[3] for box in boxes) + max(box[5] for box in boxes)) / 2)
     if not cells:
         return failure(NAME, f"no placed standard cells to measure in {args.def_file}")
+    if args.spares:
+        return free_reach(args, components, centres, cells)
 
-    # buckets one limit wide, so every cluster within the limit lies in the 3 by 3 buckets around a cell
-    size = args.limit
-    buckets = {}
-    for cluster, (x, y) in centres.items():
-        buckets.setdefault((math.floor(x / size), math.floor(y / size)), []).append((cluster, x, y))
-    columns = [key[0] for key in buckets]
-    rows = [key[1] for key in buckets]
-    span = max(max(columns) - min(columns), max(rows) - min(rows)) + 2
-    neighbours = {}
-
-    def ring(column, row, radius):
-        found = []
-        for i in range(column - radius, column + radius + 1):
-            for j in range(row - radius, row + radius + 1):
-                if max(abs(i - column), abs(j - row)) == radius:
-                    found += buckets.get((i, j), [])
-        return found
-
-    worst = (-1.0, None, None)
-    beyond = 0
-    alone = {}
-    for name, master, x, y in cells:
-        key = (math.floor(x / size), math.floor(y / size))
-        if key not in neighbours:
-            neighbours[key] = ring(*key, 0) + ring(*key, 1)
-        best = math.inf
-        nearest = None
-        within = []
-        for cluster, cx, cy in neighbours[key]:
-            distance = abs(x - cx) + abs(y - cy)
-            if distance <= args.limit:
-                within.append(cluster)
-            if distance < best:
-                best, nearest = distance, cluster
-        radius = 1
-        while best > radius * size and radius < span + abs(key[0]) + abs(key[1]):
-            radius += 1
-            for cluster, cx, cy in ring(*key, radius):
-                distance = abs(x - cx) + abs(y - cy)
-                if distance < best:
-                    best, nearest = distance, cluster
-        if len(within) == 1:
-            alone[within[0]] = alone.get(within[0], 0) + 1
-        if not within:
-            beyond += 1
-        if best > worst[0]:
-            worst = (best, f"{name} ({master})", nearest)
-
+    worst, beyond, alone = measure(cells, centres, args.limit)
     reach, cell, nearest = worst
     figure = (f"{len(centres)} clusters, {len(cells)} cells measured, worst reach {reach:.2f} um at {cell} "
               f"from cluster {nearest}, limit {args.limit:g} um")

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source scripts/spare_list.tcl
 
 set database $::env(CHECK_DB)
 set chain_file $::env(CHAIN_FILE)
@@ -11,6 +12,15 @@ proc fail {text} {
   incr ::failures
   lappend ::failure_texts $text
   puts "FAIL: $text"
+}
+
+# a spare list marks the spares that a metal change uses, which are live cells
+set spare_list [expr {[info exists ::env(SPARE_LIST)] ? $::env(SPARE_LIST) : ""}]
+set listed [dict create]
+if {$spare_list ne "" && [catch {read_spare_list $spare_list} message]} {
+  fail $message
+} elseif {$spare_list ne ""} {
+  set listed $message
 }
 
 # cluster of a spare cell, empty for every other instance
@@ -140,24 +150,36 @@ proc scan_sinks {net inversions} {
     } elseif {$pin eq "D" && $master eq $::lockup_master} {
       lappend found [list latch $inst $inversions]
     } elseif {[passes_through $master]} {
-      if {[spare_cluster $inst] ne ""} {
+      set next [output_net $inst]
+      set beyond [expr {$next eq "NULL" ? {} : [scan_sinks $next [expr {$inversions + [inverts $master]}]]}]
+
+      # a used spare may tap the scan path, and is on it only where the path goes on through it
+      if {[spare_cluster $inst] ne "" && (![spare_used [$inst getName]] || [llength $beyond])} {
         set ::spare_chain($inst) $::tracing_chain
       }
-      set next [output_net $inst]
-      if {$next ne "NULL"} {
-        lappend found {*}[scan_sinks $next [expr {$inversions + [inverts $master]}]]
-      }
+      lappend found {*}$beyond
     }
   }
   return $found
 }
 
-# scan flops and their enables; spare cells and their tie cells stand apart
+# scan flops and their enables; spare cells and their tie cells stand apart, but for a used spare flip-flop that
+# the list puts on the scan enable
 set scan_flops {}
 set spares {}
+set spare_insts {}
+set used_spares 0
 foreach inst [$block getInsts] {
   if {[spare_cluster $inst] ne ""} {
-    if {![regexp {^spare_[0-9]+_tie[0-9]+$} [$inst getName]]} {
+    lappend spare_insts $inst
+    if {[regexp {^spare_[0-9]+_tie[0-9]+$} [$inst getName]]} {
+      continue
+    }
+    incr used_spares [spare_used [$inst getName]]
+    if {[scan_use $inst]} {
+      set live_flop($inst) 1
+      lappend scan_flops $inst
+    } else {
       lappend spares $inst
     }
   } elseif {[string match spare_* [$inst getName]]} {
@@ -219,7 +241,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set chain_of($element) $chain
 
     # a spare on the path is noted and passed over, so the rest of the chain is still traced
-    if {[spare_cluster $element] ne ""} {
+    if {[spare_cluster $element] ne "" && ![info exists live_flop($element)]} {
       set spare_chain($element) $chain
       set next [[$element findITerm [expr {$kind eq "flop" ? "QN" : "Q"}]] getNet]
       incr inversions [expr {$kind eq "flop"}]
@@ -271,14 +293,26 @@ if {[llength $unstitched]} {
   fail "[llength $unstitched] of [llength $scan_flops] scan flops are on no chain, such as [lindex $unstitched 0]"
 }
 
-# spares off the chains, every input tied
+# spares off the chains, every input of a free one tied and, with a list, its outputs open
+if {[dict size $listed]} {
+  foreach problem [listed_spare_problems $spare_insts] {
+    fail $problem
+  }
+}
 foreach inst $spares {
   if {[info exists spare_chain($inst)]} {
     fail "spare [$inst getName] is on chain $spare_chain($inst)"
   }
+  if {[spare_used [$inst getName]]} {
+    continue
+  }
   set problem [untied_input $inst [spare_cluster $inst]]
   if {$problem ne ""} {
     fail "spare [$inst getName] is not tied: $problem"
+  }
+  set problem [expr {$spare_list eq "" ? "" : [open_output_problem $inst]}]
+  if {$problem ne ""} {
+    fail "spare [$inst getName] is not open: $problem"
   }
 }
 
@@ -294,4 +328,9 @@ puts $file "# columns: chain, position from scan_in (0 first), instance, cell, c
 puts $file [join $lines \n]
 close $file
 set spare_figure [expr {[llength $spares] ? ", [llength $spares] spares off the chains, every input tied" : ""}]
+if {$spare_list ne ""} {
+  set total [expr {[llength $spares] + [array size live_flop]}]
+  set spare_figure ", $total spares as listed: $used_spares used, [expr {$total - $used_spares}] free off the chains\
+    with every input tied and every output open"
+}
 puts "scan chains: PASS [llength $lengths] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, [llength $scan_flops] scan flops$spare_figure, written to $chain_file"
