@@ -25,13 +25,19 @@ SPARE_SELFTESTS := check-scan-shift-spare-selftest check-floorplan-spare-selftes
 
 # a metal change's spare list, whose used spares the spare checks take as live cells
 SPARE_LIST ?=
+SPARE_USED_SELFTESTS := check-scan-shift-used-selftest check-floorplan-used-selftest scan-chains-used-selftest \
+  check-spare-reach-used-selftest
 
-.PHONY: checks checks-selftest checks-eco2-selftest $(CHECKS) $(CHECK_SELFTESTS) $(SPARE_SELFTESTS) check-spare-reach
+.PHONY: checks checks-selftest checks-eco2-selftest checks-eco3-selftest $(CHECKS) $(CHECK_SELFTESTS) \
+  $(SPARE_SELFTESTS) $(SPARE_USED_SELFTESTS) check-spare-reach eco3-trial
+
+checks_of = $(or $(if $(filter checks,$(1)),$(CHECKS)),$(if $(filter checks-eco2-selftest,$(1)),$(SPARE_SELFTESTS)),\
+  $(if $(filter checks-eco3-selftest,$(1)),$(SPARE_USED_SELFTESTS)),$(CHECK_SELFTESTS))
 
 # every check runs even after one has failed
-checks checks-selftest checks-eco2-selftest:
+checks checks-selftest checks-eco2-selftest checks-eco3-selftest:
 	@passed=0; failed=0; \
-	for target in $(if $(filter checks,$@),$(CHECKS),$(if $(filter checks-eco2-selftest,$@),$(SPARE_SELFTESTS),$(CHECK_SELFTESTS))); do \
+	for target in $(call checks_of,$@); do \
 	  if $(MAKE) -s $$target; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "$@: $$passed passed, $$failed failed"; \
@@ -246,3 +252,122 @@ check-spare-reach-selftest:
 	  --reason "^[1-9][0-9]* cells? beyond $(SPARE_REACH_LIMIT) um of every cluster; [0-9]+ clusters, " \
 	  --log $(SPARE_REACH_DIR)/bad.log -- \
 	  python3 scripts/check_spare_reach.py $(CHECK_LEF_OPTIONS) --limit $(SPARE_REACH_LIMIT) $(SPARE_REACH_DIR)/$(DESIGN).def
+
+# a test layout of release 1.3 made from the layout with spares: the lowest cluster's first NAND on two released
+# flop outputs, driving a released gate, routed and extracted, with its spare list; a copy of it with a free NOR
+# of that cluster on a released net; and the list with the NAND's mark taken off
+ECO3_TRIAL ?= $(BUILD)/eco3-trial
+SPARE_USED_DIR := $(CHECK_DIR)/spare-used-selftest
+
+# a spare list with its first used spare listed as free: list, copy
+unmark_spare = python3 scripts/mutate_file.py --pattern '^([^,]+(,[^,]*){7}),1\.3,.*$$' --replacement '\g<1>,,' $(1) $(2)
+
+# the layout with spares is hashed rather than made a prerequisite, so that a self-test never starts its stages
+$(ECO3_TRIAL)/inputs.sha: scripts/use_spare.tcl FORCE
+	@test -f $(SPARE_DB) || { echo "eco3-trial: FAIL no layout with spares $(SPARE_DB)"; exit 1; }
+	@scripts/stage_hash $@ "$(SPARE_DB)" $(SPARE_DB) scripts/use_spare.tcl
+
+$(addprefix $(ECO3_TRIAL)/,$(DESIGN).odb $(DESIGN).def $(DESIGN).spef spares.csv untied.odb untied.def) &: \
+  $(ECO3_TRIAL)/inputs.sha
+	@TRIAL_OUT=$(ECO3_TRIAL) $(call layout_check,scripts/use_spare.tcl,$(SPARE_DB)) > $(ECO3_TRIAL)/trial.log 2>&1 \
+	  || { tail -20 $(ECO3_TRIAL)/trial.log; exit 1; }
+	@grep '^trial:' $(ECO3_TRIAL)/trial.log
+
+$(ECO3_TRIAL)/unmarked.csv: $(ECO3_TRIAL)/spares.csv scripts/mutate_file.py
+	@$(call unmark_spare,$<,$@)
+
+# release 1.2's chains, which the metal change keeps, and the stream for the hand-off
+$(ECO3_TRIAL)/chains.txt: $(ECO3_TRIAL)/inputs.sha
+	@cp $(dir $(SPARE_DB))chains.txt $@
+
+$(ECO3_TRIAL)/$(DESIGN).gds: $(ECO3_TRIAL)/$(DESIGN).odb scripts/merge_gds.py
+	$(call merge_gds,$(ECO3_TRIAL),$@)
+
+eco3-trial: $(ECO3_TRIAL)/$(DESIGN).odb $(ECO3_TRIAL)/chains.txt $(ECO3_TRIAL)/$(DESIGN).gds
+
+# used or untied spare of the test layout
+trial_spare = $$(sed -n 's/^trial: \(spare_[0-9]*_[a-z]*[0-9]*\) $(1), .*/\1/p' $(ECO3_TRIAL)/trial.log)
+TRIAL_FILES := $(ECO3_TRIAL)/$(DESIGN).odb $(ECO3_TRIAL)/unmarked.csv
+
+# the chain writer passes the used NAND as listed, and fails it listed as free, and a free NOR left untied
+scan-chains-used-selftest: $(TRIAL_FILES)
+	@mkdir -p $(SPARE_USED_DIR)
+	@python3 scripts/expect_verdict.py --name $@ --check 'scan chains' --expect PASS \
+	  --reason ', [0-9]+ spares as listed: 1 used, [0-9]+ free off the chains with every input tied and every output open' \
+	  --log $(SPARE_USED_DIR)/chains_used.log -- env CHAIN_FILE=$(SPARE_USED_DIR)/chains_used.txt \
+	  SPARE_LIST=$(ECO3_TRIAL)/spares.csv $(call layout_check,scripts/write_scan_chains.tcl,$(ECO3_TRIAL)/$(DESIGN).odb)
+	@spare=$(call trial_spare,used); \
+	python3 scripts/expect_verdict.py --name $@ --check 'scan chains' \
+	  --reason "^2 failures, no chain file written: spare $$spare is not tied: A is on [^;]*; spare $$spare is not open: " \
+	  --log $(SPARE_USED_DIR)/chains_unmarked.log -- env CHAIN_FILE=$(SPARE_USED_DIR)/chains_unmarked.txt \
+	  SPARE_LIST=$(ECO3_TRIAL)/unmarked.csv $(call layout_check,scripts/write_scan_chains.tcl,$(ECO3_TRIAL)/$(DESIGN).odb)
+	@spare=$(call trial_spare,untied); \
+	python3 scripts/expect_verdict.py --name $@ --check 'scan chains' \
+	  --reason "^1 failures, no chain file written: spare $$spare is not tied: A is on " \
+	  --log $(SPARE_USED_DIR)/chains_untied.log -- env CHAIN_FILE=$(SPARE_USED_DIR)/chains_untied.txt \
+	  SPARE_LIST=$(ECO3_TRIAL)/spares.csv $(call layout_check,scripts/write_scan_chains.tcl,$(ECO3_TRIAL)/untied.odb)
+
+check-floorplan-used-selftest: $(TRIAL_FILES)
+	@mkdir -p $(SPARE_USED_DIR)
+	@python3 scripts/expect_verdict.py --name $@ --check check-floorplan --expect PASS \
+	  --reason '^0 failures in .*, [0-9]+ spares as listed: 1 used, [0-9]+ free off the chains with every input tied and ' \
+	  --log $(SPARE_USED_DIR)/floorplan_used.log -- env SPARE_LIST=$(ECO3_TRIAL)/spares.csv \
+	  $(call layout_check,scripts/check_floorplan.tcl,$(ECO3_TRIAL)/$(DESIGN).odb)
+	@spare=$(call trial_spare,used); \
+	python3 scripts/expect_verdict.py --name $@ --check check-floorplan \
+	  --reason "^2 failures in .*: spare $$spare is not tied: A is on [^;]*; spare $$spare is not open: Y is on " \
+	  --log $(SPARE_USED_DIR)/floorplan_unmarked.log -- env SPARE_LIST=$(ECO3_TRIAL)/unmarked.csv \
+	  $(call layout_check,scripts/check_floorplan.tcl,$(ECO3_TRIAL)/$(DESIGN).odb)
+	@spare=$(call trial_spare,untied); \
+	python3 scripts/expect_verdict.py --name $@ --check check-floorplan \
+	  --reason "^1 failures in .*: spare $$spare is not tied: A is on " \
+	  --log $(SPARE_USED_DIR)/floorplan_untied.log -- env SPARE_LIST=$(ECO3_TRIAL)/spares.csv \
+	  $(call layout_check,scripts/check_floorplan.tcl,$(ECO3_TRIAL)/untied.odb)
+
+check-spare-reach-used-selftest: $(TRIAL_FILES)
+	@mkdir -p $(SPARE_USED_DIR)
+	@python3 scripts/expect_verdict.py --name $@ --check check-spare-reach --expect PASS \
+	  --reason ', spares 1 used, [0-9]+ free, worst reach of a free spare [0-9.]+ um \([a-z]+\) at ' \
+	  --log $(SPARE_USED_DIR)/reach_used.log -- python3 scripts/check_spare_reach.py $(CHECK_LEF_OPTIONS) \
+	  --limit $(SPARE_REACH_LIMIT) --spares $(ECO3_TRIAL)/spares.csv $(ECO3_TRIAL)/$(DESIGN).def
+	@spare=$(call trial_spare,used); \
+	python3 scripts/expect_verdict.py --name $@ --check check-spare-reach \
+	  --reason "^spare $$spare is not tied: A is on [^;]*; spare $$spare is not open: Y is on .*; spares 0 used, " \
+	  --log $(SPARE_USED_DIR)/reach_unmarked.log -- python3 scripts/check_spare_reach.py $(CHECK_LEF_OPTIONS) \
+	  --limit $(SPARE_REACH_LIMIT) --spares $(ECO3_TRIAL)/unmarked.csv $(ECO3_TRIAL)/$(DESIGN).def
+	@spare=$(call trial_spare,untied); \
+	python3 scripts/expect_verdict.py --name $@ --check check-spare-reach \
+	  --reason "^spare $$spare is not tied: A is on [^;]*; spares 1 used, " \
+	  --log $(SPARE_USED_DIR)/reach_untied.log -- python3 scripts/check_spare_reach.py $(CHECK_LEF_OPTIONS) \
+	  --limit $(SPARE_REACH_LIMIT) --spares $(ECO3_TRIAL)/spares.csv $(ECO3_TRIAL)/untied.def
+
+# the small chained netlist with two clusters: a used NAND on two flop outputs that drives a macro enable passes
+# as listed and fails listed as free, and a free NOR on a flop output fails beside it; a used flip-flop spliced into
+# chain 3 passes on the scan enable and fails with its enable tied
+SCAN_USED_DIR := $(SCAN_DIR)-used-selftest
+
+check-scan-shift-used-selftest:
+	@for fault in spare-used spare-used-untied spare-used-scan spare-used-chained; do \
+	  python3 scripts/check_fixtures.py scan --spares 2 --fault $$fault $(SCAN_USED_DIR)/$$fault || exit 1; \
+	done
+	@$(call unmark_spare,$(SCAN_USED_DIR)/spare-used/spares.csv,$(SCAN_USED_DIR)/spare-used/unmarked.csv)
+	@python3 scripts/expect_verdict.py --name $@ --check check-scan-shift --expect PASS \
+	  --reason ', 95 scan flops in the netlist, 44 spares as listed: 1 used, 43 free off the chains with every input tied and ' \
+	  --log $(SCAN_USED_DIR)/used.log -- $(MAKE) -s scan-shift-fixture SCAN_FIXTURE=$(SCAN_USED_DIR)/spare-used \
+	  SPARE_LIST=$(SCAN_USED_DIR)/spare-used/spares.csv
+	@python3 scripts/expect_verdict.py --name $@ --check check-scan-shift \
+	  --reason '^spare spare_0_nand0 is not tied: A is on chain1_q0, [^;]*; spare spare_0_nand0 is not open: Y is on spare_0_nand0_y, which reaches u_macro5_enable/A;' \
+	  --log $(SCAN_USED_DIR)/unmarked.log -- $(MAKE) -s scan-shift-fixture SCAN_FIXTURE=$(SCAN_USED_DIR)/spare-used \
+	  SPARE_LIST=$(SCAN_USED_DIR)/spare-used/unmarked.csv
+	@python3 scripts/expect_verdict.py --name $@ --check check-scan-shift \
+	  --reason '^spare spare_1_nor0 is not tied: A is on chain5_q0, driven by u_chain5_flop0/QN, [^;]*; 44 spares in the netlist, 1 used in the list$$' \
+	  --log $(SCAN_USED_DIR)/untied.log -- $(MAKE) -s scan-shift-fixture SCAN_FIXTURE=$(SCAN_USED_DIR)/spare-used-untied \
+	  SPARE_LIST=$(SCAN_USED_DIR)/spare-used-untied/spares.csv
+	@python3 scripts/expect_verdict.py --name $@ --check check-scan-shift --expect PASS \
+	  --reason ', 96 scan flops in the netlist, 44 spares as listed: 1 used, 43 free off the chains with every input tied and ' \
+	  --log $(SCAN_USED_DIR)/scan.log -- $(MAKE) -s scan-shift-fixture SCAN_FIXTURE=$(SCAN_USED_DIR)/spare-used-scan \
+	  SPARE_LIST=$(SCAN_USED_DIR)/spare-used-scan/spares.csv
+	@python3 scripts/expect_verdict.py --name $@ --check check-scan-shift \
+	  --reason '^spare spare_0_dff1 is on a chain: it drives the scan path into u_chain3_flop1 \(u_chain3_flop1 is on chain 3\); 44 spares' \
+	  --log $(SCAN_USED_DIR)/chained.log -- $(MAKE) -s scan-shift-fixture SCAN_FIXTURE=$(SCAN_USED_DIR)/spare-used-chained \
+	  SPARE_LIST=$(SCAN_USED_DIR)/spare-used-chained/spares.csv

@@ -21,6 +21,10 @@ SPARE_CELLS = [
     ("xnor", 1, "XNOR2x2_ASAP7_75t_L", ("A", "B")), ("inv", 4, "INVx2_ASAP7_75t_L", ("A",)),
     ("buf", 2, "BUFx4_ASAP7_75t_L", ("A",)),
 ]
+USED_NAND = ("spare-used", "spare-used-untied")
+SPLICED = ("spare-chained", "spare-used-chained", "spare-used-scan")
+USED_SPARE = {"spare-used": "spare_0_nand0", "spare-used-untied": "spare_0_nand0",
+              "spare-used-chained": "spare_0_dff1", "spare-used-scan": "spare_0_dff1"}
 
 
 def module_head(name, ports):
@@ -31,34 +35,52 @@ def module_head(name, ports):
 
 
 def spare_clusters(count, fault):
-    # the untied fault takes a scan enable, the chained one sits between the first two flops of chain 3
+    # the untied fault takes a scan enable, the chained one sits between the first two flops of chain 3; a used
+    # NAND takes two flop outputs and drives the enable of macro 5, and with it a NOR may tap a third flop; a used
+    # flip-flop spliced into chain 3 shifts there only on the scan enable and the clock
     lines = []
+    rows = ["instance,function,cell,flavour,cluster,x_um,y_um,orientation,release,connections"]
     for cluster in range(count):
         for tie in range(2):
             lines.append(f"  wire spare_{cluster}_lo{tie};")
             lines.append(f"  TIELOx1_ASAP7_75t_R spare_{cluster}_tie{tie} (.L(spare_{cluster}_lo{tie}));")
+            rows.append(f"spare_{cluster}_tie{tie},tie,TIELOx1_ASAP7_75t_R,R,{cluster},{10 * cluster:.3f},"
+                        f"{tie:.3f},R0,,")
         spare = 0
         for function, number, cell, inputs in SPARE_CELLS:
             for index in range(number):
                 name = f"spare_{cluster}_{function}{index}"
                 pins = {pin: f"spare_{cluster}_lo{spare % 2}" for pin in inputs}
-                outputs = ""
+                outputs = {}
                 if fault == "spare-untied" and name == "spare_1_dff0":
                     pins["SE"] = "scan_en"
-                if fault == "spare-chained" and name == "spare_0_dff1":
+                if fault in SPLICED and name == "spare_0_dff1":
                     pins["SI"] = "chain3_q0"
-                    outputs = ", .QN(spare_splice)"
-                connections = ", ".join(f".{pin}({net})" for pin, net in pins.items())
-                lines.append(f"  {cell} {name} ({connections}{outputs});")
+                    outputs["QN"] = "spare_splice"
+                if fault == "spare-used-scan" and name == "spare_0_dff1":
+                    pins.update(CLK="clk", SE="scan_en")
+                if fault in USED_NAND and name == "spare_0_nand0":
+                    pins.update(A="chain1_q0", B="chain2_q0")
+                    outputs["Y"] = "spare_0_nand0_y"
+                if fault == "spare-used-untied" and name == "spare_1_nor0":
+                    pins["A"] = "chain5_q0"
+                connections = ", ".join(f".{pin}({net})" for pin, net in {**pins, **outputs}.items())
+                lines.append(f"  {cell} {name} ({connections});")
+                used = USED_SPARE.get(fault) == name
+                listed = " ".join(f"{pin}={net}" for pin, net in {**pins, **outputs}.items()) if used else ""
+                rows.append(f"{name},{function},{cell},{cell[-1]},{cluster},{10 * cluster:.3f},{2 + spare:.3f},R0,"
+                            f"{'1.3' if used else ''},{listed}")
                 spare += 1
-    return lines
+    return lines, rows
 
 
 def scan_design(folder, fault, chain_count, macro_count, spares):
     # a few flops a chain, odd chains end on an inverter, chain 0 starts in reg_clk behind a lockup latch
     lines = module_head("iwate_bf", PORTS)
-    if fault == "spare-chained":
+    if fault in SPLICED:
         lines.append("  wire spare_splice;")
+    if fault in USED_NAND:
+        lines.append("  wire spare_0_nand0_y;")
     lines.append("  wire scan_enable_low;")
     lines.append("  INVx1_ASAP7_75t_R u_scan_enable_inverter (.A(scan_en), .Y(scan_enable_low));")
     report = []
@@ -72,7 +94,7 @@ def scan_design(folder, fault, chain_count, macro_count, spares):
             clock = "reg_clk" if chain == 0 and flop == 0 else "clk"
             flavour = FLAVOURS[(chain + flop) % 3]
             scan_input = f"scan_in[{chain}]" if fault == "bypass" and chain == 3 and flop == 1 else previous
-            if fault == "spare-chained" and chain == 3 and flop == 1:
+            if fault in SPLICED and chain == 3 and flop == 1:
                 scan_input = "spare_splice"
             lines.append(f"  wire {output};")
             lines.append(f"  SDFHx1_ASAP7_75t_{flavour} u_chain{chain}_flop{flop} (.CLK({clock}), .D({output}), "
@@ -80,22 +102,28 @@ def scan_design(folder, fault, chain_count, macro_count, spares):
             inverted = not inverted
             flops.append(f"  {'inverted' if inverted else 'true'} {clock} u_chain{chain}_flop{flop}")
             previous = output
+            if fault == "spare-used-scan" and chain == 3 and flop == 0:
+                inverted = not inverted
+                flops.append(f"  {'inverted' if inverted else 'true'} clk spare_0_dff1")
             if chain == 0 and flop == 0:
                 lines.append(f"  wire chain{chain}_lockup;")
                 lines.append(f"  DLLx1_ASAP7_75t_R u_chain{chain}_lockup (.CLK(reg_clk), .D({previous}), "
                              f".Q(chain{chain}_lockup));")
                 previous = f"chain{chain}_lockup"
                 flops.append(f"  latch u_chain{chain}_lockup reg_clk to clk")
-        header = f"chain {chain} length {length} from scan_in[{chain}] to scan_out[{chain}]"
+        listed = len([line for line in flops if not line.startswith("  latch")])
+        header = f"chain {chain} length {listed} from scan_in[{chain}] to scan_out[{chain}]"
         if chain % 2:
             lines.append(f"  INVx1_ASAP7_75t_L u_chain{chain}_output (.A({previous}), .Y(scan_out[{chain}]));")
-            header += f" inversions {length + 1}"
+            header += f" inversions {listed + 1}"
         else:
             lines.append(f"  assign scan_out[{chain}] = {previous};")
         report += [header] + flops
 
     for macro in range(macro_count):
         source = f"chain{macro % chain_count}_q0"
+        if fault in USED_NAND and macro == 5:
+            source = "spare_0_nand0_y"
         enable = f"macro{macro}_enable"
         lines.append(f"  wire {enable};")
         if fault == "access" and macro == 7:
@@ -109,7 +137,8 @@ def scan_design(folder, fault, chain_count, macro_count, spares):
     for direction, width, port in PORTS:
         if direction == "output" and port != "scan_out":
             lines.append(f"  assign {port} = {width}'d0;")
-    lines += spare_clusters(spares, fault)
+    spare_lines, spare_rows = spare_clusters(spares, fault)
+    lines += spare_lines
     lines.append("  TAPCELL_ASAP7_75t_R u_tap ();")
     lines.append("endmodule")
 
@@ -118,6 +147,9 @@ def scan_design(folder, fault, chain_count, macro_count, spares):
         handle.write("\n".join(lines) + "\n")
     with open(os.path.join(folder, "chains.txt"), "w") as handle:
         handle.write("\n".join(report) + "\n")
+    if spares:
+        with open(os.path.join(folder, "spares.csv"), "w") as handle:
+            handle.write("\n".join(spare_rows) + "\n")
 
 
 def slvt_netlist(path):
@@ -167,7 +199,9 @@ def main():
     parser = argparse.ArgumentParser(description="small inputs for the self-tests of the checks")
     commands = parser.add_subparsers(dest="kind", required=True)
     scan = commands.add_parser("scan", help="scan netlist with its chain report")
-    scan.add_argument("--fault", choices=("none", "bypass", "access", "spare-untied", "spare-chained"), default="none")
+    scan.add_argument("--fault", choices=("none", "bypass", "access", "spare-untied", "spare-chained", "spare-used",
+                                          "spare-used-untied", "spare-used-chained", "spare-used-scan"),
+                      default="none")
     scan.add_argument("--spares", type=int, default=0, help="clusters of spare cells")
     scan.add_argument("--chains", type=int, default=32)
     scan.add_argument("--macros", type=int, default=40)
