@@ -17,8 +17,10 @@ endif
 
 HANDOFF_CHECKS := gds lef netlist spef timing sdc
 
-# a layout with spare cells hands off their list too
+# a layout with spare cells hands off their list too; "used" is the list of a metal change, whose used spares the
+# chain writer and the list's check take as live cells
 HANDOFF_SPARES ?=
+HANDOFF_SPARE_LIST = $(if $(filter used,$(HANDOFF_SPARES)),$(HANDOFF_STAGE)/spares.csv)
 ifneq ($(HANDOFF_SPARES),)
 HANDOFF_VIEWS += $(HANDOFF_DIR)/$(DESIGN)_spares.csv
 HANDOFF_CHECKS += spares
@@ -26,7 +28,8 @@ endif
 
 .PHONY: handoff handoff-check $(addprefix handoff-check-,$(HANDOFF_CHECKS)) handoff-check-selftest \
   $(addprefix handoff-check-selftest-,$(HANDOFF_CHECKS)) handoff-eco1 handoff-check-eco1 handoff-check-spares \
-  handoff-check-selftest-spares handoff-eco2 handoff-check-eco2 handoff-check-selftest-eco2
+  handoff-check-selftest-spares handoff-eco2 handoff-check-eco2 handoff-check-selftest-eco2 handoff-eco3 \
+  handoff-check-eco3 handoff-check-selftest-eco3
 
 handoff: $(HANDOFF_VIEWS)
 
@@ -65,10 +68,11 @@ $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_SOURCE) $(HANDOFF_DIR)/$(DESIGN)_%.spe
 	@HANDOFF_CORNER=$* $(call layout_handoff,flow/handoff_liberty.tcl,$(HANDOFF_WORK)/liberty_$*.log)
 	@grep '^handoff:' $(HANDOFF_WORK)/liberty_$*.log
 
-$(HANDOFF_DIR)/$(DESIGN)_chains.txt: $(HANDOFF_SOURCE) scripts/write_scan_chains.tcl
+$(HANDOFF_DIR)/$(DESIGN)_chains.txt: $(HANDOFF_SOURCE) scripts/write_scan_chains.tcl scripts/spare_list.tcl
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	@echo "hand-off: scan chains"
-	@CHAIN_FILE=$@ $(call layout_check,scripts/write_scan_chains.tcl,$(HANDOFF_STAGE)/$(DESIGN).odb) \
+	@CHAIN_FILE=$@ SPARE_LIST=$(HANDOFF_SPARE_LIST) \
+	  $(call layout_check,scripts/write_scan_chains.tcl,$(HANDOFF_STAGE)/$(DESIGN).odb) \
 	  > $(HANDOFF_WORK)/chains.log 2>&1 || { tail -20 $(HANDOFF_WORK)/chains.log; exit 1; }
 
 # read-back checks; each view under test can be swapped for another file
@@ -176,9 +180,11 @@ handoff-check-sdc:
 	  --project $(HANDOFF_WORK)/check_sdc_$(mode)_project.log --standalone-ports $(HANDOFF_WORK)/sdc_ports_$(mode).tsv \
 	  --project-ports $(HANDOFF_WORK)/sdc_ports_$(mode)_project.tsv)
 
-# each spare of the list at its cell, place and orientation in the layout, and every spare of the layout listed
+# each spare of the list at its cell, place and orientation in the layout, and every spare of the layout listed;
+# with the used columns, each used spare on its listed nets and every free one tied with its outputs open
 handoff-check-spares:
-	@python3 scripts/check_handoff.py spares --list $(CHECK_SPARES) --def $(HANDOFF_SOURCE)
+	@python3 scripts/check_handoff.py spares --list $(CHECK_SPARES) --def $(HANDOFF_SOURCE) \
+	  $(if $(HANDOFF_SPARE_LIST),--used $(CHECK_LEF_OPTIONS))
 
 # each check on a damaged copy of its view must fail with its own message
 HANDOFF_SELFTEST ?= $(BUILD)/handoff-selftest
@@ -241,6 +247,15 @@ handoff-check-selftest-spares:
 	@$(call expect_handoff_failure,spares,spare_0_nand0 is listed as .* 999999 ) \
 	  CHECK_SPARES=$(HANDOFF_SELFTEST)/spares/$(DESIGN)_spares.csv
 
+# and a used spare whose mark the list lost, which the layout shows on released nets
+ifeq ($(HANDOFF_SPARES),used)
+	@$(call unmark_spare,$(HANDOFF_DIR)/$(DESIGN)_spares.csv,$(HANDOFF_SELFTEST)/spares/$(DESIGN)_unmarked.csv)
+	@spare=$$(sed -n 's/^\([^,]*\),\([^,]*,\)\{7\}1\.3,.*/\1/p' $(HANDOFF_DIR)/$(DESIGN)_spares.csv | head -1); \
+	python3 scripts/expect_verdict.py --name $@ --check 'handoff-check spares' --reason "^spare $$spare is not tied: " \
+	  --log $(HANDOFF_SELFTEST)/spares/unmarked.log -- $(MAKE) -s --no-print-directory handoff-check-spares \
+	  HANDOFF_WORK=$(HANDOFF_SELFTEST)/spares CHECK_SPARES=$(HANDOFF_SELFTEST)/spares/$(DESIGN)_unmarked.csv
+endif
+
 # a second layout of the same top, ports and constraints, with views and checks of its own
 ECO1_HANDOFF := HANDOFF_STAGE=$(BUILD)/eco1/final HANDOFF_DIR=$(BUILD)/handoff-eco1 HANDOFF_WORK=$(BUILD)/handoff-eco1-work
 
@@ -262,3 +277,16 @@ handoff-check-eco2:
 
 handoff-check-selftest-eco2:
 	@$(MAKE) --no-print-directory handoff-check-selftest $(ECO2_HANDOFF)
+
+# the metal change's layout, its list with the used spares among the views
+ECO3_HANDOFF = HANDOFF_STAGE=$(ECO3_FINAL) HANDOFF_DIR=$(BUILD)/handoff-eco3 HANDOFF_WORK=$(BUILD)/handoff-eco3-work \
+  HANDOFF_SELFTEST=$(BUILD)/handoff-eco3-selftest HANDOFF_SPARES=used
+
+handoff-eco3:
+	@$(MAKE) --no-print-directory handoff $(ECO3_HANDOFF)
+
+handoff-check-eco3:
+	@$(MAKE) --no-print-directory handoff-check $(ECO3_HANDOFF)
+
+handoff-check-selftest-eco3:
+	@$(MAKE) --no-print-directory handoff-check-selftest $(ECO3_HANDOFF)

@@ -4,6 +4,8 @@ import argparse
 import re
 import sys
 
+from spare_list import check_listed_spares, def_connectivity, lef_pins, read_def_nets, read_usage
+
 MESSAGE = re.compile(r"^\[(WARNING|ERROR)\s+\S+\]|^Error:")
 
 
@@ -187,20 +189,28 @@ SPARE_NAME = re.compile(r"^spare_(\d+)_([a-z]+)\d+$")
 DEF_ORIENT = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MX": "FS", "MYR90": "FW", "MXR90": "FE"}
 
 
-# the spare list against the components of the layout's DEF, row by row and spare by spare
+# the spare list against the components of the layout's DEF, row by row and spare by spare; a list of a metal
+# change also gives each used spare's nets, which are held against the DEF's with the rules of every free spare
 def check_spares(args):
     reasons = []
     lines = read(args.list, "spares")
-    header = "instance,function,cell,flavour,cluster,x_um,y_um,orientation"
+    header = "instance,function,cell,flavour,cluster,x_um,y_um,orientation" + (",release,connections" if args.used else "")
     if not lines or lines[0] != header:
         fail("spares", [f"{args.list} does not start with the header {header}"])
     listed = {}
+    usage = {}
     for number, line in enumerate(lines[1:], 2):
         fields = line.split(",")
-        if len(fields) != 8:
+        if len(fields) != header.count(",") + 1:
             reasons.append(f"line {number} has {len(fields)} fields: {line}")
             continue
-        name, function, cell, flavour, cluster, x, y, orient = fields
+        name, function, cell, flavour, cluster, x, y, orient = fields[:8]
+        if args.used:
+            try:
+                usage[name] = {"cell": cell, "release": fields[8],
+                               "connections": read_usage(name, fields[8], fields[9])}
+            except ValueError as error:
+                reasons.append(f"line {number}: {error}")
         match = SPARE_NAME.match(name)
         if not match or match.group(1) != cluster or match.group(2) != function:
             reasons.append(f"line {number}: {name} does not name cluster {cluster} and function {function}")
@@ -214,6 +224,7 @@ def check_spares(args):
             reasons.append(f"line {number}: location {x} {y} is not a number")
     units = None
     placed = {}
+    masters = {}
     inside = False
     pending = ""
     for line in read(args.def_file, "spares"):
@@ -231,6 +242,7 @@ def check_spares(args):
             if len(entry) < 3 or entry[0] != "-":
                 reasons.append(f"component line not read: {' '.join(entry)}")
                 continue
+            masters[entry[1]] = entry[2]
             if not entry[1].startswith("spare_"):
                 continue
             found = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", " ".join(entry))
@@ -249,10 +261,21 @@ def check_spares(args):
     for name in sorted(set(listed) & set(placed)):
         if listed[name] != placed[name]:
             reasons.append(f"{name} is listed as {' '.join(map(str, listed[name]))}, in the layout {' '.join(map(str, placed[name]))}")
+    used = free = []
+    if args.used and not reasons:
+        pins = lef_pins(args.lef)
+        try:
+            nets = read_def_nets(args.def_file, set(placed))
+        except (OSError, ValueError) as error:
+            fail("spares", [str(error)])
+        layout, sources, others = def_connectivity(nets, masters, pins)
+        used, free, problems = check_listed_spares(usage, layout, pins, sources, others)
+        reasons += problems
     if reasons:
         fail("spares", reasons[:20] + ([f"and {len(reasons) - 20} more"] if len(reasons) > 20 else []))
     clusters = {SPARE_NAME.match(name).group(1) for name in listed}
-    print(f"handoff-check spares: PASS {len(listed)} spare cells of {len(clusters)} clusters listed as placed")
+    counts = f", {len(used)} used on their listed nets, {len(free)} free tied and open" if args.used else ""
+    print(f"handoff-check spares: PASS {len(listed)} spare cells of {len(clusters)} clusters listed as placed{counts}")
 
 
 def main():
@@ -278,6 +301,8 @@ def main():
     spares = commands.add_parser("spares")
     spares.add_argument("--list", required=True)
     spares.add_argument("--def", dest="def_file", required=True)
+    spares.add_argument("--used", action="store_true", help="the list has the release and connections columns")
+    spares.add_argument("--lef", action="append", default=[], help="cell views, for the pin directions")
     args = parser.parse_args()
     {"log": check_log, "gds": check_gds, "ports": check_ports, "sdc": check_sdc, "spares": check_spares}[args.command](args)
 
