@@ -20,13 +20,17 @@ checks-eco2: $(ECO1_SOURCES)/applied $(ECO2_DIR)/final/chains.txt
 	  CHECK_DIR=$(BUILD)/checks-eco2 SCAN_CHAINS=$(ECO2_DIR)/final/chains.txt CHECK_RTL="$(ECO1_RTL)" \
 	  CHECK_MODELS="$(sort $(wildcard $(ECO1_SOURCES)/tb/models/*.sv))" $(CHECKS_ECO2_OPTIONS)
 
-# the same on the release 1.3 layout, its used spares taken from its spare list, with the comparisons of the
-# metal change against release 1.2
-checks-eco3: $(ECO3_SOURCES)/applied $(ECO3_DIR)/final/chains.txt
-	@$(MAKE) --no-print-directory checks CHECKS="$(CHECKS) check-spare-reach $(CHECKS_ECO3_EXTRA)" CHECK_STAGE=eco3/final \
-	  CHECK_DIR=$(BUILD)/checks-eco3 SCAN_CHAINS=$(ECO3_DIR)/final/chains.txt CHECK_RTL="$(ECO3_RTL)" \
-	  CHECK_MODELS="$(sort $(wildcard $(ECO3_SOURCES)/tb/models/*.sv))" SPARE_LIST=$(ECO3_DIR)/final/spares.csv \
-	  $(CHECKS_ECO3_OPTIONS)
+# the same on the metal change's layout, the used spares of its list taken as live cells; the comparisons with
+# release 1.2 join through CHECKS_ECO3_EXTRA. ECO3_FINAL can name a test layout in its place.
+ECO3_FINAL ?= $(ECO3_DIR)/final
+CHECKS_ECO3_EXTRA ?=
+
+checks-eco3: $(ECO3_SOURCES)/applied $(if $(filter $(ECO3_DIR)/final,$(ECO3_FINAL)),$(ECO3_DIR)/final/chains.txt)
+	@$(MAKE) --no-print-directory checks CHECKS="$(CHECKS) check-spare-reach check-floorplan $(CHECKS_ECO3_EXTRA)" \
+	  CHECK_STAGE=eco3/final CHECK_DEF=$(ECO3_FINAL)/$(DESIGN).def CHECK_DIR=$(BUILD)/checks-eco3 \
+	  SCAN_CHAINS=$(ECO3_FINAL)/chains.txt CHECK_RTL="$(ECO3_RTL)" \
+	  CHECK_MODELS="$(sort $(wildcard $(ECO3_SOURCES)/tb/models/*.sv))" SPARE_DEF=$(ECO3_FINAL)/$(DESIGN).def \
+	  FLOORPLAN_DB=$(ECO3_FINAL)/$(DESIGN).odb SPARE_LIST=$(ECO3_FINAL)/spares.csv $(CHECKS_ECO3_OPTIONS)
 
 # one design's sign-off: config, out folder, options of its own
 define signoff_run
