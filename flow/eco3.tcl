@@ -13,7 +13,8 @@ file mkdir $out
 source $::env(ECO3_WIRES)
 set spare_reach 40.0
 
-# changed nets wired as routed in the scratch session
+# changed nets wired as routed in the scratch session, with the rule that their wires keep
+create_ndr -name eco3_spacing -spacing *2
 set kinds {}
 foreach name [lsort [array names routed]] {
   lassign $routed($name) kind steps
@@ -21,9 +22,19 @@ foreach name [lsort [array names routed]] {
   if {$net eq "NULL"} {
     error "eco3: no net $name for its wires"
   }
+  if {$kind ne "tie"} {
+    assign_ndr -ndr eco3_spacing -net $name
+  }
   wire_write $net $steps
-  if {[wire_shapes [wire_steps $net]] ne [wire_shapes $steps]} {
-    error "eco3: the wires of $name differ from the scratch route"
+  set copy [wire_shapes [wire_steps $net]]
+  set routed_shapes [wire_shapes $steps]
+  if {$copy ne $routed_shapes} {
+    set index 0
+    while {[lindex $copy $index] eq [lindex $routed_shapes $index]} {
+      incr index
+    }
+    error "eco3: the wires of $name differ from the scratch route at step $index:\
+      [lindex $copy $index] against [lindex $routed_shapes $index]"
   }
   dict set kinds $name $kind
 }

@@ -80,6 +80,15 @@ foreach name [dict keys $kinds] {
   }
 }
 
+# the new wires run beside released ones, and their coupling slowed the reset tree's paths by up to 2.6 ps at SS
+# in sign-off's first timing of the change; every changed net but the tie nets keeps twice the spacing
+create_ndr -name eco3_spacing -spacing *2
+dict for {name kind} $kinds {
+  if {$kind ne "tie"} {
+    assign_ndr -ndr eco3_spacing -net $name
+  }
+}
+
 # the released layer range, with the route stage's settings
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layers share} $route_adjustment {
@@ -107,8 +116,10 @@ dict for {name kind} $kinds {
     error "eco3: $name is not routed"
   }
   foreach step $steps {
-    if {[lindex $step 0] in {path junction short virtual}} {
-      dict incr layer_use [lindex $step end-1]
+    if {[lindex $step 0] eq "path"} {
+      dict incr layer_use [lindex $step 1]
+    } elseif {[lindex $step 0] in {junction short virtual}} {
+      dict incr layer_use [lindex $step 2]
     }
   }
   puts $channel [list set routed($name) [list $kind $steps]]

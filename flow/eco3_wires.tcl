@@ -44,7 +44,7 @@ proc wire_steps {net} {
         lappend steps [list bterm [[$decoder getBTerm] getName]]
       }
       11 {
-        lappend steps [list rule [[$decoder getRule] getName]]
+        lset steps end [list {*}[lindex $steps end] [[[$decoder getRule] getNonDefaultRule] getName]]
       }
       default {
         error "eco3: [$net getName] has wire step $op, which the copy does not carry"
@@ -68,12 +68,21 @@ proc wire_write {net steps} {
     set args [lassign $step kind]
     switch -- $kind {
       path {
-        lassign $args layer type
-        $encoder newPath [$tech findLayer $layer] $type
+        lassign $args layer type rule
+        if {$rule eq ""} {
+          $encoder newPath [$tech findLayer $layer] $type
+        } else {
+          set layer [$tech findLayer $layer]
+          $encoder newPath $layer $type [[$block findNonDefaultRule $rule] getLayerRule $layer]
+        }
       }
       junction {
-        lassign $args old layer type
-        $encoder newPath $id_of($old) $type
+        lassign $args old layer type rule
+        if {$rule eq ""} {
+          $encoder newPath $id_of($old) $type
+        } else {
+          $encoder newPath $id_of($old) $type [[$block findNonDefaultRule $rule] getLayerRule [$tech findLayer $layer]]
+        }
       }
       short {
         lassign $args old layer type
@@ -109,9 +118,6 @@ proc wire_write {net steps} {
       bterm {
         $encoder addBTerm [$block findBTerm [lindex $args 0]]
       }
-      rule {
-        $encoder addRule [$block findNonDefaultRule [lindex $args 0]]
-      }
       default {
         error "eco3: wire step $kind of [$net getName] is not copied"
       }
@@ -125,8 +131,11 @@ proc wire_shapes {steps} {
   set shapes {}
   foreach step $steps {
     switch -- [lindex $step 0] {
-      path - junction - short - virtual {
-        lappend shapes [list [lindex $step 0] {*}[lrange $step end-1 end]]
+      path {
+        lappend shapes $step
+      }
+      junction - short - virtual {
+        lappend shapes [list [lindex $step 0] {*}[lrange $step 2 end]]
       }
       point - point_ext - block_via - tech_via {
         lappend shapes [list [lindex $step 0] {*}[lrange $step 2 end]]
