@@ -479,6 +479,44 @@ def march_first_failure(depth, width, stuck_bit, stuck_value):
     return None
 
 
+# register view
+
+REVISION = 2
+STATUS_FIELDS = ("core_ready", "run_pending", "form_busy", "bist_busy", "bist_done", "delays_valid", "shot_open",
+                 "shot_complete", "command_refused", "config_pending", "bist_failed")
+
+
+def identity(lanes, revision=REVISION):
+    return 0x1BF00000 + (revision << 8) + lanes
+
+
+def status_word(**fields):
+    word = 0
+    for name, value in fields.items():
+        word |= int(bool(value)) << STATUS_FIELDS.index(name)
+    return word
+
+
+def status_field(word, name):
+    return (word >> STATUS_FIELDS.index(name)) & 1
+
+
+# STATUS bit 10 is the valid bit of the held first-failure record
+def bist_failed(first_fail):
+    return (first_fail >> 31) & 1
+
+
+# production go rule on the STATUS reads since the start write
+def bist_go(reads):
+    busy_seen = False
+    for word in reads:
+        if status_field(word, "bist_busy"):
+            busy_seen = True
+        elif busy_seen and status_field(word, "bist_done"):
+            return not status_field(word, "bist_failed")
+    return False
+
+
 # stream behaviour of the whole block
 
 # the testbench gives a run command for every shot, so the model forms a shot as soon as it is

@@ -390,3 +390,58 @@ def test_first_fail_records():
     assert model.first_fail_word(0, *model.march_decode(first[0])[:3]) == 0x80040000
 
     assert model.first_fail_word(39, 1, 5, 2047) == 0xA71A07FF
+
+
+# register view
+
+def test_identity():
+    assert model.identity(2) == 0x1BF00202
+    assert model.identity(4) == 0x1BF00204
+    assert model.identity(2, revision=1) == 0x1BF00102
+
+
+def test_bist_failed_is_the_record_valid_bit():
+    assert model.status_word(bist_failed=1) == 0x400
+    assert model.bist_failed(model.first_fail_word(11, 0, 1, 2002)) == 1
+    assert model.bist_failed(model.first_fail_word(39, 1, 5, 2047)) == 1
+    assert model.bist_failed(0) == 0
+
+
+READY = model.status_word(core_ready=1)
+BUSY = model.status_word(core_ready=1, bist_busy=1)
+BUSY_AFTER_FAIL = model.status_word(core_ready=1, bist_busy=1, bist_failed=1)
+PASSED = model.status_word(core_ready=1, bist_done=1)
+FAILED = model.status_word(core_ready=1, bist_done=1, bist_failed=1)
+REFUSED = model.status_word(core_ready=1, command_refused=1)
+IN_RESET = model.status_word(command_refused=1)
+REGISTER_RESET = model.status_word()
+
+GO_CASES = {
+    "passing run": ([BUSY, BUSY, PASSED], True),
+    "passing run after a failing one": ([BUSY_AFTER_FAIL, BUSY_AFTER_FAIL, PASSED], True),
+    "failing run": ([BUSY, BUSY, FAILED], False),
+    "failing run, new bit with bist_busy": ([BUSY, BUSY_AFTER_FAIL, FAILED], False),
+    "core reset during a run": ([BUSY, BUSY, IN_RESET, READY, READY], False),
+    "core reset during a run after a failing one": ([BUSY_AFTER_FAIL, IN_RESET, READY], False),
+    "start refused while not ready": ([IN_RESET, IN_RESET, REFUSED], False),
+    "start refused after a passing run": ([PASSED | REFUSED, PASSED | REFUSED], False),
+    "read straight after the start write, after a passing run": ([PASSED], False),
+    "read straight after the start write, after power-up": ([READY], False),
+    "register reset alone after a failing run": ([REGISTER_RESET, REGISTER_RESET, FAILED], False),
+    "failing run, then a register reset": ([BUSY, FAILED, REGISTER_RESET, FAILED], False),
+    "passing run, then a register reset": ([BUSY, PASSED, REGISTER_RESET, PASSED], True),
+}
+
+
+@pytest.mark.parametrize("case", sorted(GO_CASES))
+def test_go_rule(case):
+    reads, expected = GO_CASES[case]
+    assert model.bist_go(reads) == expected
+
+
+# in every no-pass case that ends on bist_failed 0, that bit alone would have passed the part
+def test_bist_failed_alone_is_no_pass():
+    cases = [reads for reads, expected in GO_CASES.values()
+             if not expected and not model.status_field(reads[-1], "bist_failed")]
+    assert len(cases) == 6
+    assert not any(model.bist_go(reads) for reads in cases)
