@@ -114,10 +114,11 @@ the block lowers ``reg_ack``. ``reg_ack`` stays low while the register domain is
 ======= ================= ====== ===================================================================================
 Address Name              Access Fields
 ======= ================= ====== ===================================================================================
-0x0000  ID                RO     0x1BF00000 + 0x100 x revision + C (0x1BF00102 at C = 2 in release 1.1)
+0x0000  ID                RO     0x1BF00000 + 0x100 x revision + C (0x1BF00202 at C = 2 in release 1.3)
 0x0004  COMMAND           WO     bit 0 run, bit 1 BIST start, bit 2 clear counters, bit 3 clear command_refused
 0x0008  STATUS            RO     bit 0 core_ready, 1 run_pending, 2 form_busy, 3 bist_busy, 4 bist_done,
-                                 5 delays_valid, 6 shot_open, 7 shot_complete, 8 command_refused, 9 config_pending
+                                 5 delays_valid, 6 shot_open, 7 shot_complete, 8 command_refused, 9 config_pending,
+                                 10 bist_failed (release 1.3)
 0x0010  K0                RW     [9:0] first bin k0; a value above 512 is stored as 512; reset 0
 0x0014  OUT_SHIFT         RW     [4:0] voxel shift; reset 0
 0x0018  LINE_FIRST        RW     [8:0] first line of a shot; reset 0
@@ -138,8 +139,9 @@ Address Name              Access Fields
 The counters saturate at 65,535 and clear on reset of the core or on the clear command. Macros are numbered echo
 0 to 7 (0 to 7), ref 0 to 7 (8 to 15), delay 0 to 7 (16 to 23), fft 0 to 7 (24 to 31) and ifft 0 to 7 (32 to 39).
 
-The revision in ID bits [11:8] is 0 in release 1.0 and 1 in release 1.1. Release 1.0 has no BIST_FIRST_FAIL, and
-0x004C reads 0 there as an unknown address.
+The revision in ID bits [11:8] is 0 in release 1.0, 1 in releases 1.1 and 1.2 (0x1BF00102 at C = 2) and 2 in
+release 1.3, so software can tell the metal revision apart. Release 1.0 has no BIST_FIRST_FAIL, and 0x004C reads 0
+there as an unknown address. STATUS bit 10 reads 0 before release 1.3.
 
 The register file lives in the ``reg_clk`` domain and works while the core is in reset. Status and counters are a
 snapshot taken in the core, carried across as held data with a synchronized toggle, and renewed continuously, so
@@ -184,6 +186,44 @@ Bits  Field      Value
 
 The other bits read 0. The record reaches the register side in the status snapshot, so it may be as old as
 the rest of the status.
+
+In release 1.3 STATUS bit 10 (``bist_failed``) is the record's valid bit, 1 when the last run found a failing read.
+It is cleared with the results, by a core reset or by the end of a run without a failure. It travels in the same
+snapshot as ``bist_busy`` and ``bist_done``, so one STATUS read gives the three together. The new value is taken
+with the run's results, which can be one snapshot before ``bist_busy`` falls. Every earlier read during the run
+gives the previous run's value, or 0 if no run has ended since the core reset. After a register reset alone the bit
+reads 0 with the rest of the core's status and comes back with the first snapshot after the link is up.
+
+Go or no-go decision (release 1.3)
+----------------------------------
+
+The production test takes its decision from STATUS. A part passes when one STATUS read shows ``bist_done`` = 1
+and ``bist_failed`` = 0, and an earlier STATUS read since the write of the BIST start showed ``bist_busy`` = 1.
+Every other outcome is no pass, and ``bist_failed`` = 0 alone is never a pass, because it also reads 0 when no run
+has ended.
+
+========================================== ================================================ ====================
+Case                                       STATUS after it (bist_busy, bist_done,           Decision
+                                           bist_failed)
+========================================== ================================================ ====================
+BIST run without a failure                 1, 0, previous while it runs, then 0, 1, 0       pass
+BIST run with a failure                    1, 0, previous while it runs, then 0, 1, 1       no pass
+Core reset during a run                    0, 0, 0 once the reset shows in STATUS, and no   no pass, start again
+                                           ``bist_done`` follows ``bist_busy``
+Start refused (core not ready, or BIST not ``command_refused`` 1 and ``bist_busy`` never 1. no pass, clear the
+allowed)                                   ``bist_done`` and ``bist_failed`` stay as the    refusal and start
+                                           previous run left them, which is 0, 1, 0 after a again
+                                           passing run
+Read straight after the start write        the status before the start (0 and the previous  no pass on its own
+                                           run's ``bist_done`` and ``bist_failed``), or 1,
+                                           0, previous once the start's snapshot has
+                                           arrived
+Register reset alone after a failing run   0, 0, 0 until the first snapshot after the link  no pass
+                                           is up, then 0, 1, 1
+========================================== ================================================ ====================
+
+A read that shows ``bist_busy`` = 1 with ``bist_failed`` already changed is still no decision, since only a read
+with ``bist_done`` = 1 closes the run.
 
 Resets
 ------

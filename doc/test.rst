@@ -61,9 +61,11 @@ Registers
 ======= ================ ====== ============================================================================
 Address Name             Access Fields used by the BIST
 ======= ================ ====== ============================================================================
-0x0000  ID               RO     [11:8] revision, 0 in release 1.0 and 1 in releases 1.1 and 1.2
+0x0000  ID               RO     [11:8] revision, 0 in release 1.0, 1 in releases 1.1 and 1.2, 2 in release
+                                1.3
 0x0004  COMMAND          WO     bit 1 BIST start, bit 3 clear command_refused
-0x0008  STATUS           RO     bit 0 core_ready, bit 3 bist_busy, bit 4 bist_done, bit 8 command_refused
+0x0008  STATUS           RO     bit 0 core_ready, bit 3 bist_busy, bit 4 bist_done, bit 8 command_refused,
+                                bit 10 bist_failed (release 1.3)
 0x0040  BIST_FAIL_LO     RO     bit n is the fail flag of macro n, for macros 0 to 31
 0x0044  BIST_FAIL_HI     RO     [7:0], bit n is the fail flag of macro 32 + n
 0x0048  BIST_CYCLES      RO     [16:0] ``clk`` cycles of the last run, start to done, counting during a run
@@ -107,6 +109,15 @@ The controller counts 40,985 cycles from the start to done, which BIST_CYCLES re
 settle the select, 40,960 operations, 16 to drain the pipeline and 4 to hand the macros back. Done is seen at
 the register port 41,059 ``clk`` cycles after the command write of step 3 (bench ``mbist``, run
 2026-12-21-signoff-3, on the RTL and on the final netlist), because the command and the status each cross between the clocks and STATUS is polled.
+
+In release 1.3 the test program takes its go or no-go decision from STATUS. It keeps the STATUS reads of steps 4
+and 5, and the part passes when the read that ends step 5 shows bit 10 (bist_failed) at 0 after a read of step 4
+has shown bit 3 (bist_busy) at 1. Any other outcome is no pass. Bit 10 alone is no pass, because it also reads 0
+after a refused start, after a core reset during the run and on a read that comes before the start's snapshot, and
+the interface description (Go or no-go decision) gives the outcome of each case. Steps 6 to 9 remain for
+diagnosis. Release 1.3 changes only combinational read logic, in metal, and takes no spare flip-flop into use, so
+the 32 chains of release 1.1, their lengths of 426 and 427, the lockup latch, the shift sequence and the scan
+chain description are unchanged.
 
 Fail flags
 ~~~~~~~~~~
@@ -179,7 +190,7 @@ BIST_FIRST_FAIL 0x00000000     0x8B020000            0x80040000
 BIST_CYCLES is 40,985 in every case, since the march runs to its end whatever it finds. While the march runs
 the bench reads STATUS 0x009 (core_ready and bist_busy). After the run it expects STATUS 0x111 (core_ready,
 bist_done and command_refused, with config_pending masked), because it writes a second start while the first
-runs and sees it refused.
+runs and sees it refused. In release 1.3 the two failing cases read STATUS 0x511, with bit 10 (bist_failed) set.
 
 BIST_FIRST_FAIL is the release 1.1 value, which the reference model's march gives for the same faults. Ref macro 3
 is macro 11 and fails first at the read of word 0 in element 1 of the solid background. With bit 0 stuck at 0
@@ -247,10 +258,53 @@ reset of ``reset_core`` and after its link is up, and in the first cycle after e
 ``reset_reg``. After the register reset in mid-march the core finishes the march, and the record of that march is
 read once the march ends and again after a second register reset with the block idle. At the end of
 ``reset_reg`` a write to 0x004C leaves the record as it was, and 0x0050 reads 0 as an unknown address. Every run
-expects ID 0x1BF00102.
+of the release 1.1 bench expects ID 0x1BF00102, and every run of the release 1.3 bench expects 0x1BF00202.
 
 On release 1.0's RTL with only the ID raised to revision 1, every run with a failing march fails its record
 checks, because 0x004C reads 0 there.
+
+Bench cases of bist_failed (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release 1.3 testbench keeps every STATUS read since the last write of a BIST start and applies the go rule to
+them, as the test program does. The cases run within the twelve runs of release 1.1.
+
+======================================== ============================== =============================================
+Case                                     Runs                           Expected
+======================================== ============================== =============================================
+Passing march                            ``mbist`` first and third      bit 10 at 0 in the read that first shows
+                                                                        bist_done, go rule pass
+March with a fault                       every other march that ends    bit 10 at 1 in that read, no pass
+Read straight after the start write      every march except the first   the status before the start or the run going
+                                         of ``mbist`` and               on, with the previous bit 10, and no pass on
+                                         ``mbist_fault``                its own
+Core reset during a march                ``reset_core`` fourth          bist_busy, bist_done and bist_failed at 0
+                                                                        after it, no pass
+Start refused in core reset              ``reset_core``                 BIST bits at 0 with command_refused, no pass
+Start refused in mid-record after the    ``mbist``, ``mbist_fault``     bist_done and the last march's bit 10
+marches                                                                 unchanged, bist_busy never 1, no pass
+Start refused with the parser, FFT or    ``bist_guard``, ``config``,    BIST bits at 0, no pass
+form phase busy                          ``lost_shot``
+Register reset alone in mid-read after a ``reset_reg``                  STATUS read in the first ``reg_clk`` cycle
+failing march                                                           after it gives BIST bits at 0, then bist_done
+                                                                        and bit 10 come back together, no pass
+Core reset alone with a record streaming ``reset_core``                 STATUS read in the first ``reg_clk`` cycle
+in                                                                      after it completes with the BIST bits at 0
+                                                                        while the input takes beats again
+ID                                       every run                      0x1BF00202
+======================================== ============================== =============================================
+
+Every march also gives the previous run's bist_failed in each read that shows bist_busy, except the last one
+before bist_done, which the interface allows to show the new value. A march with a fault after a passing one (the
+second of ``mbist``) and a passing march after a failing one (the third of ``mbist``) show both values. In the
+marches of ``config``, ``marker_hold`` and ``reset_reg`` the last read with bist_busy already showed the new value.
+Every read straight after the start write already showed bist_busy, so the read before the start's snapshot is
+covered by the model's tests of the go rule and not by the bench. All 12 runs passed on the release 1.3 RTL in
+about 25 s of simulation (``make eco3-bench``, 24.4 s to 25.8 s over four runs).
+
+``make eco3-mutants`` runs the bench on three copies of the patched RTL, with bit 10 held at 0, bit 10 taken from
+the top bit of the record's macro field and the revision left at 1, and passes only if every copy fails a run.
+``make eco3-mutants-selftest`` gives it the unchanged RTL, which must be reported as a survivor.
 
 Scan
 ----
