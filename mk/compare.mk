@@ -1,9 +1,10 @@
-# release 1.3 against release 1.2: the rebuilt base against the committed fingerprint of release 1.2's final layout
+# release 1.3 against release 1.2: the rebuilt base against the committed fingerprint of release 1.2's final
+# layout, and the GDS of both layer by layer by shapes
 COMPARE_DIR ?= $(BUILD)/checks-eco3
 COMPARE_JOBS ?= 4
 KIT_LAYERS = --layer-properties $(PLATFORM_DIR)/KLayout/asap7.lyp --technology $(PLATFORM_DIR)/KLayout/asap7.lyt
 
-.PHONY: fingerprint-eco2 check-fingerprint check-fingerprint-selftest
+.PHONY: fingerprint-eco2 check-fingerprint check-fingerprint-selftest compare-gds compare-gds-selftest
 
 # fingerprint of a final layout folder (DEF, GDS, spare list)
 FINGERPRINT ?= eco/release-1.2.fingerprint.toml
@@ -48,3 +49,46 @@ check-fingerprint-selftest:
 	@python3 scripts/expect_verdict.py --name $@ --check check-fingerprint --reason '^no spares file ' \
 	  --log $(FINGERPRINT_DIR)/no-spares.log -- $(call check_fingerprint,$(FINGERPRINT_DIR)/no-spares,$(FINGERPRINT))
 	@rm -f $(FINGERPRINT_DIR)/*/$(DESIGN).gds $(FINGERPRINT_DIR)/moved/$(DESIGN).def
+
+# every layer that is not a routing metal or via from M1 up must be equal, and the changed ones are the fix's masks
+GDS_BASE ?= $(BUILD)/eco2/final/$(DESIGN).gds
+GDS_NEW ?= $(BUILD)/eco3/final/$(DESIGN).gds
+GDS_DIR := $(COMPARE_DIR)/compare-gds
+# the GDS merge writes the DEF's placement blockages (the macros' halos) on 31/0, which the kit's map leaves
+# unnamed, so it is named here and compared as a base layer
+GDS_DECLARED ?= 31/0=PLACEMENT_BLK
+
+# base, new, report, declared layers
+define compare_gds
+$(PYTHON_EXE) scripts/compare_gds.py $(1) $(2) $(KIT_LAYERS) $(addprefix --declare ,$(4)) --report $(3) \
+  --jobs $(COMPARE_JOBS)
+endef
+
+compare-gds:
+	@mkdir -p $(GDS_DIR)
+	@$(call compare_gds,$(GDS_BASE),$(GDS_NEW),$(GDS_DIR)/report.txt,$(GDS_DECLARED))
+
+# the base passes against itself with its cells renamed and reordered (no mask) and with one box more on M3 (M3 as
+# the mask set), and fails with one spare moved by a site or with a layer that neither the map nor the
+# declarations name
+compare-gds-selftest:
+	@test -f $(GDS_BASE) || { echo "$@: FAIL no GDS $(GDS_BASE)"; exit 1; }
+	@rm -rf $(GDS_DIR)-selftest && mkdir -p $(GDS_DIR)-selftest
+	@$(PYTHON_EXE) scripts/alter_layout.py rename $(GDS_BASE) $(GDS_DIR)-selftest/renamed.gds
+	@$(PYTHON_EXE) scripts/alter_layout.py metal --layer 30/0 --box 100 100 100.018 101 $(GDS_BASE) \
+	  $(GDS_DIR)-selftest/metal.gds
+	@$(PYTHON_EXE) scripts/alter_layout.py move --instance $(MOVED_SPARE) \
+	  --def $(dir $(GDS_BASE))$(DESIGN).def $(GDS_DIR)-selftest/moved.def --gds $(GDS_BASE) $(GDS_DIR)-selftest/moved.gds
+	@python3 scripts/expect_verdict.py --name $@ --check compare-gds --expect PASS \
+	  --reason '; no metal or via layer changed$$' --log $(GDS_DIR)-selftest/renamed.log -- \
+	  $(call compare_gds,$(GDS_BASE),$(GDS_DIR)-selftest/renamed.gds,$(GDS_DIR)-selftest/renamed.txt,$(GDS_DECLARED))
+	@python3 scripts/expect_verdict.py --name $@ --check compare-gds --expect PASS \
+	  --reason '; mask set M3 \(1 layer changed: 30/0 M3 drawing \+1 shapes\)$$' --log $(GDS_DIR)-selftest/metal.log -- \
+	  $(call compare_gds,$(GDS_BASE),$(GDS_DIR)-selftest/metal.gds,$(GDS_DIR)-selftest/metal.txt,$(GDS_DECLARED))
+	@python3 scripts/expect_verdict.py --name $@ --check compare-gds --reason '^[0-9]+ base layers? differs?: ' \
+	  --log $(GDS_DIR)-selftest/moved.log -- \
+	  $(call compare_gds,$(GDS_BASE),$(GDS_DIR)-selftest/moved.gds,$(GDS_DIR)-selftest/moved.txt,$(GDS_DECLARED))
+	@python3 scripts/expect_verdict.py --name $@ --check compare-gds --reason "^1 layer not in the kit's layer map: 31/0 " \
+	  --log $(GDS_DIR)-selftest/undeclared.log -- \
+	  $(call compare_gds,$(GDS_BASE),$(GDS_BASE),$(GDS_DIR)-selftest/undeclared.txt,)
+	@rm -f $(GDS_DIR)-selftest/*.gds $(GDS_DIR)-selftest/*.def
