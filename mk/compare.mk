@@ -1,10 +1,11 @@
 # release 1.3 against release 1.2: the rebuilt base against the committed fingerprint of release 1.2's final
-# layout, and the GDS of both layer by layer by shapes
+# layout, the GDS of both layer by layer by shapes, and the per-endpoint slack of both sign-off runs
 COMPARE_DIR ?= $(BUILD)/checks-eco3
 COMPARE_JOBS ?= 4
 KIT_LAYERS = --layer-properties $(PLATFORM_DIR)/KLayout/asap7.lyp --technology $(PLATFORM_DIR)/KLayout/asap7.lyt
 
-.PHONY: fingerprint-eco2 check-fingerprint check-fingerprint-selftest compare-gds compare-gds-selftest
+.PHONY: fingerprint-eco2 check-fingerprint check-fingerprint-selftest compare-gds compare-gds-selftest \
+  compare-slack compare-slack-selftest
 
 # fingerprint of a final layout folder (DEF, GDS, spare list)
 FINGERPRINT ?= eco/release-1.2.fingerprint.toml
@@ -92,3 +93,33 @@ compare-gds-selftest:
 	  --log $(GDS_DIR)-selftest/undeclared.log -- \
 	  $(call compare_gds,$(GDS_BASE),$(GDS_BASE),$(GDS_DIR)-selftest/undeclared.txt,)
 	@rm -f $(GDS_DIR)-selftest/*.gds $(GDS_DIR)-selftest/*.def
+
+# per-endpoint slack of two sign-off output folders: setup at SS and hold at FF in func, bist and shift
+SLACK_BASE ?= $(BUILD)/signoff/$(DESIGN)_eco2
+SLACK_NEW ?= $(BUILD)/signoff/$(DESIGN)_eco3
+SLACK_DIR := $(COMPARE_DIR)/compare-slack
+
+compare-slack:
+	@python3 scripts/compare_slack.py $(SLACK_BASE) $(SLACK_NEW) --report $(SLACK_DIR)/report.txt
+
+# the base passes against itself and fails against copies with one endpoint under 50 ps made 2 ps worse, with one
+# endpoint gone or with one slack unreadable
+compare-slack-selftest:
+	@rm -rf $(SLACK_DIR)-selftest && mkdir -p $(SLACK_DIR)-selftest
+	@python3 scripts/expect_verdict.py --name $@ --check compare-slack --expect PASS \
+	  --reason ', largest loss \+0\.000 ps at ' --log $(SLACK_DIR)-selftest/itself.log -- \
+	  python3 scripts/compare_slack.py $(SLACK_BASE) $(SLACK_BASE)
+	@python3 scripts/doctor_timing_report.py $(SLACK_BASE) $(SLACK_DIR)-selftest/worse --fault worse --worse-ps 2
+	@python3 scripts/doctor_timing_report.py $(SLACK_BASE) $(SLACK_DIR)-selftest/missing --fault missing \
+	  --mode bist --corner FF --side min
+	@python3 scripts/doctor_timing_report.py $(SLACK_BASE) $(SLACK_DIR)-selftest/unparsed --fault unparsed \
+	  --mode shift --corner FF --side min
+	@python3 scripts/expect_verdict.py --name $@ --check compare-slack \
+	  --reason '^1 endpoint under 50 ps loses more than 1 ps: func setup SS \S+ lost 2\.000 ps$$' \
+	  --log $(SLACK_DIR)-selftest/worse.log -- python3 scripts/compare_slack.py $(SLACK_BASE) $(SLACK_DIR)-selftest/worse
+	@python3 scripts/expect_verdict.py --name $@ --check compare-slack \
+	  --reason '^1 endpoint missing in the new run: bist hold FF ' \
+	  --log $(SLACK_DIR)-selftest/missing.log -- python3 scripts/compare_slack.py $(SLACK_BASE) $(SLACK_DIR)-selftest/missing
+	@python3 scripts/expect_verdict.py --name $@ --check compare-slack --reason "sta.tsv:[0-9]+: unparsed slack 'n/a'$$" \
+	  --log $(SLACK_DIR)-selftest/unparsed.log -- \
+	  python3 scripts/compare_slack.py $(SLACK_BASE) $(SLACK_DIR)-selftest/unparsed
