@@ -89,14 +89,16 @@ dict for {name kind} $kinds {
   }
 }
 
-# the released layer range, with the route stage's settings
-set_routing_layers -signal $signal_layers -clock $clock_layers
+# a metal fix is bought by its mask set, so the changed nets stay on M2 to M4, six masks from V1 to M4 where
+# the released range to M7 gave twelve; the route stage's adjustments hold on those layers
+set eco_layers M2-M4
+set_routing_layers -signal $eco_layers -clock $clock_layers
 foreach {layers share} $route_adjustment {
   set_global_routing_layer_adjustment $layers $share
 }
 global_route -congestion_report_file $out/congestion.rpt -verbose
 set_thread_count $route_threads
-detailed_route -output_drc $out/route_drc.rpt -verbose 1
+detailed_route -output_drc $out/route_drc.rpt -verbose 1 -bottom_routing_layer M2 -top_routing_layer M4
 
 set channel [open $out/route_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $channel]]
