@@ -5,6 +5,9 @@ CI_SIGNOFF ?= signoff/$(DESIGN).toml
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 CI_THREADS ?= 8
 CI_FLOORPLAN_CHECK ?= check-floorplan
+# CI's release 1.2 is built from its own routed layout, not from release 1.0's final one, so its metal stage
+# checks that base against a fingerprint of its own
+CI_FINGERPRINT ?= $(BUILD)/ci-fingerprint.toml
 
 .PHONY: ci
 
@@ -38,5 +41,15 @@ ci:
 	@scripts/ci_step.sh $(CI_DIR) eco2-reports 5 $(MAKE) --no-print-directory eco2-reports \
 	  ECO1_START=$(BUILD)/$(CI_STAGE)/$(DESIGN).odb
 	@scripts/ci_step.sh $(CI_DIR) eco2-equivalence 30 $(MAKE) --no-print-directory equiv-eco2 \
+	  ECO1_START=$(BUILD)/$(CI_STAGE)/$(DESIGN).odb
+	@scripts/ci_step.sh $(CI_DIR) eco3-bench 20 $(MAKE) --no-print-directory eco3-bench
+	@scripts/ci_step.sh $(CI_DIR) eco3-fingerprint 15 $(MAKE) --no-print-directory $(BUILD)/eco2/final/$(DESIGN).gds fingerprint-eco2 \
+	  FINGERPRINT_OUT=$(CI_FINGERPRINT) FINGERPRINT_SOURCE="CI's own release 1.2 layout" \
+	  ECO1_START=$(BUILD)/$(CI_STAGE)/$(DESIGN).odb
+	@scripts/ci_step.sh $(CI_DIR) eco3-flow 20 $(MAKE) --no-print-directory eco3 eco3-reports \
+	  ECO1_START=$(BUILD)/$(CI_STAGE)/$(DESIGN).odb ECO3_FINGERPRINT=$(CI_FINGERPRINT)
+	@scripts/ci_step.sh $(CI_DIR) eco3-masks 10 $(MAKE) --no-print-directory compare-gds
+	@scripts/ci_step.sh $(CI_DIR) eco3-selftests 20 $(MAKE) --no-print-directory checks-eco3-selftest
+	@scripts/ci_step.sh $(CI_DIR) eco3-equivalence 30 $(MAKE) --no-print-directory equiv-eco3 \
 	  ECO1_START=$(BUILD)/$(CI_STAGE)/$(DESIGN).odb
 	@scripts/ci_step.sh $(CI_DIR) --summary

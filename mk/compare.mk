@@ -5,7 +5,7 @@ COMPARE_JOBS ?= 4
 KIT_LAYERS = --layer-properties $(PLATFORM_DIR)/KLayout/asap7.lyp --technology $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 .PHONY: fingerprint-eco2 check-fingerprint check-fingerprint-selftest compare-gds compare-gds-selftest \
-  compare-slack compare-slack-selftest
+  compare-slack compare-slack-selftest compare-selftests
 
 # fingerprint of a final layout folder (DEF, GDS, spare list)
 FINGERPRINT ?= eco/release-1.2.fingerprint.toml
@@ -123,3 +123,12 @@ compare-slack-selftest:
 	@python3 scripts/expect_verdict.py --name $@ --check compare-slack --reason "sta.tsv:[0-9]+: unparsed slack 'n/a'$$" \
 	  --log $(SLACK_DIR)-selftest/unparsed.log -- \
 	  python3 scripts/compare_slack.py $(SLACK_BASE) $(SLACK_DIR)-selftest/unparsed
+
+# the three comparisons' self-tests, which need release 1.2's layout and sign-off reports
+compare-selftests:
+	@passed=0; failed=0; \
+	for target in check-fingerprint-selftest compare-gds-selftest compare-slack-selftest; do \
+	  if $(MAKE) -s $$target; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$@: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -38,13 +38,29 @@ eco3-synth: $(ECO3_DIR)/synth/$(DESIGN).v
 eco3-bench: $(ECO3_SOURCES)/applied
 	signoff run $(ECO3_CONFIG) -j $(or $(CI_THREADS),$(THREADS)) --only lock,design,bench --out $(BUILD)/signoff-eco3-bench
 
-.PHONY: eco3-map eco3-route eco3-stage eco3 eco3-reports equiv-eco3
+.PHONY: eco3-base eco3-map eco3-route eco3-stage eco3 eco3-reports equiv-eco3
 
 # the change list mapped onto the nearest free spares, by connections alone
 ECO3_CHANGES := eco/03-change.txt
 ECO3_SPARES ?= $(ECO2_DIR)/final/spares.csv
 
-$(ECO3_DIR)/map/inputs.sha: $(ECO3_START) $(ECO3_CHANGES) $(ECO3_SPARES) flow/eco3_map.tcl flow/eco3_wires.tcl $(LAYOUT_COMMON) tools/eco.mk FORCE
+# the rebuilt base against the committed fingerprint of release 1.2's final layout, first; CI gives one of its own
+ECO3_FINGERPRINT ?= eco/release-1.2.fingerprint.toml
+
+$(ECO3_DIR)/base/inputs.sha: $(ECO3_START) $(ECO2_DIR)/final/$(DESIGN).gds $(ECO3_FINGERPRINT) scripts/layout_fingerprint.py \
+  scripts/kit_layers.py FORCE
+	@scripts/stage_hash $@ "" $(ECO2_DIR)/final/$(DESIGN).def $(ECO2_DIR)/final/spares.csv $(filter-out FORCE $<,$^)
+
+$(ECO3_DIR)/base/checked: $(ECO3_DIR)/base/inputs.sha
+	@echo "eco3: base against $(ECO3_FINGERPRINT)"
+	@$(MAKE) --no-print-directory check-fingerprint FINGERPRINT_LAYOUT=$(ECO2_DIR)/final FINGERPRINT=$(ECO3_FINGERPRINT) \
+	  > $(ECO3_DIR)/base/check.log 2>&1 || { cat $(ECO3_DIR)/base/check.log; exit 1; }
+	@tail -1 $(ECO3_DIR)/base/check.log
+	@sha256sum $(ECO3_FINGERPRINT) | cut -d' ' -f1 > $@
+
+eco3-base: $(ECO3_DIR)/base/checked
+
+$(ECO3_DIR)/map/inputs.sha: $(ECO3_DIR)/base/checked $(ECO3_START) $(ECO3_CHANGES) $(ECO3_SPARES) flow/eco3_map.tcl flow/eco3_wires.tcl $(LAYOUT_COMMON) tools/eco.mk FORCE
 	@scripts/stage_hash $@ "$(LAYOUT_SDC) $(CELL_LEFS) $(MACRO_LEFS)" $(filter-out FORCE,$^) $(LAYOUT_INPUTS)
 
 $(ECO3_DIR)/map/$(DESIGN).odb: export ECO3_START := $(ECO3_START)

@@ -23,7 +23,7 @@ checks-eco2: $(ECO1_SOURCES)/applied $(ECO2_DIR)/final/chains.txt
 # the same on the metal change's layout, the used spares of its list taken as live cells; the comparisons with
 # release 1.2 join through CHECKS_ECO3_EXTRA. ECO3_FINAL can name a test layout in its place.
 ECO3_FINAL ?= $(ECO3_DIR)/final
-CHECKS_ECO3_EXTRA ?=
+CHECKS_ECO3_EXTRA ?= check-fingerprint compare-gds compare-slack
 
 checks-eco3: $(ECO3_SOURCES)/applied $(if $(filter $(ECO3_DIR)/final,$(ECO3_FINAL)),$(ECO3_DIR)/final/chains.txt)
 	@$(MAKE) --no-print-directory checks CHECKS="$(CHECKS) check-spare-reach check-floorplan $(CHECKS_ECO3_EXTRA)" \
