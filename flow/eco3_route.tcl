@@ -89,8 +89,9 @@ dict for {name kind} $kinds {
   }
 }
 
-# a metal fix is bought by its mask set, so the changed nets stay on M2 to M4, six masks from V1 to M4 where
-# the released range to M7 gave twelve; the route stage's adjustments hold on those layers
+# the changed nets stay on M2 to M4, where the largest coupling that they add to a released net is 0.22 fF
+# against 0.76 fF with the released range to M7; the released wires that they replace still reach M7, so the
+# mask set stays V1 to M7
 set eco_layers M2-M4
 set_routing_layers -signal $eco_layers -clock $clock_layers
 foreach {layers share} $route_adjustment {

@@ -25,7 +25,8 @@ checks-eco2: $(ECO1_SOURCES)/applied $(ECO2_DIR)/final/chains.txt
 ECO3_FINAL ?= $(ECO3_DIR)/final
 CHECKS_ECO3_EXTRA ?= check-fingerprint compare-gds compare-slack
 
-checks-eco3: $(ECO3_SOURCES)/applied $(if $(filter $(ECO3_DIR)/final,$(ECO3_FINAL)),$(ECO3_DIR)/final/chains.txt)
+checks-eco3: $(ECO3_SOURCES)/applied $(if $(filter $(ECO3_DIR)/final,$(ECO3_FINAL)),$(ECO3_DIR)/final/chains.txt \
+  $(ECO3_DIR)/final/$(DESIGN).gds $(ECO2_DIR)/final/$(DESIGN).gds)
 	@$(MAKE) --no-print-directory checks CHECKS="$(CHECKS) check-spare-reach check-floorplan $(CHECKS_ECO3_EXTRA)" \
 	  CHECK_STAGE=eco3/final CHECK_DEF=$(ECO3_FINAL)/$(DESIGN).def CHECK_DIR=$(BUILD)/checks-eco3 \
 	  SCAN_CHAINS=$(ECO3_FINAL)/chains.txt CHECK_RTL="$(ECO3_RTL)" \
