@@ -159,3 +159,37 @@ passed with the frozen check, 190 nets rerouted (the tie nets), setup +2.726 ps 
 +2.729 ps and +7.750 ps in release 1.1 (run 2026-12-22-eco2-signoff); the stage's own extraction gave +1.63 ps
 setup and +4.96 ps hold, against +1.64 ps and +4.96 ps at its start. Case 23, the tie nets lie on M1 to M5, with
 the layer range of the release kept (run 2026-12-22-eco2).
+
+Change 3
+--------
+
+Release 1.3 changes the read data logic of the register file in metal alone, on the spares of release 1.2, and
+adds no unit or crossing, so it has no review round of its own. The table gets the four cases found in the plan of
+the metal change, each with the test or run that covers it.
+
+=== ====================================================== ======== ============================================= ================================
+#   Failing case                                           Severity Fix                                           Covered by
+=== ====================================================== ======== ============================================= ================================
+24  ``bist_failed`` = 0 taken as a pass ships a failing    high     a pass is ``bist_done`` = 1 with              release 1.3 bench: a core reset
+    part: after a core reset during a run, after a                  ``bist_failed`` = 0 in one STATUS read that   mid-run, refused starts, a read
+    refused start, and on a read before the start's                 follows a read showing ``bist_busy`` = 1; the straight after each start
+    snapshot, bit 10 reads 0 although no run passed                 interface description gives the outcome of    write, a register reset alone
+                                                                    each case                                     after a failing run, a register
+                                                                                                                  access in the first cycle after
+                                                                                                                  each reset, on the RTL and both
+                                                                                                                  netlists; the model's go-rule
+                                                                                                                  tests
+25  The frozen check and the GDS comparison both start     high     a committed fingerprint of release 1.2's      ``make check-fingerprint`` at
+    from a rebuild of release 1.2, so a rebuild that                final layout, from the build of the release   the head of the metal stage;
+    differs from the tape-out build passes both, and the            1.2 commit, checked first; base layers named  its self-test with one spare
+    kit's layer map has no layer-number range for "below            from the kit's layer map: every layer that is moved; ``make compare-gds`` by
+    the first metal"                                                not a routing metal or via from M1 up         layer in the stage's run record
+26  The setup floor of +1.7 ps seemed to contradict        none     no fault: 0.9 ps is release 1.0's figure and  release 1.2 run of record
+    Change 1's 0.9 ps on an untouched path                          +2.7 ps release 1.1's, on the same path
+27  Tapped released nets slow every path through them,     medium   per-endpoint comparison of the release 1.2    ``make compare-slack`` in the
+    whole rerouting changes their wires, and a new path's           and 1.3 sign-off reports, setup at SS and     release 1.3 sign-off record;
+    legal hold of +3 ps would fail the hold goal with no            hold at FF in every mode: released endpoints  the rerouted nets by name in the
+    cell to repair it                                               under 50 ps lose at most 1 ps; tapped nets    metal stage's record
+                                                                    named as rerouted; new paths are ``reg_clk``
+                                                                    paths
+=== ====================================================== ======== ============================================= ================================

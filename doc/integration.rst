@@ -10,6 +10,15 @@ specification.
 Releases
 --------
 
+Release 1.3 (``iwate_bf_eco3``) is release 1.2 with one fix made in the metal and via layers alone. STATUS bit 10
+reads ``bist_failed``, the valid bit of the first-failure record, and ID reads revision 2 (0x1BF00202 at C = 2),
+so software can tell the metal revision apart. The interface description gives both and the go or no-go rule of
+the production test. Eight spares of clusters 43 and 44 take the change, and the cells, fill, ports, pins, outline,
+supply grid, clock trees and scan chains are those of release 1.2. Its mask set is the twelve layers from V1 to M7 (M2
+to M7 and V1 to V6), and every layer below M1, M1 itself, V7, M8, V8 and M9 are those of release 1.2, so release 1.3
+is made on wafers of release 1.2. The specification (Metal change of release 1.3) gives the mapping onto spares. The figures of the
+stage are in its run record (2026-12-22-eco3) and those of its sign-off in run 2026-12-22-eco3-signoff.
+
 Release 1.2 (``iwate_bf_eco2``) is release 1.1 with clusters of spare cells placed in its final layout, so that a
 fix found after tape-out can be made in metal alone. Its function, RTL, registers and ID are those of release 1.1,
 and the ports, pins, outline, supply grid, clock trees and scan chains are unchanged. The spares are tied low,
@@ -125,6 +134,21 @@ Column          Content
 check (``spares`` in the table above) that compares the spare list with the layout. The damaged-view self-test
 covers the spare list too. On the layout of run 2026-12-22-eco2, ``make handoff-check-eco2`` passed 7 of 7 (the
 spare list: 2,280 cells of 95 clusters listed as placed), and ``make handoff-check-selftest-eco2`` 7 of 7.
+
+Release 1.3's spare list (``build/eco3/final/spares.csv``) has two more columns.
+
+=============== =====================================================================================
+Column          Content
+=============== =====================================================================================
+``release``     ``1.3`` for a spare that release 1.3 uses, empty for a free spare or a tie cell
+``connections`` for a used spare, every pin that is on a net, as ``PIN=NET`` separated by spaces
+=============== =====================================================================================
+
+``make handoff-eco3`` builds every view of release 1.3 from ``build/eco3/final`` into ``build/handoff-eco3/``, and
+``make handoff-check-eco3`` reads them back. Its spare check holds every used spare to its listed nets in the DEF
+and every free one to its tie net with its outputs open, and ``make handoff-check-selftest-eco3`` adds a spare list
+whose used spare has lost its mark to the damaged views. The results on the release 1.3 layout are in run
+2026-12-22-eco3-signoff.
 
 The checks leave these open:
 
@@ -338,6 +362,13 @@ are. It takes a spare into use this way:
    the local scan-enable buffer net. Then stitch it into a chain between two neighbours of the same clock, with
    its ``SI`` from the previous element's ``QN`` and its ``QN`` to the next element's ``SI``.
 5. Write the scan chain description again, and run the scan shift check and the sign-off on the changed layout.
+
+Release 1.3 is the first change made this way. Its change list is mapped onto the nearest free spares by query,
+and the spare list is written again with a ``release`` column (``1.3`` for a spare that release 1.3 uses) and a
+``connections`` column with each used spare's pins and nets. Eight combinational spares are used, six of cluster
+43 and two of cluster 44, and 2,082 spares are free. The spare checks take used spares from the list as live cells
+and keep the tie rules for every free spare. In run 2026-12-22-eco3 the farthest cell from a free spare of each
+combinational function lies 30.4 um (AOI22) to 33.1 um (NOR2) away, within the 40 um reach.
 
 A leaf driven by a clock gate makes the gate's enable part of the flip-flop's next state, as the release 1.1 ECO
 found, so the leaf must be one whose gating the fix means to have. ``SDFHx1`` has a ``QN`` output only, so the

@@ -661,3 +661,116 @@ scan chains                         those of release 1.1, 32 of 426 and 427     
 
 The figures of the last column come from the run of record of release 1.2 (run 2026-12-22-eco2-signoff), and the
 reach from ``make checks-eco2`` in that run.
+
+Metal change of release 1.3
+---------------------------
+
+Release 1.3 (``iwate_bf_eco3``) is release 1.2 with one fix made in the metal and via layers alone. STATUS bit 10
+reads ``bist_failed``, the valid bit of the held first-failure record, and ID reads revision 2. The interface
+description gives both and the production test's go rule. The RTL change is ``eco/03-rtl.patch``, applied after
+release 1.1's patches to copies of ``rtl/``, and its testbench change is ``eco/04-bench.patch``. The patched RTL
+is synthesized only as the reference of the equivalence check.
+
+The valid bit is already held in the register domain as part of the status snapshot, so the change is the read
+data logic of bits 8, 9 and 10 and adds no flip-flop, crossing or core logic. In release 1.2's netlist the next
+state of each ``reg_rdata`` bit is the read value while a read is accepted and its own value otherwise, and the
+decode of the read data register already carries the nets that the fix needs.
+
+================= ============================================================== ===============================
+Net               Function                                                       Loads in release 1.2
+================= ============================================================== ===============================
+``eco1__066048_`` no read accepted this cycle (low when a read is taken)         23
+``eco1__028470_`` address is not ID (0x0000)                                     3
+``eco1__028461_`` address is not STATUS (0x0008)                                 10
+``eco1__030698_`` the first-failure record's valid bit, from its inverter       3
+================= ============================================================== ===============================
+
+With r the read enable, s and i the STATUS and ID selects and v the valid bit, the new next states are
+``d8' = d8 & ~(r & i)``, ``d9' = d9 | (r & i)`` and ``d10' = d10 | (r & s & v)``, where d is release 1.2's next
+state. The valid bit is taken from the inverter that feeds the BIST_FIRST_FAIL read, not from the flip-flop's
+``QN``, which also drives the next scan input of its chain.
+
+Change list
+~~~~~~~~~~~
+
+The change list (``eco/03-change.txt``) gives each new gate with its function, its input and output nets and the
+pin it drives. The metal stage takes for each gate the nearest free spare of that function in release 1.2's spare
+list to the pin it drives, measured between pin centres, so gates that drive a released pin are placed first and
+the gates that drive them after. Inputs that a gate does not use stay on the tie net. The eight gates use two
+OAI22, two NAND2, one NOR2 and three inverters, which fit the spares of one cluster, and the query took them from
+clusters 43 and 44.
+
+============== ======== ================ =========================================== ===============================
+Gate           Function Spare            Inputs                                      Drives
+============== ======== ================ =========================================== ===============================
+rdata8_mask    OAI22    spare_43_oai0    A1 read enable (low), A2 ID select (low),   rdata8_out/A
+                                         B1 d8
+rdata8_out     INV      spare_43_inv2    A ``eco3_rdata8_n``                         ``reg_rdata[8]`` D
+rdata9_old     INV      spare_44_inv0    A d9                                        rdata9_set/B1
+rdata9_set     OAI22    spare_44_oai0    A1 read enable (low), A2 ID select (low),   ``reg_rdata[9]`` D
+                                         B1 ``eco3_rdata9_old_n``
+rdata10_read   NOR2     spare_43_nor0    A read enable (low), B STATUS select (low)  rdata10_fail/A
+rdata10_fail   NAND2    spare_43_nand1   A ``eco3_status_read``, B valid bit         rdata10_out/B
+rdata10_old    INV      spare_43_inv3    A d10                                       rdata10_out/A
+rdata10_out    NAND2    spare_43_nand2   A ``eco3_rdata10_old_n``,                   ``reg_rdata[10]`` D
+                                         B ``eco3_failed_read_n``
+============== ======== ================ =========================================== ===============================
+
+The OAI22 gates use their fourth input tied low, so that ``OAI22(a, b, c, 0) = ~((a | b) & c)``.
+
+Metal stage
+~~~~~~~~~~~
+
+``make eco3`` reads release 1.2's final layout in ``build/eco2/final`` and writes release 1.3 to
+``build/eco3/final``. It runs these steps:
+
+1. The rebuilt release 1.2 is checked against the committed fingerprint of release 1.2's final layout
+   (``eco/release-1.2.fingerprint.toml``), and the stage stops on any difference.
+2. The change list is mapped onto spares, and their used inputs are cut off the tie nets and connected, with the
+   driven pins. No cell is added, removed, moved or resized, and fill stays.
+3. The changed nets are routed in a scratch session read from the DEF, with every other net held as special
+   wiring, as for the tie nets of release 1.2. They are the 8 new nets, the 4 released nets that gain sinks, the
+   3 released next-state nets whose load moves from the flip-flop to a spare, and the 4 tie nets of the two
+   clusters, 19 in all. Each is routed whole on M2 to M4, and every one but the tie nets keeps twice the normal
+   spacing.
+4. Their wires are copied into the layout, and every other cell and wire is compared with the base. The router
+   checks the whole layout, and the spare list is written again with each used spare's release and nets.
+
+A released net that only gains sinks would ideally keep its wiring and get a branch. The router gives a branch
+from held wiring no clean start, so those four nets are routed whole and counted as rerouted. The double
+spacing follows from the first sign-off timing of the change, in which the new wires' coupling onto the core
+reset tree cost one endpoint 2.6 ps of setup at SS. On M2 to M4 the largest coupling that the new wires add to a
+released net is 0.22 fF, against 0.76 fF with the released layer range to M7. The metal stage's run record gives
+each step.
+
+The released wires of the seven rerouted released nets reach M7, so their removal changes M5 to M7 as well, and
+the mask set of release 1.3 is the twelve layers from V1 to M7. M1 is unchanged by shapes, since its new shapes lie
+inside the pins.
+
+The GDS of releases 1.2 and 1.3 is compared layer by layer by shapes (``make compare-gds``). Every layer that
+is not a routing metal or via from M1 up, named from the kit's layer map, must be equal, and the changed metal and
+via layers are the fix's mask set.
+
+Checks of the metal change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chain writer, the floorplan check, the scan shift check and the reach check read release 1.3's spare list. A
+spare marked as used by release 1.3 is a live cell that must match its listed nets and stay off the chains, and
+every other spare keeps the rules of release 1.2. Each check fails on a used spare that the list gives as free and
+on a free spare left untied (``make checks-eco3-selftest``). The reach check then measures the distance to the
+nearest cluster that still holds a free spare of each function.
+
+Three comparisons with release 1.2 join release 1.3's own checks (``make checks-eco3``):
+
+- ``make check-fingerprint`` compares the rebuilt release 1.2 with the committed fingerprint: digests of the cell
+  placement, the netlist connections, the spare list and the shapes of each GDS layer. It passes on a copy of the
+  GDS with its cells renamed and reordered, and fails on a base with one spare moved by a site.
+- ``make compare-gds`` compares the GDS of both releases layer by layer by shapes and lists the mask set. It
+  fails on a GDS with one spare moved and on a layer that the kit's map does not name. The GDS merge writes the
+  macros' placement blockages on 31/0, which the map leaves unnamed, so that layer is declared and compared as a
+  base layer.
+- ``make compare-slack`` compares the per-endpoint slack of the two sign-off runs (``sta.tsv`` of each mode, SS
+  for setup and FF for hold). Every endpoint under 50 ps in release 1.2 may lose at most 1 ps, and an endpoint
+  missing in release 1.3 fails. It fails on a report with one endpoint made 2 ps worse.
+
+``make compare-selftests`` runs the three self-tests.
