@@ -111,6 +111,9 @@ eco3-stage: $(ECO3_DIR)/final/$(DESIGN).odb
 
 eco3: $(ECO3_DIR)/final/$(DESIGN).gds $(ECO3_DIR)/final/$(DESIGN).png
 
+# sign-off reads the patched sources and their synthesis beside the layout
+eco3: $(ECO3_SOURCES)/applied $(ECO3_DIR)/synth/$(DESIGN).v
+
 # release 1.1's chain report, which the scan shift check follows through the release 1.3 netlist, and the chain
 # writer's description of the layout
 $(ECO3_DIR)/final/chains.txt: $(ECO2_DIR)/final/chains.txt $(ECO3_DIR)/final/$(DESIGN).odb
