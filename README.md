@@ -108,6 +108,30 @@ estimate, as are the power of the macros (their stated figures) and the IR drop 
 
 Known weaknesses, each in its run record:
 
+- Release 1.3: the four released nets that only gain sinks are routed again whole, because the router gave a
+  branch from held wiring no clean start (run 2026-12-22-eco3, passes 2 to 4). Their old wires reach M7, so the
+  mask set is the twelve layers from V1 to M7, and the new routes, held to M2 to M4 at twice the spacing, are two
+  to sixteen times the released lengths (`reg_clk` nets with nanoseconds of margin). Commit 4b2b071 claims six
+  masks for the layer limit, which is wrong; 9a03157 corrects it.
+- Release 1.3: sign-off's port budgets count from a register near the mean clock arrival, and the change of its
+  clock arrivals by 0.008 ps or less made sign-off take another register at SS (350.680 ps in release 1.2, 349.513 ps
+  in release 1.3, this project's own timing of sign-off's parasitics). Every port path moved with it by about
+  1.2 ps, inputs for the better and outputs for the worse. The per-endpoint comparison passed, but a later change
+  that moves the choice the other way can fail it on paths that the change does not touch.
+- Release 1.3: the bench never reads STATUS before the start's snapshot arrives (every read straight after the
+  start write already showed `bist_busy`), so that case of the go rule rests on the model's tests. The new bit 10
+  can show one snapshot before `bist_busy` falls, which the interface description states. The plan's
+  alternative to the busy read (`command_refused` = 0 after the start) is not part of the rule as built.
+- Release 1.3: CI runs the metal stage on the release 1.2 that it builds from its own routed layout, against a
+  fingerprint that it writes of that base, so the committed fingerprint is checked by `make eco3` and `make
+  signoff` on a full build only. The self-tests of the fingerprint check, the GDS comparison and the slack
+  comparison need release 1.2's layout and sign-off reports and are not in CI (`make compare-selftests`); nor
+  are the bench mutants of the new read logic (`make eco3-mutants`, about 5.5 minutes).
+- Release 1.3: the GDS comparison declares layer 31/0, where the GDS merge writes the macros' placement
+  blockages and which the kit's layer map does not name, as a base layer. The fingerprint digests polygons in
+  KLayout's text form and records the KLayout version; another version fails the check safe. The change list
+  names nets of release 1.2's netlist and holds for that netlist alone.
+
 - Release 1.2: the scratch session finds the spares that it must move from the router's messages and violation
   report, not from a check of its own, and the stage compares released wires with the start by their length and
   shape counts only; sign-off's frozen check and nets-rerouted figure judge them in full. The tie nets use M1 for
@@ -168,10 +192,13 @@ Every command of the team tools, with its options, is in tools/.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the model's tests, the unit bench and formal proof of the voxel output stage with their self-test, sign-off's lock, design, bench, coverage and mutants checks, the flow at full size through detailed routing, sign-off's early check on the routed layout, equivalence of the routed netlist with the RTL, the floorplan check and the flow report check; then for release 1.1 sign-off's lock, design and bench checks on the patched sources, the ECO stage on the routed layout, its flow report check and its equivalence with the patched RTL; then for release 1.2 the spare stage on that ECO layout, the reach check, the spare checks' self-tests, the stage's report check and its equivalence |
+| `make ci` | the test command: the model's tests, the unit bench and formal proof of the voxel output stage with their self-test, sign-off's lock, design, bench, coverage and mutants checks, the flow at full size through detailed routing, sign-off's early check on the routed layout, equivalence of the routed netlist with the RTL, the floorplan check and the flow report check; then for release 1.1 sign-off's lock, design and bench checks on the patched sources, the ECO stage on the routed layout, its flow report check and its equivalence with the patched RTL; then for release 1.2 the spare stage on that ECO layout, the reach check, the spare checks' self-tests, the stage's report check and its equivalence; then for release 1.3 sign-off's bench checks on its patched sources, a fingerprint of CI's own release 1.2, the metal stage against it with its report check, the mask comparison, the spare checks' self-tests on used spares and the equivalence |
 | `make final` | synthesis and layout to `build/final/iwate_bf.gds`, the netlist, DEF and picture; each stage saves `build/STAGE/iwate_bf.odb` and `.def` |
-| `make signoff` | the three layouts, then for `iwate_bf`, `iwate_bf_eco1` and `iwate_bf_eco2` the whole sign-off and the project's own checks (`SIGNOFF_DESIGNS=` names a subset; `SIGNOFF_OPTIONS=--record` writes runs/signoff.csv) |
+| `make signoff` | the four layouts, then for `iwate_bf`, `iwate_bf_eco1`, `iwate_bf_eco2` and `iwate_bf_eco3` the whole sign-off, two side by side, and then the project's own checks on each (`SIGNOFF_DESIGNS=` names a subset; `SIGNOFF_OPTIONS=--record` writes runs/signoff.csv, and `SIGNOFF_ECO3_OPTIONS` applies to release 1.3 alone) |
 | `make eco1` | release 1.1: the patched sources in `build/eco1/src/`, their synthesis, and the ECO stage on `build/final/` to `build/eco1/final/iwate_bf.gds`, its netlist, DEF, chain description and picture |
+| `make eco3` | release 1.3: the fingerprint check of the rebuilt release 1.2, the patched sources and their reference synthesis, and the metal stage on `build/eco2/final/` to `build/eco3/final/`, with the GDS, netlist, DEF, spare list with the used spares, chain report, and pictures of the layout and of the change |
+| `make checks-eco3`, `make checks-eco3-selftest`, `make compare-selftests`, `make equiv-eco3`, `make eco3-bench`, `make eco3-mutants` | the own checks on release 1.3 with the fingerprint check, the mask comparison and the per-endpoint slack comparison against release 1.2's sign-off; the spare checks' self-tests on used spares; the three comparisons' self-tests; equivalence with the patched RTL; sign-off's bench on the patched sources; the bench on three mutants of the new read logic |
+| `make handoff-eco3`, `make handoff-check-eco3`, `make handoff-check-selftest-eco3` | the views of release 1.3, the spare list with its used columns among them, their read-back checks and the damaged-view self-test |
 | `make eco2` | release 1.2: the spare stage on `build/eco1/final/` to `build/eco2/final/`, with the GDS, netlist, DEF, spare list, chain report and description, and pictures of the layout and of the clusters |
 | `make checks-eco2`, `make checks-eco2-selftest`, `make equiv-eco2` | the own checks on the layout with spares, the reach check among them; the self-tests of the spare checks (chain writer, floorplan check, scan shift check, reach check) on damaged copies; equivalence of its netlist with the patched RTL |
 | `make handoff-eco2`, `make handoff-check-eco2` | the views of the layout with spares, the spare list among them, and their read-back checks |
@@ -195,7 +222,7 @@ Every command of the team tools, with its options, is in tools/.
 |---|---|
 | rtl/ | SystemVerilog, one module per file; `bf_pkg.sv` holds the lane count and pipeline constants |
 | tb/ | the self-checking testbench and the behavioural macro models |
-| eco/ | releases 1.1 and 1.2: the RTL and bench patches and the design description of the patched sources |
+| eco/ | releases 1.1 to 1.3: the RTL and bench patches, the design descriptions of the patched sources, release 1.3's change list and the fingerprint of release 1.2's final layout |
 | model/ | the bit-exact reference model |
 | tests/ | model tests, the generated cases and the harnesses of the project's checks |
 | constraints/ | SDC by mode |
