@@ -51,5 +51,5 @@ ci:
 	@scripts/ci_step.sh $(CI_DIR) eco3-masks 10 $(MAKE) --no-print-directory compare-gds
 	@scripts/ci_step.sh $(CI_DIR) eco3-selftests 20 $(MAKE) --no-print-directory checks-eco3-selftest
 	@scripts/ci_step.sh $(CI_DIR) eco3-equivalence 30 $(MAKE) --no-print-directory equiv-eco3 \
-	  ECO1_START=$(BUILD)/$(CI_STAGE)/$(DESIGN).odb
+	  ECO1_START=$(BUILD)/$(CI_STAGE)/$(DESIGN).odb ECO3_FINGERPRINT=$(CI_FINGERPRINT)
 	@scripts/ci_step.sh $(CI_DIR) --summary
