@@ -59,3 +59,23 @@ iwate_bf_eco2,setup_slack_ns,0.002726
 iwate_bf_eco2,synth_cells,86825
 iwate_bf_eco2,timed_endpoints,94727
 iwate_bf_eco2,wire_length_um,1.06396e+06
+iwate_bf_eco3,bench_echo_cycles,3584
+iwate_bf_eco3,bench_form_end_ns,95908
+iwate_bf_eco3,bench_form_start_ns,71826
+iwate_bf_eco3,bench_lanes,2
+iwate_bf_eco3,bench_line_cycles,8192
+iwate_bf_eco3,bench_mbist_cycles,41059
+iwate_bf_eco3,cell_area_um2,14408.9
+iwate_bf_eco3,core_area_um2,157068
+iwate_bf_eco3,die_area_um2,160594
+iwate_bf_eco3,excepted_endpoints,1172
+iwate_bf_eco3,exceptions,17
+iwate_bf_eco3,hold_slack_ns,0.007888
+iwate_bf_eco3,line_rate,16384
+iwate_bf_eco3,max_delays_ns,0.68
+iwate_bf_eco3,period_ns,0.68
+iwate_bf_eco3,power_mw,120.695
+iwate_bf_eco3,setup_slack_ns,0.003946
+iwate_bf_eco3,synth_cells,87658
+iwate_bf_eco3,timed_endpoints,94727
+iwate_bf_eco3,wire_length_um,1.06441e+06
