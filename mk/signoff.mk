@@ -48,32 +48,39 @@ endef
 
 signoff_wanted = $(filter $(1),$(SIGNOFF_DESIGNS))
 
-# the whole sign-off of releases 1.0 to 1.3, each from its final layout, two designs side by side as memory
-# allows, the newest releases first; then the own checks of each, two side by side, once every sign-off has
-# ended, since release 1.3's comparisons read release 1.2's reports; all always run
+# the whole sign-off of releases 1.0 to 1.3, each from its final layout, the newest releases first; then the own
+# checks of each, once every sign-off has ended, since release 1.3's comparisons read release 1.2's reports; all
+# always run. One sign-off at 7 cores peaks near 40 GB (its LVS holds about 19 GB while its timing runs), so two
+# run side by side only with at least 90 GB of memory; with less, two side by side were killed for lack of memory
+# (runs 2026-12-22-eco3-signoff and 2026-12-22-release-1.3), and all run in one lane.
 SIGNOFF_ECO3_OPTIONS ?=
+SIGNOFF_MEM_GB := $(shell awk '/^MemTotal/ {print int($$2 / 1048576)}' /proc/meminfo 2>/dev/null)
+SIGNOFF_LANES ?= $(if $(shell test "0$(SIGNOFF_MEM_GB)" -ge 90 2>/dev/null && echo two),2,1)
+
+signoff_lane1 = $(if $(call signoff_wanted,$(DESIGN)_eco2),$(call signoff_run,$(ECO2_CONFIG),$(SIGNOFF_ECO2_OUT));) \
+  $(if $(call signoff_wanted,$(DESIGN)),$(call signoff_run,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT));)
+signoff_lane2 = $(if $(call signoff_wanted,$(DESIGN)_eco3),$(call signoff_run,$(ECO3_CONFIG),$(SIGNOFF_ECO3_OUT),$(SIGNOFF_ECO3_OPTIONS));) \
+  $(if $(call signoff_wanted,$(DESIGN)_eco1),$(call signoff_run,$(ECO1_CONFIG),$(SIGNOFF_ECO1_OUT));)
+checks_lane1 = $(if $(call signoff_wanted,$(DESIGN)_eco2),$(call signoff_checks,$(SIGNOFF_ECO2_OUT),checks-eco2 CHECKS_ECO2_OPTIONS=MACRO_SLACK_SPEF=$(SIGNOFF_ECO2_OUT)/parasitics/SS.spef);) \
+  $(if $(call signoff_wanted,$(DESIGN)),$(call signoff_checks,$(SIGNOFF_OUT),checks CHECK_STAGE=final MACRO_SLACK_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef);)
+checks_lane2 = $(if $(call signoff_wanted,$(DESIGN)_eco3),$(call signoff_checks,$(SIGNOFF_ECO3_OUT),checks-eco3 CHECKS_ECO3_OPTIONS=MACRO_SLACK_SPEF=$(SIGNOFF_ECO3_OUT)/parasitics/SS.spef);) \
+  $(if $(call signoff_wanted,$(DESIGN)_eco1),$(call signoff_checks,$(SIGNOFF_ECO1_OUT),checks-eco1 CHECKS_ECO1_OPTIONS=MACRO_SLACK_SPEF=$(SIGNOFF_ECO1_OUT)/parasitics/SS.spef);)
+
+# two lanes: each lane's commands in a subshell of its own, both waited for; one lane: all in turn
+ifeq ($(SIGNOFF_LANES),2)
+signoff_lanes = ( status=0; $(1) exit $$status ) & first=$$!; ( status=0; $(2) exit $$status ) & second=$$!; \
+  wait $$first || status=1; wait $$second || status=1;
+else
+signoff_lanes = $(1) $(2)
+endif
 
 signoff:
 	@$(MAKE) --no-print-directory $(if $(call signoff_wanted,$(DESIGN)),final) \
 	  $(if $(call signoff_wanted,$(DESIGN)_eco1),eco1) $(if $(call signoff_wanted,$(DESIGN)_eco2),eco2) \
 	  $(if $(call signoff_wanted,$(DESIGN)_eco3),eco3)
 	@mkdir -p $(BUILD)/signoff
-	@( status=0; \
-	  $(if $(call signoff_wanted,$(DESIGN)_eco2),$(call signoff_run,$(ECO2_CONFIG),$(SIGNOFF_ECO2_OUT));) \
-	  $(if $(call signoff_wanted,$(DESIGN)),$(call signoff_run,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT));) \
-	  exit $$status ) & first=$$!; \
-	( status=0; \
-	  $(if $(call signoff_wanted,$(DESIGN)_eco3),$(call signoff_run,$(ECO3_CONFIG),$(SIGNOFF_ECO3_OUT),$(SIGNOFF_ECO3_OPTIONS));) \
-	  $(if $(call signoff_wanted,$(DESIGN)_eco1),$(call signoff_run,$(ECO1_CONFIG),$(SIGNOFF_ECO1_OUT));) \
-	  exit $$status ) & second=$$!; \
-	status=0; wait $$first || status=1; wait $$second || status=1; \
-	( status=0; \
-	  $(if $(call signoff_wanted,$(DESIGN)_eco2),$(call signoff_checks,$(SIGNOFF_ECO2_OUT),checks-eco2 CHECKS_ECO2_OPTIONS=MACRO_SLACK_SPEF=$(SIGNOFF_ECO2_OUT)/parasitics/SS.spef);) \
-	  $(if $(call signoff_wanted,$(DESIGN)),$(call signoff_checks,$(SIGNOFF_OUT),checks CHECK_STAGE=final MACRO_SLACK_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef);) \
-	  exit $$status ) & first=$$!; \
-	( status=0; \
-	  $(if $(call signoff_wanted,$(DESIGN)_eco3),$(call signoff_checks,$(SIGNOFF_ECO3_OUT),checks-eco3 CHECKS_ECO3_OPTIONS=MACRO_SLACK_SPEF=$(SIGNOFF_ECO3_OUT)/parasitics/SS.spef);) \
-	  $(if $(call signoff_wanted,$(DESIGN)_eco1),$(call signoff_checks,$(SIGNOFF_ECO1_OUT),checks-eco1 CHECKS_ECO1_OPTIONS=MACRO_SLACK_SPEF=$(SIGNOFF_ECO1_OUT)/parasitics/SS.spef);) \
-	  exit $$status ) & second=$$!; \
-	wait $$first || status=1; wait $$second || status=1; \
+	@echo "signoff: $(SIGNOFF_LANES) lane(s), $(SIGNOFF_MEM_GB) GB of memory, $(SIGNOFF_CORES) cores a run"
+	@status=0; \
+	$(call signoff_lanes,$(signoff_lane1),$(signoff_lane2)) \
+	$(call signoff_lanes,$(checks_lane1),$(checks_lane2)) \
 	exit $$status
