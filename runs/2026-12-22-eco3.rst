@@ -9,7 +9,10 @@ stage's DEF (``build/eco3/route``), and ``flow/eco3.tcl`` copies their wires bac
 and writes the views (``build/eco3/final``). Before the first session, the rebuilt release 1.2 is checked against
 ``eco/release-1.2.fingerprint.toml``, which was written from the build of a clean checkout of the release 1.2
 commit (6fd39cb). Every figure below is the stage's own unless sign-off is named. The layout of this record is
-that of commit c5b4ef4, whose clean checkout gave the same DEF byte for byte (run 2026-12-22-eco3-signoff).
+that of commit c5b4ef4. The DEF of that build was not kept, so it was not compared byte for byte with a later build;
+the build of the release run's clean checkout of 3d3be1d (run 2026-12-22-release-1.3) gave the same mapping and
+distances, the same route (19 nets, 0 router violations, paths M1 149, M2 592, M3 872, M4 243), the same frozen
+exceptions and the same final slack (+1.53 ps setup, +4.97 ps hold at FF).
 
 Change list and spares
 ----------------------
