@@ -187,9 +187,22 @@ the metal change, each with the test or run that covers it.
 26  The setup floor of +1.7 ps seemed to contradict        none     no fault: 0.9 ps is release 1.0's figure and  release 1.2 run of record
     Change 1's 0.9 ps on an untouched path                          +2.7 ps release 1.1's, on the same path
 27  Tapped released nets slow every path through them,     medium   per-endpoint comparison of the release 1.2    ``make compare-slack`` in the
-    whole rerouting changes their wires, and a new path's           and 1.3 sign-off reports, setup at SS and     release 1.3 sign-off record;
+    whole rerouting changes their wires, and a new path's           and 1.3 sign-off reports, setup at SS and     release 1.3 release run;     
     legal hold of +3 ps would fail the hold goal with no            hold at FF in every mode: released endpoints  the rerouted nets by name in the
     cell to repair it                                               under 50 ps lose at most 1 ps; tapped nets    metal stage's record
                                                                     named as rerouted; new paths are ``reg_clk``
                                                                     paths
 === ====================================================== ======== ============================================= ================================
+
+Results: case 24, the release 1.3 bench passed its 12 runs on the patched RTL, on the reference synthesis and on the
+release 1.3 netlist in sign-off's bench and gate-level checks (run 2026-12-22-eco3-signoff, and again in run
+2026-12-22-release-1.3), and ``make eco3-mutants`` killed 3 of 3 mutants of the new read logic (run
+2026-12-22-release-1.3). A STATUS read before the start's snapshot does not occur in the bench, so that case rests
+on the model's go-rule tests. Case 25, the rebuilt release 1.2 matched the committed fingerprint at the head of the
+metal stage (runs 2026-12-22-eco3 and 2026-12-22-release-1.3), and ``make compare-selftests`` saw the fingerprint
+check and the GDS comparison refuse a base with one spare moved by one site (run 2026-12-22-release-1.3); the GDS
+comparison found the 18 base layers equal by shapes and the mask set V1 to M7. Case 26, no fault. Case 27, the
+per-endpoint comparison of the release 1.2 and 1.3 sign-off reports compared 60,463 endpoints under 50 ps in
+``func``, ``bist`` and ``shift``, setup at SS and hold at FF, and the largest loss was 0.883 ps, hold at FF into
+``u_reg_sync.status_word[162]`` SI; worst setup +3.946 ps and worst hold at FF +7.888 ps against +2.726 ps and
++7.811 ps (run 2026-12-22-release-1.3). The four tapped nets are rerouted whole and named in run 2026-12-22-eco3.

@@ -17,7 +17,8 @@ the production test. Eight spares of clusters 43 and 44 take the change, and the
 supply grid, clock trees and scan chains are those of release 1.2. Its mask set is the twelve layers from V1 to M7 (M2
 to M7 and V1 to V6), and every layer below M1, M1 itself, V7, M8, V8 and M9 are those of release 1.2, so release 1.3
 is made on wafers of release 1.2. The specification (Metal change of release 1.3) gives the mapping onto spares. The figures of the
-stage are in its run record (2026-12-22-eco3) and those of its sign-off in run 2026-12-22-eco3-signoff.
+stage are in its run record (2026-12-22-eco3), those of its sign-off in run 2026-12-22-eco3-signoff, and its own
+checks, comparisons with release 1.2 and hand-off views in the release run (2026-12-22-release-1.3).
 
 Release 1.2 (``iwate_bf_eco2``) is release 1.1 with clusters of spare cells placed in its final layout, so that a
 fix found after tape-out can be made in metal alone. Its function, RTL, registers and ID are those of release 1.1,
@@ -147,8 +148,9 @@ Column          Content
 ``make handoff-eco3`` builds every view of release 1.3 from ``build/eco3/final`` into ``build/handoff-eco3/``, and
 ``make handoff-check-eco3`` reads them back. Its spare check holds every used spare to its listed nets in the DEF
 and every free one to its tie net with its outputs open, and ``make handoff-check-selftest-eco3`` adds a spare list
-whose used spare has lost its mark to the damaged views. The results on the release 1.3 layout are in run
-2026-12-22-eco3-signoff.
+whose used spare has lost its mark to the damaged views. On the layout of the release run of 03e8cc5,
+``make handoff-check-eco3`` passed 7 of 7 and ``make handoff-check-selftest-eco3`` 7 of 7 (run
+2026-12-22-release-1.3).
 
 The checks leave these open:
 
@@ -400,3 +402,12 @@ record of release 1.2 (run 2026-12-22-eco2-signoff), which gave SIGNOFF PASS in 
 ``u_voxel_out.out_tvalid``, against +2.729 ps and +7.750 ps on the same paths in release 1.1. The release run is run 2026-12-22-release-1.2: with the release bars, SIGNOFF PASS for
 ``iwate_bf_eco2`` (31 passed, record included, own checks 7 of 7) and for ``iwate_bf`` and ``iwate_bf_eco1`` (own
 checks 6 of 6 each), from clean checkouts.
+
+Release 1.3 has the sign-off configuration ``iwate_bf_eco3``, with the same limits. Its frozen table starts from the
+final layout of release 1.2 and keeps ports, pins, pin order, outline, placement, base layers and the clock tree;
+logic and netlist are kept with the eight used spares and the three flip-flops whose D nets change as the only
+exceptions, by name. The run of record gave SIGNOFF PASS in ``func``, ``bist`` and ``shift`` with 0 cells added,
+removed, moved or resized and 19 nets rerouted (run 2026-12-22-eco3-signoff). The worst setup slack at SS is
++3.946 ps and the worst hold slack at FF +7.888 ps, on the same ``out_tready`` paths as in release 1.2, and no
+released endpoint under 50 ps lost more than 0.883 ps. The release run of all four designs from one clean checkout
+of 03e8cc5 is run 2026-12-22-release-1.3.

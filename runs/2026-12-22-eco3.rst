@@ -10,7 +10,7 @@ and writes the views (``build/eco3/final``). Before the first session, the rebui
 ``eco/release-1.2.fingerprint.toml``, which was written from the build of a clean checkout of the release 1.2
 commit (6fd39cb). Every figure below is the stage's own unless sign-off is named. The layout of this record is
 that of commit c5b4ef4. The DEF of that build was not kept, so it was not compared byte for byte with a later build;
-the build of the release run's clean checkout of 3d3be1d (run 2026-12-22-release-1.3) gave the same mapping and
+the builds of clean checkouts of 3d3be1d and of 03e8cc5 (run 2026-12-22-release-1.3) gave the same mapping and
 distances, the same route (19 nets, 0 router violations, paths M1 149, M2 592, M3 872, M4 243), the same frozen
 exceptions and the same final slack (+1.53 ps setup, +4.97 ps hold at FF).
 
@@ -172,5 +172,6 @@ that moves the choice the other way can fail it on paths that the change does no
 Not run here
 ------------
 
-The stage's record covers the layout and the stage's own checks. The sign-off figures, the own checks, the
-per-endpoint comparison with release 1.2's sign-off and the hand-off are in run 2026-12-22-eco3-signoff.
+The stage's record covers the layout and the stage's own checks. The sign-off figures are in run
+2026-12-22-eco3-signoff; the own checks, the per-endpoint comparison with release 1.2's sign-off, the comparisons'
+self-tests, the mutants and the hand-off are in run 2026-12-22-release-1.3.

@@ -26,6 +26,8 @@ Run                        Stage        Cells         WNS (ps) TNS (ps)  Hold (p
 2026-12-22-eco2-signoff    sign-off     102,899       +2.7     0         +7.8       n/a        0     157,068
 2026-12-22-release-1.2     sign-off     102,899       +2.7     0         +7.8       n/a        0     157,068
 2026-12-22-eco3            metal stage  102,899       +1.5     0         +5.0       n/a        0     157,068
+2026-12-22-eco3-signoff    sign-off     102,899       +3.9     0         +7.9       n/a        0     157,068
+2026-12-22-release-1.3     sign-off     102,899       +3.9     0         +7.9       n/a        0     157,068
 ========================== ============ ============= ======== ========= ========== ========== ===== ===========
 
 n/a: the stage has no such figure yet, or, for the ECO, no global route of the whole. n/r: not recorded for that run. The sign-off row's timing is
@@ -35,7 +37,8 @@ with the flow's extraction. The ECO rows are release 1.1 (``iwate_bf_eco1``); th
 ECO's release run, and the record of that run gives release 1.0's beside it. The eco2 rows are release 1.2
 (``iwate_bf_eco2``), whose spare stage routes only its tie nets, in a scratch session; the release-1.2 row gives
 release 1.2's release run, and its record gives releases 1.0 and 1.1 beside it. The eco3 rows are release 1.3
-(``iwate_bf_eco3``), whose metal stage routes only its 19 changed nets, in a scratch session. Area is the core.
+(``iwate_bf_eco3``), whose metal stage routes only its 19 changed nets, in a scratch session; the release-1.3 row gives the release run
+of all four designs from one commit, and its record gives releases 1.0 to 1.2 beside it. Area is the core.
 
 Runs of the project's own checks measure no layout, so they have a record and no row: 2026-12-21-voxel-out
 (unit bench and proof of the voxel output stage) and 2026-12-21-exceptions (the exception report read from the
