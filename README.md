@@ -9,7 +9,13 @@ them, full scan with clock gating, and three timing modes (`func`, `bist`, `shif
 Release 1.1 adds a first-failure record to the memory BIST (BIST_FIRST_FAIL), made as a functional ECO on the
 signed-off layout of release 1.0, whose RTL and scripts are kept and still build it. Release 1.2 adds 95 clusters
 of spare cells to the release 1.1 layout before tape-out, so that a fix found later can be made in metal alone;
-its function, RTL and bench are those of release 1.1.
+its function, RTL and bench are those of release 1.1. Release 1.3 is the first fix made on those spares in metal
+alone: STATUS bit 10 reads `bist_failed`, the valid bit of the first-failure record, and ID reads revision 2
+(0x1BF00202).
+
+![release 1.3 layout](runs/pictures/2026-12-22-release-1.3.png)
+
+![release 1.3 change: the used spares of clusters 43 and 44 and the 19 changed nets](runs/pictures/2026-12-22-release-1.3-change.png)
 
 ![release 1.2 layout](runs/pictures/2026-12-22-eco2-signoff.png)
 
@@ -21,6 +27,44 @@ What a parent design must provide is in [doc/integration.rst](doc/integration.rs
 for the test team are in [doc/test.rst](doc/test.rst).
 
 ## Status
+
+**Release 1.3** is the metal-only fix on the spares of release 1.2, `iwate_bf_eco3`, commit 03e8cc5. STATUS bit 10
+reads `bist_failed` and ID reads revision 2 (0x1BF00202); the interface description gives the go or no-go rule of
+the production test, under which a pass is `bist_done` = 1 with `bist_failed` = 0 in one STATUS read that follows
+a read showing `bist_busy` = 1. The RTL and bench changes are the third patch pair in eco/, and the patched RTL is
+synthesized as the equivalence reference only. `make eco3` builds the layout from release 1.2's final layout by
+the metal stage (run 2026-12-22-eco3): the rebuilt release 1.2 is first checked against the committed fingerprint
+of release 1.2's final layout, the eight gates of the change list take the nearest free spares of their function
+by query (six of cluster 43, two of cluster 44), 13 spare inputs leave their tie nets, three flip-flop D pins are
+reconnected, and the 19 changed nets are routed in a scratch session with every other net held as special wiring.
+No cell is added, removed, moved or resized, and the fill stays. The mask set is the twelve layers from V1 to M7;
+every other layer is equal by shapes to release 1.2's.
+
+The run of record, `make signoff SIGNOFF_DESIGNS="iwate_bf_eco2 iwate_bf_eco3" SIGNOFF_ECO3_OPTIONS=--record` on a
+clean checkout of 9256100, gave SIGNOFF PASS for `iwate_bf_eco3` in `func`, `bist` and `shift`, with the same
+limits as `iwate_bf` and the frozen check (run 2026-12-22-eco3-signoff). Release 1.2's sign-off beside it was
+killed for lack of memory, so release 1.3's own checks failed in that run for want of release 1.2's reports. The release run,
+`make signoff SIGNOFF_OPTIONS=--release` on one clean checkout of 03e8cc5, built all four layouts, signed off all
+four designs one after another and ran the own checks of each: SIGNOFF PASS for all four, with the record check against runs/signoff.csv, and own
+checks 6, 6, 7 and 11 of as many for releases 1.0 to 1.3, among them release 1.3's fingerprint check, mask
+comparison and per-endpoint slack comparison (run 2026-12-22-release-1.3). Between
+9256100 and 03e8cc5 only run records, release 1.3's rows of runs/signoff.csv and the lane scheduling of
+`make signoff` changed. Sign-off's lock check compares the locked limits with their source, which the release
+checkout's folder did not have beside it, so it reported the check as not applicable there; `signoff run --only
+lock` on the same commit's configurations in a checkout that has it passed for all four designs. Later commits change documents and run records only.
+
+| Target of the metal change | Limit | Measured | Run |
+|---|---|---|---|
+| Sign-off of `iwate_bf_eco3` | SIGNOFF PASS in `func`, `bist` and `shift`, same limits, frozen check included | SIGNOFF PASS, 29 passed; with the release bars 30 passed, record check included | eco3-signoff, release-1.3 |
+| Sign-off of `iwate_bf`, `iwate_bf_eco1`, `iwate_bf_eco2` | still SIGNOFF PASS, figures within runs/signoff.csv | SIGNOFF PASS for all three with the release bars, record check included; own checks 6, 6 and 7 of as many | release-1.3 |
+| Cells added, removed, moved, resized | 0, 0, 0, 0 | 0, 0, 0, 0; frozen check 10 of 10, base layers and clock tree unchanged | eco3-signoff, release-1.3 |
+| Nets rerouted | the change list's nets and the used spares' tie nets, by name | 19: the 15 nets of the change list (4 tapped released nets routed whole, 3 released nets with a moved sink, 8 new) and the 4 tie nets of clusters 43 and 44, named in the stage's record | eco3, release-1.3 |
+| Released paths | setup at SS at least +1.7 ps, hold at FF at least +6.8 ps; no released endpoint under 50 ps loses more than 1 ps | setup +3.946 ps (release 1.2 +2.726 ps, `out_tready`), hold at FF +7.888 ps (+7.811 ps); 60,463 endpoints under 50 ps compared in six reports, largest loss 0.883 ps | eco3-signoff, release-1.3 (`make checks-eco3`) |
+| STATUS bit 10, the go rule, ID revision 2 | bench cases on the RTL, the reference synthesis and the release 1.3 netlist; a mutant of the new read logic killed | 12 runs pass on the RTL and both netlists; 3 of 3 mutants killed | eco3-signoff (bench, gatesim), release-1.3 (`make eco3-mutants`) |
+| Base and masks | the rebuilt release 1.2 matches the committed fingerprint; every layer that is not a routing metal or via from M1 up equal by shapes | fingerprint PASS; 18 base layers equal; mask set V1 to M7 (twelve layers) | eco3, release-1.3 |
+| Equivalence | the release 1.3 netlist against the patched RTL | EQUIVALENT | release-1.3 (`make equiv-eco3`) |
+| Spares left | free spares within the 40 um reach | 2,082 free, worst reach 34.32 um | release-1.3 (`make checks-eco3`) |
+| Static IR drop | at most 3% per rail | 2.16% | release-1.3 |
 
 **Release 1.2** is the design with spare cells, `iwate_bf_eco2`, commit 6fd39cb. `make eco2` builds it from
 release 1.1's final layout by the spare stage (run 2026-12-22-eco2): 95 clusters, each of 2 scan flip-flops, 4
@@ -194,7 +238,7 @@ Every command of the team tools, with its options, is in tools/.
 |---|---|
 | `make ci` | the test command: the model's tests, the unit bench and formal proof of the voxel output stage with their self-test, sign-off's lock, design, bench, coverage and mutants checks, the flow at full size through detailed routing, sign-off's early check on the routed layout, equivalence of the routed netlist with the RTL, the floorplan check and the flow report check; then for release 1.1 sign-off's lock, design and bench checks on the patched sources, the ECO stage on the routed layout, its flow report check and its equivalence with the patched RTL; then for release 1.2 the spare stage on that ECO layout, the reach check, the spare checks' self-tests, the stage's report check and its equivalence; then for release 1.3 sign-off's bench checks on its patched sources, a fingerprint of CI's own release 1.2, the metal stage against it with its report check, the mask comparison, the spare checks' self-tests on used spares and the equivalence |
 | `make final` | synthesis and layout to `build/final/iwate_bf.gds`, the netlist, DEF and picture; each stage saves `build/STAGE/iwate_bf.odb` and `.def` |
-| `make signoff` | the four layouts, then for `iwate_bf`, `iwate_bf_eco1`, `iwate_bf_eco2` and `iwate_bf_eco3` the whole sign-off, two side by side, and then the project's own checks on each (`SIGNOFF_DESIGNS=` names a subset; `SIGNOFF_OPTIONS=--record` writes runs/signoff.csv, and `SIGNOFF_ECO3_OPTIONS` applies to release 1.3 alone) |
+| `make signoff` | the four layouts, then for `iwate_bf`, `iwate_bf_eco1`, `iwate_bf_eco2` and `iwate_bf_eco3` the whole sign-off, and then the project's own checks on each; one after another, or two side by side on a machine with at least 90 GB of memory (`SIGNOFF_LANES=1` or `2` sets it) (`SIGNOFF_DESIGNS=` names a subset; `SIGNOFF_OPTIONS=--record` writes runs/signoff.csv, and `SIGNOFF_ECO3_OPTIONS` applies to release 1.3 alone) |
 | `make eco1` | release 1.1: the patched sources in `build/eco1/src/`, their synthesis, and the ECO stage on `build/final/` to `build/eco1/final/iwate_bf.gds`, its netlist, DEF, chain description and picture |
 | `make eco3` | release 1.3: the fingerprint check of the rebuilt release 1.2, the patched sources and their reference synthesis, and the metal stage on `build/eco2/final/` to `build/eco3/final/`, with the GDS, netlist, DEF, spare list with the used spares, chain report, and pictures of the layout and of the change |
 | `make checks-eco3`, `make checks-eco3-selftest`, `make compare-selftests`, `make equiv-eco3`, `make eco3-bench`, `make eco3-mutants` | the own checks on release 1.3 with the fingerprint check, the mask comparison and the per-endpoint slack comparison against release 1.2's sign-off; the spare checks' self-tests on used spares; the three comparisons' self-tests; equivalence with the patched RTL; sign-off's bench on the patched sources; the bench on three mutants of the new read logic |
