@@ -127,9 +127,9 @@ fingerprint self-test ran beside the sign-off of ``iwate_bf``.
 Not run
 -------
 
-CI was not run beside this release run, for memory. CI last passed on 9256100 (23 of 23 steps, run
-2026-12-22-eco3-signoff); the later commits change run records, documents and the lane scheduling of
-``make signoff``, which CI does not call.
+CI was not run beside this release run, for memory. After it ended, ``.ci/run`` in a fresh clone of 2cb70b8 (this
+record's first commit) with an empty HOME passed 23 of 23 steps in about 31 minutes (release 1.3's steps: bench
+97 s, fingerprint 151 s, metal stage 282 s, masks 159 s, self-tests 28 s, equivalence 186 s).
 
 Pictures: ``runs/pictures/2026-12-22-release-1.3.png`` (the layout) and
 ``runs/pictures/2026-12-22-release-1.3-change.png`` (the used spares and changed nets) are this build's
