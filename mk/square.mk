@@ -1,0 +1,65 @@
+# release 2.0: the slice in a 390 um square slot, laid out afresh from release 1.3's sources into a build
+# folder of its own; the stages that differ from the release flow have scripts under flow/square
+SQUARE_DESIGN := $(DESIGN)_square
+SQUARE_BUILD := $(BUILD)/square
+SQUARE_RTL := $(ECO3_RTL)
+SQUARE_CONFIG := signoff/$(SQUARE_DESIGN).toml
+SQUARE_STAGES := floorplan pins power scan_swap place scan_stitch detail_place spares clock route eco final
+SQUARE_OWN_STAGES := floorplan spares
+SQUARE_COMMON := $(LAYOUT_COMMON) flow/square/stage.tcl flow/square/settings.tcl flow/square/setup.tcl
+
+.PHONY: square square-synth $(addprefix square-,$(SQUARE_STAGES))
+
+square: $(SQUARE_BUILD)/final/$(DESIGN).gds $(SQUARE_BUILD)/final/$(DESIGN).png
+
+# synthesis of the patched sources with the release settings
+$(SQUARE_BUILD)/synth/inputs.sha: $(ECO3_SOURCES)/applied $(CONSTRAINTS) FORCE
+	@scripts/stage_hash $@ "$(SYNTH_SDC) $(SLOW_CELL_LIBS) $(MACRO_LIBS)" $(SQUARE_RTL) $(CONSTRAINTS) $(SYNTHESIS_INPUTS)
+
+$(SQUARE_BUILD)/synth/$(DESIGN).v: $(SQUARE_BUILD)/synth/inputs.sha
+	$(call synthesize,$(SQUARE_BUILD)/synth,$(SQUARE_RTL),$(SYNTH_SDC))
+
+square-synth: $(SQUARE_BUILD)/synth/$(DESIGN).v
+
+# cells and area by unit of the synthesized netlist
+$(SQUARE_BUILD)/synth/units.txt: $(SQUARE_BUILD)/synth/$(DESIGN).v scripts/unit_area.py
+	python3 scripts/unit_area.py --netlist $< $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) > $@
+	@cat $@
+
+square-units: $(SQUARE_BUILD)/synth/units.txt
+
+# stages: script, stage before, database before
+square_script = $(if $(filter $(1),$(SQUARE_OWN_STAGES)),flow/square/$(1).tcl,flow/$(1).tcl)
+square_last := synth
+$(foreach stage,$(SQUARE_STAGES),$(eval square_before_$(stage) := $(square_last))$(eval square_last := $(stage)))
+square_previous = $(if $(filter synth,$(square_before_$(1))),$(SQUARE_BUILD)/synth/$(DESIGN).v,$(SQUARE_BUILD)/$(square_before_$(1))/$(DESIGN).odb)
+
+define square_stage
+$(SQUARE_BUILD)/$(1)/inputs.sha: $(call square_previous,$(1)) $(call square_script,$(1)) $(SQUARE_COMMON) FORCE
+	@scripts/stage_hash $$@ "$(LAYOUT_SDC) $(CELL_LEFS) $(MACRO_LEFS)" $$(filter-out FORCE,$$^) $(LAYOUT_INPUTS)
+
+$(SQUARE_BUILD)/$(1)/$(DESIGN).odb: $(SQUARE_BUILD)/$(1)/inputs.sha
+	$$(call square_layout,$(1),$(call square_script,$(1)),$(filter-out synth,$(square_before_$(1))))
+
+square-$(1): $(SQUARE_BUILD)/$(1)/$(DESIGN).odb
+endef
+$(foreach stage,$(SQUARE_STAGES),$(eval $(call square_stage,$(stage))))
+
+include tools/square.mk
+
+# congestion of the placed design, and pictures of a stage
+$(SQUARE_BUILD)/detail_place/congestion.txt: $(SQUARE_BUILD)/detail_place/$(DESIGN).odb flow/congestion.tcl
+	$(call square_script_run,flow/congestion.tcl,$@)
+	@grep 'GRT-9038\] Overflow\|GRT-0018\|Total wire' $@ | tail -3
+
+$(SQUARE_BUILD)/%/layout.png: $(SQUARE_BUILD)/%/$(DESIGN).odb scripts/layout_image.tcl
+	$(call layout_image,$(SQUARE_BUILD)/$*,$@)
+
+square-congestion: $(SQUARE_BUILD)/detail_place/congestion.txt $(SQUARE_BUILD)/detail_place/layout.png
+
+# stream and picture of the finished layout
+$(SQUARE_BUILD)/final/$(DESIGN).gds: $(SQUARE_BUILD)/final/$(DESIGN).odb scripts/merge_gds.py
+	$(call merge_gds,$(SQUARE_BUILD)/final,$@)
+
+$(SQUARE_BUILD)/final/$(DESIGN).png: $(SQUARE_BUILD)/final/$(DESIGN).odb scripts/layout_image.tcl
+	$(call layout_image,$(SQUARE_BUILD)/final,$@)
