@@ -4,8 +4,8 @@ SQUARE_DESIGN := $(DESIGN)_square
 SQUARE_BUILD := $(BUILD)/square
 SQUARE_RTL := $(ECO3_RTL)
 SQUARE_CONFIG := signoff/$(SQUARE_DESIGN).toml
-SQUARE_STAGES := floorplan pins power scan_swap place scan_stitch detail_place spares clock route eco final
-SQUARE_OWN_STAGES := floorplan spares
+SQUARE_STAGES := floorplan pins power scan_swap place scan_stitch detail_place spares clock route eco flavours final
+SQUARE_OWN_STAGES := floorplan spares flavours
 SQUARE_COMMON := $(LAYOUT_COMMON) flow/square/stage.tcl flow/square/settings.tcl flow/square/setup.tcl
 
 .PHONY: square square-synth $(addprefix square-,$(SQUARE_STAGES))
@@ -63,3 +63,23 @@ $(SQUARE_BUILD)/final/$(DESIGN).gds: $(SQUARE_BUILD)/final/$(DESIGN).odb scripts
 
 $(SQUARE_BUILD)/final/$(DESIGN).png: $(SQUARE_BUILD)/final/$(DESIGN).odb scripts/layout_image.tcl
 	$(call layout_image,$(SQUARE_BUILD)/final,$@)
+
+# timing of a stage of the derivative in each mode, at both corners
+square_report_stages := detail_place spares clock route eco flavours final
+define square_stage_reports
+$(SQUARE_BUILD)/$(1)/timing_%.txt: $(SQUARE_BUILD)/$(1)/$(DESIGN).odb flow/report.tcl constraints/%.sdc
+	$$(call square_report,constraints/$$*.sdc,$(1),$$@)
+endef
+$(foreach stage,$(square_report_stages),$(eval $(call square_stage_reports,$(stage))))
+
+SQUARE_REPORT_STAGE ?= final
+square-reports: $(foreach mode,$(REPORT_MODES),$(SQUARE_BUILD)/$(SQUARE_REPORT_STAGE)/timing_$(mode).txt)
+
+# skew and insertion of the tree, the macro clock pins against their registers, port registers against the mean
+$(SQUARE_BUILD)/%/clock_report.txt: $(SQUARE_BUILD)/%/$(DESIGN).odb scripts/clock_report.tcl
+	$(call square_script_run,scripts/clock_report.tcl,$@,REPORT_STAGE=$*)
+	@grep '^figures:' $@
+
+# any script on the derivative's databases, with its settings: make square-run SCRIPT=file OUT=file
+square-run:
+	$(call square_script_run,$(SCRIPT),$(OUT))

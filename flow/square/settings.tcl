@@ -9,3 +9,10 @@ set pin_band_height 10.26
 set channel_width 18.5
 set macro_halo 2.0
 set stack_gap 0.192
+
+# repair aims past zero, because the voxel port paths carry an aim of 20 ps and the flow's timer reads a few ps
+# apart from sign-off's
+set setup_margin 10
+
+# flip-flops that capture under this setup slack, in ps, go to SLVT after the timing ECO: the voxel port paths' aim
+set flavour_aim 20

@@ -29,3 +29,40 @@ proc middle_band {} {
   }
   return [list $low $high]
 }
+
+# repair pads the short paths from out_tready at their endpoints rather than at the port, because every setup
+# path from the port would pass a pad there; setup repair pads hold misses too
+proc ready_nets {} {
+  set bterm [[ord::get_db_block] findBTerm out_tready]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    return {}
+  }
+  set nets [list [$bterm getNet]]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+rename repair_timing release_repair_timing
+proc repair_timing {args} {
+  set kept {}
+  foreach net [ready_nets] {
+    if {![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend kept $net
+    }
+  }
+  set result [uplevel 1 [list release_repair_timing {*}$args]]
+  foreach net $kept {
+    $net setDoNotTouch 0
+  }
+  return $result
+}
