@@ -17,10 +17,10 @@ define square_report
 @grep '^figures:' $(3)
 endef
 
-# a script on a derivative's database with its settings: script, report file
+# a script on a derivative's database with its settings: script, report file, settings of its own
 define square_script_run
 @echo "report: $(1) on square"
-@BUILD=$(SQUARE_BUILD) STAGE_SCRIPT=$(1) laypnr -exit -no_splash -threads $(THREADS) flow/square/stage.tcl \
+@$(3) BUILD=$(SQUARE_BUILD) STAGE_SCRIPT=$(1) laypnr -exit -no_splash -threads $(THREADS) flow/square/stage.tcl \
   > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
 @grep -v '^read \|^\[INFO ODB' $(2).log > $(2)
 endef
