@@ -83,3 +83,24 @@ $(SQUARE_BUILD)/%/clock_report.txt: $(SQUARE_BUILD)/%/$(DESIGN).odb scripts/cloc
 # any script on the derivative's databases, with its settings: make square-run SCRIPT=file OUT=file
 square-run:
 	$(call square_script_run,$(SCRIPT),$(OUT))
+
+# the spare list of the finished layout
+$(SQUARE_BUILD)/final/spares.csv: $(SQUARE_BUILD)/final/$(DESIGN).odb flow/square/spare_list.tcl
+	$(call square_script_run,flow/square/spare_list.tcl,$@.log)
+	@grep '^spares:' $@.log
+
+square: $(SQUARE_BUILD)/final/spares.csv
+
+# hand-off views of the derivative, with its spare list and scan chains
+SQUARE_HANDOFF := HANDOFF_STAGE=$(SQUARE_BUILD)/final HANDOFF_DIR=$(BUILD)/handoff-square \
+  HANDOFF_WORK=$(BUILD)/handoff-square-work HANDOFF_SELFTEST=$(BUILD)/handoff-square-selftest HANDOFF_SPARES=1
+
+.PHONY: handoff-square handoff-check-square handoff-check-selftest-square
+handoff-square: $(SQUARE_BUILD)/final/$(DESIGN).gds $(SQUARE_BUILD)/final/spares.csv
+	@$(MAKE) --no-print-directory handoff $(SQUARE_HANDOFF)
+
+handoff-check-square:
+	@$(MAKE) --no-print-directory handoff-check $(SQUARE_HANDOFF)
+
+handoff-check-selftest-square:
+	@$(MAKE) --no-print-directory handoff-check-selftest $(SQUARE_HANDOFF)

@@ -4,6 +4,10 @@ set core_height 385.56
 set core_margin 2.16
 set side_clearance 2.0
 
+# starting utilization of the specification, in percent, and the band that the floorplan check allows either side
+set start_utilization 67.0
+set start_utilization_band 2.0
+
 # bands, in um: the pin band holds its rows and the south row's halo
 set pin_band_height 10.26
 set channel_width 18.5
