@@ -2,7 +2,7 @@
 define square_layout
 @echo "layout: square $(1)"
 @mkdir -p $(SQUARE_BUILD)/$(1)
-@BUILD=$(SQUARE_BUILD) STAGE_SCRIPT=$(2) PREVIOUS_STAGE=$(3) laypnr -exit -no_splash -threads $(THREADS) \
+@BUILD=$(SQUARE_BUILD) STAGE_SCRIPT=$(2) PREVIOUS_STAGE=$(3) REPAIR_HOOK=tools/square_repair.tcl laypnr -exit -no_splash -threads $(THREADS) \
   -log $(SQUARE_BUILD)/$(1)/$(1).log flow/square/stage.tcl > /dev/null 2>&1 || { tail -20 $(SQUARE_BUILD)/$(1)/$(1).log; exit 1; }
 @grep -h '^figures:\|^floorplan:.*core\|^floorplan: start\|^scan:\|^power:\|^clock: .*ahead\|^route:\|^eco:\|^final:\|^spares:' \
   $(SQUARE_BUILD)/$(1)/$(1).log || true
