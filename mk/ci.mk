@@ -8,6 +8,8 @@ CI_FLOORPLAN_CHECK ?= check-floorplan
 # CI's release 1.2 is built from its own routed layout, not from release 1.0's final one, so its metal stage
 # checks that base against a fingerprint of its own
 CI_FINGERPRINT ?= $(BUILD)/ci-fingerprint.toml
+# the square derivative's lane runs beside the release steps, on the cores that the release flow leaves
+CI_SQUARE_THREADS ?= 7
 
 .PHONY: ci
 
@@ -15,6 +17,9 @@ CI_FINGERPRINT ?= $(BUILD)/ci-fingerprint.toml
 ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
+	@( $(ci_square_lane) ) > $(CI_DIR)/square-lane.out 2>&1 & echo $$! > $(CI_DIR)/square-lane.pid
+	@scripts/ci_step.sh $(CI_DIR) release-inputs 5 $(MAKE) --no-print-directory check-release-inputs \
+	  check-release-inputs-selftest
 	@scripts/ci_step.sh $(CI_DIR) model 5 python3 -m pytest -q tests/test_model.py
 	@scripts/ci_step.sh $(CI_DIR) voxel-out 5 $(MAKE) --no-print-directory test-voxel-out test-voxel-out-selftest
 	@scripts/ci_step.sh $(CI_DIR) bench 40 signoff run $(CI_SIGNOFF) -j $(CI_THREADS) \
@@ -52,4 +57,18 @@ ci:
 	@scripts/ci_step.sh $(CI_DIR) eco3-selftests 20 $(MAKE) --no-print-directory checks-eco3-selftest
 	@scripts/ci_step.sh $(CI_DIR) eco3-equivalence 30 $(MAKE) --no-print-directory equiv-eco3 \
 	  ECO1_START=$(BUILD)/$(CI_STAGE)/$(DESIGN).odb ECO3_FINGERPRINT=$(CI_FINGERPRINT)
+	@while kill -0 $$(cat $(CI_DIR)/square-lane.pid) 2> /dev/null; do sleep 10; done; cat $(CI_DIR)/square-lane.out
 	@scripts/ci_step.sh $(CI_DIR) --summary
+
+# the square derivative: its configuration, the flow at full size through detailed routing, the check of its reports,
+# the early check, the floorplan and scan check and the equivalence of the routed netlist
+square_make = $(MAKE) --no-print-directory THREADS=$(CI_SQUARE_THREADS)
+ci_square_lane = \
+  scripts/ci_step.sh $(CI_DIR) square-config 10 signoff run $(SQUARE_CONFIG) -j $(CI_SQUARE_THREADS) --only lock,design \
+    --out $(BUILD)/signoff-ci-square-config; \
+  scripts/ci_step.sh $(CI_DIR) square-flow 60 $(square_make) square-ci-flow; \
+  scripts/ci_step.sh $(CI_DIR) square-reports 5 $(square_make) square-flow-reports; \
+  scripts/ci_step.sh $(CI_DIR) square-early 20 $(square_make) square-early CI_THREADS=$(CI_SQUARE_THREADS); \
+  scripts/ci_step.sh $(CI_DIR) square-floorplan 10 $(square_make) check-floorplan-square check-floorplan-square-selftest \
+    SQUARE_FLOORPLAN_DB=$(SQUARE_BUILD)/$(SQUARE_CI_STAGE)/$(DESIGN).odb; \
+  scripts/ci_step.sh $(CI_DIR) square-equivalence 30 $(square_make) equiv-square SQUARE_EQUIV_STAGE=$(SQUARE_CI_STAGE)

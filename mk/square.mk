@@ -4,9 +4,9 @@ SQUARE_DESIGN := $(DESIGN)_square
 SQUARE_BUILD := $(BUILD)/square
 SQUARE_RTL := $(ECO3_RTL)
 SQUARE_CONFIG := signoff/$(SQUARE_DESIGN).toml
-SQUARE_STAGES := floorplan pins power scan_swap place scan_stitch detail_place spares clock route eco flavours final
-SQUARE_OWN_STAGES := floorplan spares flavours
-SQUARE_COMMON := $(LAYOUT_COMMON) flow/square/stage.tcl flow/square/settings.tcl flow/square/setup.tcl
+SQUARE_STAGES := floorplan pins power scan_swap place scan_stitch detail_place spares clock route eco skew flavours final
+SQUARE_OWN_STAGES := floorplan spares skew flavours
+SQUARE_COMMON := $(LAYOUT_COMMON) flow/square/stage.tcl flow/square/settings.tcl flow/square/setup.tcl tools/square_repair.tcl
 
 .PHONY: square square-synth $(addprefix square-,$(SQUARE_STAGES))
 
@@ -65,7 +65,7 @@ $(SQUARE_BUILD)/final/$(DESIGN).png: $(SQUARE_BUILD)/final/$(DESIGN).odb scripts
 	$(call layout_image,$(SQUARE_BUILD)/final,$@)
 
 # timing of a stage of the derivative in each mode, at both corners
-square_report_stages := detail_place spares clock route eco flavours final
+square_report_stages := detail_place spares clock route eco skew flavours final
 define square_stage_reports
 $(SQUARE_BUILD)/$(1)/timing_%.txt: $(SQUARE_BUILD)/$(1)/$(DESIGN).odb flow/report.tcl constraints/%.sdc
 	$$(call square_report,constraints/$$*.sdc,$(1),$$@)
@@ -104,3 +104,44 @@ handoff-check-square:
 
 handoff-check-selftest-square:
 	@$(MAKE) --no-print-directory handoff-check-selftest $(SQUARE_HANDOFF)
+
+# equivalence of a stage's netlist with release 1.3's sources
+SQUARE_EQUIV_STAGE ?= final
+.PHONY: equiv-square square-ci-flow square-flow-reports square-early
+equiv-square: $(SQUARE_BUILD)/$(SQUARE_EQUIV_STAGE)/$(DESIGN).odb $(ECO3_SOURCES)/applied
+	@$(MAKE) --no-print-directory equiv EQUIV_STAGE=square/$(SQUARE_EQUIV_STAGE) EQUIV_RTL="$(SQUARE_RTL)" \
+	  EQUIV_HINTS=$(SQUARE_BUILD)/synth/stages EQUIV_DIR=$(BUILD)/equiv-square
+
+# the flow through detailed routing and the timing ECO, with the placed design's reports, as CI runs it, and the
+# reports' check
+SQUARE_CI_STAGE ?= flavours
+square-ci-flow: $(SQUARE_BUILD)/$(SQUARE_CI_STAGE)/$(DESIGN).odb $(SQUARE_BUILD)/detail_place/congestion.txt \
+  $(foreach mode,$(REPORT_MODES),$(SQUARE_BUILD)/detail_place/timing_$(mode).txt)
+
+square-flow-reports:
+	python3 scripts/check_flow_reports.py --build $(SQUARE_BUILD) --design $(DESIGN) --stages "$(SQUARE_STAGES)" \
+	  --last $(SQUARE_CI_STAGE) $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) --pending signoff/pending \
+	  --name $(SQUARE_DESIGN)
+
+# sign-off's early check on the placed database with its spares
+square-early: $(SQUARE_BUILD)/spares/$(DESIGN).odb
+	signoff run $(SQUARE_CONFIG) -j $(or $(CI_THREADS),$(THREADS)) --early $(SQUARE_BUILD)/spares/$(DESIGN).def \
+	  --out $(BUILD)/signoff-square-early
+
+# the own checks on the derivative's layout, with release 1.3's sources and models, the slot's floorplan check and
+# the reach of its spares
+.PHONY: checks-square
+checks-square: $(ECO3_SOURCES)/applied
+	@$(MAKE) --no-print-directory checks CHECKS="$(CHECKS) check-spare-reach check-floorplan-square" \
+	  CHECK_STAGE=square/final CHECK_DIR=$(BUILD)/checks-square SCAN_CHAINS=$(SQUARE_BUILD)/scan_stitch/chains.txt \
+	  CHECK_RTL="$(SQUARE_RTL)" CHECK_MODELS="$(sort $(wildcard $(ECO3_SOURCES)/tb/models/*.sv))" \
+	  SPARE_DEF=$(SQUARE_BUILD)/final/$(DESIGN).def SQUARE_FLOORPLAN_DB=$(SQUARE_BUILD)/final/$(DESIGN).odb \
+	  $(CHECKS_SQUARE_OPTIONS)
+
+# make signoff takes the derivative in its first lane, after the release designs there, and builds its layout first
+SIGNOFF_SQUARE_OUT ?= $(BUILD)/signoff/$(SQUARE_DESIGN)
+SIGNOFF_DESIGNS += $(SQUARE_DESIGN)
+signoff_lane1 += $(if $(call signoff_wanted,$(SQUARE_DESIGN)),$(MAKE) --no-print-directory square \
+  > $(SIGNOFF_SQUARE_OUT).build.log 2>&1 || status=1; $(call signoff_run,$(SQUARE_CONFIG),$(SIGNOFF_SQUARE_OUT));)
+checks_lane1 += $(if $(call signoff_wanted,$(SQUARE_DESIGN)),$(call signoff_checks,$(SIGNOFF_SQUARE_OUT),checks-square \
+  CHECKS_SQUARE_OPTIONS=MACRO_SLACK_SPEF=$(SIGNOFF_SQUARE_OUT)/parasitics/SS.spef);)

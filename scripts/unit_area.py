@@ -100,6 +100,18 @@ def main():
             if driver and driver not in unit:
                 unit[driver] = unit[name]
                 queue.append(driver)
+    # what feeds no named cell, such as the logic of output ports, takes the unit of the cell that drives it
+    queue = collections.deque(unit)
+    while queue:
+        name = queue.popleft()
+        master, pins = cells[name]
+        for pin, net in pins.items():
+            if pin not in outputs[master]:
+                continue
+            for reader in readers[net]:
+                if reader not in unit:
+                    unit[reader] = unit[name]
+                    queue.append(reader)
     for name in cells:
         unit.setdefault(name, "unattributed")
 

@@ -1,14 +1,14 @@
 source flow/setup.tcl
 
 set ::clock_tree_built 1
-load_stage eco
+load_stage skew
 foreach corner {slow fast} {
-  read_spef -corner $corner [stage_file eco spef]
+  read_spef -corner $corner [stage_file skew spef]
 }
 set block [ord::get_db_block]
 
 # flip-flops that capture a setup path under the aim go to SLVT, whose setup time is the shortest; the flavours
-# share their footprints, so no wire changes. A swap stays only where hold at the fast corner keeps its margin.
+# share their footprints, so no wire changes. A swap stays only where hold keeps its floor.
 proc hold_around {inst} {
   set worst 1e9
   foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
@@ -43,12 +43,14 @@ dict for {name slack} $ends {
   if {$twin eq "NULL"} {
     continue
   }
-  $inst swapMaster $twin
+  replace_cell [get_cells $name] [get_lib_cells */[$twin getName]]
   set after [get_property [lindex [find_timing_paths -to [get_cells $name] -path_delay max] 0] slack]
   set hold [hold_around $inst]
-  if {$after <= $slack || $hold < $hold_margin} {
-    $inst swapMaster $master
+  if {$after <= $slack || $hold < $flavour_hold_floor} {
+    replace_cell [get_cells $name] [get_lib_cells */[$master getName]]
     incr kept
+    puts [format "flavours: %s kept %s, setup %.1f ps, %.1f ps in SLVT, hold %.1f ps" $name [$master getName] $slack \
+      $after $hold]
   } else {
     incr swapped
   }
@@ -58,4 +60,4 @@ puts "flavours: [dict size $ends] flip-flops capture under $flavour_aim ps, $swa
 report_cell_figures
 report_slack_figures
 save_stage flavours
-file copy -force [stage_file eco spef] [stage_file flavours spef]
+file copy -force [stage_file skew spef] [stage_file flavours spef]

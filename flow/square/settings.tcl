@@ -18,5 +18,16 @@ set stack_gap 0.192
 # apart from sign-off's
 set setup_margin 10
 
-# flip-flops that capture under this setup slack, in ps, go to SLVT after the timing ECO: the voxel port paths' aim
+# flip-flops that capture under this setup slack, in ps, go to SLVT after the timing ECO (the voxel port paths' aim),
+# where hold through them keeps this floor: sign-off's hold at FF read within 1 ps of the flow's on this layout
 set flavour_aim 20
+set flavour_hold_floor 5
+
+# the registers that take only inputs are clocked 10 ps ahead of the mean, not 15: the voxel skid registers, which
+# out_tready enables, need the setup, and their hold from the port keeps its margin
+set input_clock_advance 10
+
+# the buffer that clocks the voxel skid registers later than the tree, after routing, and the hold floor of the
+# endpoints that the later clock takes hold from
+set skid_clock_buffer BUFx12f_ASAP7_75t_SL
+set skew_hold_floor 5
