@@ -24,6 +24,8 @@ TRACE_COMMAND = "strace -f -qq -e trace=open,openat,execve"
 LEFT_OUT = {
     "mk/ci.mk": "it only sequences CI's steps, each a target defined in another file or a check command, "
     "and holds no rule or input of a release build",
+    "doc/spec.rst": "it is the specification, which the design files name for sign-off's design check and which "
+    "each release extends with its own sections; no build step, layout or limit of a release comes from it",
 }
 
 CALL = re.compile(r"^(\d+)\s+(open|openat|execve)\((.*)$")
