@@ -102,8 +102,26 @@ handoff-square: $(SQUARE_BUILD)/final/$(DESIGN).gds $(SQUARE_BUILD)/final/spares
 handoff-check-square:
 	@$(MAKE) --no-print-directory handoff-check $(SQUARE_HANDOFF)
 
+# the release's damages of each view; the pin that the LEF damage moves lies elsewhere in this outline, so that
+# damage has a recipe of its own here, which takes any place of the moved pin
+SQUARE_HANDOFF_SELFTESTS := $(addprefix handoff-check-selftest-,$(filter-out lef,$(HANDOFF_CHECKS))) \
+  handoff-check-selftest-square-lef
+
 handoff-check-selftest-square:
-	@$(MAKE) --no-print-directory handoff-check-selftest $(SQUARE_HANDOFF)
+	@passed=0; failed=0; \
+	for target in $(SQUARE_HANDOFF_SELFTESTS); do \
+	  if $(MAKE) -s --no-print-directory $$target $(SQUARE_HANDOFF) HANDOFF_SPARES=1; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$@: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+handoff-check-selftest-square-lef:
+	@mkdir -p $(HANDOFF_SELFTEST)/lef
+	@python3 scripts/damage_view.py lef --pin 'in_tdata[5]' --dy -0.96 $(HANDOFF_DIR)/$(DESIGN).lef \
+	  $(HANDOFF_SELFTEST)/lef/$(DESIGN).lef
+	@$(call expect_handoff_failure,lef,FAIL: in_tdata\[5\] at \{M4 [0-9. ]+\}$(comma) the layout at \{M4 ) \
+	  CHECK_LEF=$(HANDOFF_SELFTEST)/lef/$(DESIGN).lef
 
 # equivalence of a stage's netlist with release 1.3's sources
 SQUARE_EQUIV_STAGE ?= final
@@ -145,3 +163,12 @@ signoff_lane1 += $(if $(call signoff_wanted,$(SQUARE_DESIGN)),$(MAKE) --no-print
   > $(SIGNOFF_SQUARE_OUT).build.log 2>&1 || status=1; $(call signoff_run,$(SQUARE_CONFIG),$(SIGNOFF_SQUARE_OUT));)
 checks_lane1 += $(if $(call signoff_wanted,$(SQUARE_DESIGN)),$(call signoff_checks,$(SIGNOFF_SQUARE_OUT),checks-square \
   CHECKS_SQUARE_OPTIONS=MACRO_SLACK_SPEF=$(SIGNOFF_SQUARE_OUT)/parasitics/SS.spef);)
+
+# congestion of the clock stage's placement as a picture
+$(SQUARE_BUILD)/route/congestion.png: $(SQUARE_BUILD)/clock/$(DESIGN).def scripts/congestion_image.tcl
+	@mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$@ $(OPENROAD) scripts/congestion_image.tcl > $@.log 2>&1 \
+	  || { tail -20 $@.log; exit 1; }
+
+square-pictures: $(SQUARE_BUILD)/route/congestion.png $(SQUARE_BUILD)/detail_place/layout.png \
+  $(SQUARE_BUILD)/final/$(DESIGN).png
