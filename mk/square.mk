@@ -104,7 +104,7 @@ handoff-check-square:
 
 # the release's damages of each view; the pin that the LEF damage moves lies elsewhere in this outline, so that
 # damage has a recipe of its own here, which takes any place of the moved pin
-SQUARE_HANDOFF_SELFTESTS := $(addprefix handoff-check-selftest-,$(filter-out lef,$(HANDOFF_CHECKS))) \
+SQUARE_HANDOFF_SELFTESTS := $(addprefix handoff-check-selftest-,$(filter-out lef spares,$(HANDOFF_CHECKS)) spares) \
   handoff-check-selftest-square-lef
 
 handoff-check-selftest-square:
