@@ -31,3 +31,6 @@ set input_clock_advance 10
 # endpoints that the later clock takes hold from
 set skid_clock_buffer BUFx12f_ASAP7_75t_SL
 set skew_hold_floor 5
+
+# the buffer of an input port whose buffer the repairs took out
+set port_buffer BUFx2_ASAP7_75t_R

@@ -50,6 +50,28 @@ foreach inst [$block getInsts] {
 puts "skew: [llength [concat {*}[dict values $loads]]] skid registers on [dict size $loads] leaf nets clocked through\
   a buffer"
 
+# an input port whose buffer the repairs took out gets one again, since every port must meet a buffer
+set restored {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk reg_clk} || $net eq "NULL"} {
+    continue
+  }
+  set sinks {}
+  set bare 0
+  foreach iterm [$net getITerms] {
+    lappend sinks [get_full_name [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    insert_buffer -buffer_cell $port_buffer -load_pins $sinks -buffer_name port_buffer -net_name port_buffer
+    lappend restored [$bterm getName]
+  }
+}
+puts "skew: [llength $restored] input ports given their buffer again: [join $restored {, }]"
+
 # scan inputs of the later registers lose hold: each endpoint under the floor gets a buffer at its pin, which is
 # taken out again where it costs the pin its setup reserve
 set padded 0
