@@ -206,3 +206,46 @@ per-endpoint comparison of the release 1.2 and 1.3 sign-off reports compared 60,
 ``func``, ``bist`` and ``shift``, setup at SS and hold at FF, and the largest loss was 0.883 ps, hold at FF into
 ``u_reg_sync.status_word[162]`` SI; worst setup +3.946 ps and worst hold at FF +7.888 ps against +2.726 ps and
 +7.811 ps (run 2026-12-22-release-1.3). The four tapped nets are rerouted whole and named in run 2026-12-22-eco3.
+
+Change 4
+--------
+
+Release 2.0 lays the slice out again in a square slot, from release 1.3's RTL, and the plan of the new floorplan
+was reviewed before its first script. The table gets the three cases found in it.
+
+=== ====================================================== ======== ============================================= ================================
+#   Failing case                                           Severity Fix                                           Covered by
+=== ====================================================== ======== ============================================= ================================
+28  The plan dropped the 3:2 outline at 62% without saying high     the slot is the derivative's own outline, and locked goals ``die_width_um``,
+    whose it is, and the floorplan check held no                    releases 1.0 to 1.3 keep the 3:2 outline at   ``die_height_um``, ``die_area_um2``
+    utilization range. The largest core in the slot                 62%; locked goals on die width and height     of ``iwate_bf_square``; ``make
+    (385.68 um square) starts at 65.5% or more, outside             beside the area; the floorplan check holds    check-floorplan-square-selftest``
+    the release range, and with only the area locked a              the starting utilization within 2% either     on a die 391 um wide and a
+    400 um by 380 um die would pass sign-off                        side of the specification's figure            utilization of 70.5%
+29  Stacks of macros side by side leave 12 macros with     medium   each pair of stacks faces an 18.5 um channel  ``make check-floorplan-square``
+    their signal pins facing the die edge or the back of            that holds its collars and logic;             and its self-test on a macro
+    the next macro, so that their collars cannot stand              back-to-back macros abut under a blockage;    turned toward the die edge; the
+    at their pins and their wires cross the stacks on M5            rows of 51.9 + 236.6 + 85.0 = 373.6 um; the   placement picture and wire length
+    to M7; the floorplan check passes it                            check fails a macro whose pin edge faces no   in run 2026-12-23-square-floorplan
+                                                                    rows or leaves the core
+30  Shared scripts assume one row of strips in the north   medium   own floorplan, band, spare-site and           ``make check-release-inputs``
+    band, and editing them for the derivative can move              floorplan-check scripts and settings for the  in CI and its self-test on a
+    release 1.0's pins or release 1.2's spare sites                 derivative, and its spare stage between       changed flow script and a deleted
+    while CI, which compares release 1.3 only against a             detailed placement and the clock tree; a      constraint file; the derivative's
+    fingerprint of its own base, still passes                       committed manifest of the digests of the      lane in CI; the release run of
+                                                                    files that a release build reads, checked in  all five designs (not yet run)
+                                                                    CI; a shared file changes only with a full
+                                                                    rebuild that shows the release layouts
+                                                                    unchanged
+=== ====================================================== ======== ============================================= ================================
+
+Results: case 28, sign-off's goals passed on a die of 381.94 um by 389.88 um (148,912 um2) in run
+2026-12-23-square-signoff, and ``make check-floorplan-square-selftest`` saw the floorplan check fail on a die
+391 um wide and on a starting utilization of 70.5% against its band of 65% to 69%. Case 29, every macro's pin edge
+faces a channel with rows inside the core on the routed layout (``make check-floorplan-square`` in the run of
+record), and the self-test saw the check fail on the east-most north macro turned toward the die edge, on a south
+macro stood upright and on a channel widened to 19 um; the placement picture and the wire length are in run
+2026-12-23-square-floorplan. Case 30, ``make check-release-inputs`` runs in CI on the manifest of 146 files, and
+its self-test saw it fail on a changed flow script and a deleted constraint file; no file of the manifest changed
+in this release. The release run of all five designs has not been made yet, so releases 1.0 to 1.3 are not yet
+shown unchanged beside the derivative.

@@ -7,8 +7,48 @@ two resets, meets the port budgets below and ties off the test pins. The ports, 
 protocols are those of the interface description, and the function, floorplan and budgets are derived in the
 specification.
 
+Release 2.0
+-----------
+
+Release 2.0 (``iwate_bf_square``) is the block in a square slot, for a chip floorplan that stacks the slices in two
+columns. The die of ``iwate_bf_square`` is 381.942 um wide and 389.88 um high (148,912 um2), inside the slot of 390 um by
+390 um, and the core lies 2.16 um inside it on every side. The layers, pin shapes, supply mesh and keep-outs are
+those of the earlier releases.
+
+=========== ====== ==================================================================== ======================
+Edge        Layer  Ports                                                                Span
+=========== ====== ==================================================================== ======================
+west        M4     ``in_tvalid``, ``in_tready``, ``in_tdata``, ``in_tlast``,            y = 198.6 to 216.9 um
+                   ``in_tuser``
+east        M4     ``out_tvalid``, ``out_tready``, ``out_tdata``, ``out_tlast``,        y = 182.7 to 189.9 um
+                   ``out_tuser``
+south       M5     ``clk``                                                              x = 190.96 um
+south       M5     the register port, ``reg_clk``, ``rst_n``, ``reg_rst_n``,            x = 209.7 to 238.6 um
+                   ``scan_en``, ``test_mode``
+south       M5     ``scan_in``, ``scan_out``, the unread ``reg_wdata[31:10]``           x = 0.7 to 381.2 um
+=========== ====== ==================================================================== ======================
+
+The stream pins lie in the middle band between the two macro rows, and the voxel output and skid registers stand
+at the east pins, as in release 1.0. The LEF of the hand-off gives every pin.
+
+The supply is fed at bump sites on the 50 um pitch over the new die, as in the earlier releases: each rail's bumps
+50 um apart, the two rails offset by half of that, 128 feed points on the M9 straps for VDD and 98 for VSS. The
+supply sources of the sign-off configuration list them (``signoff/iwate_bf_square.sources.toml``).
+
+``make handoff-square`` builds the views of the layout into ``build/handoff-square/``: GDS, LEF, the Liberty
+abstracts at SS and FF (one session per corner), both netlists, SPEF at SS and FF, the SDC of each mode, the scan
+chain description and the spare list. ``make handoff-check-square`` reads them back, and
+``make handoff-check-selftest-square`` damages each view once. The spare list has the columns of release 1.2's
+list, with the 86 clusters of this layout.
+
 Releases
 --------
+
+Release 2.0 (``iwate_bf_square``) is the same slice in a square slot, laid out afresh from release 1.3's RTL for a
+chip floorplan that stacks the slices in two columns. Its function, registers, ID (0x1BF00202), ports, port
+budgets, clocks, resets, BIST and test pins are those of release 1.3, and the pin sides are those of release 1.0.
+Only the outline, the pin positions, the bumps, the scan chains and the spare list differ, as given in Release 2.0
+above. The test program tells the two layouts apart by the chip that holds them, not by a register.
 
 Release 1.3 (``iwate_bf_eco3``) is release 1.2 with one fix made in the metal and via layers alone. STATUS bit 10
 reads ``bist_failed``, the valid bit of the first-failure record, and ID reads revision 2 (0x1BF00202 at C = 2),

@@ -17,7 +17,9 @@ the main sizes.
 Release 1.1 adds a record of the first failing read of a memory BIST run, made as a functional change on the final
 layout of release 1.0. Everything else is as in release 1.0. Release 1.2 adds clusters of spare cells to the final
 layout of release 1.1, so that a fix found after tape-out can be made in the metal layers alone. Its function is
-that of release 1.1 (Spare cells).
+that of release 1.1 (Spare cells). Release 1.3 fixes the STATUS read in metal alone on those spares (Metal change
+of release 1.3), and release 2.0 lays release 1.3's function out again in a square slot of 390 um (Square slot of
+release 2.0).
 
 Parameters
 ----------
@@ -774,3 +776,144 @@ Three comparisons with release 1.2 join release 1.3's own checks (``make checks-
   missing in release 1.3 fails. It fails on a report with one endpoint made 2 ps worse.
 
 ``make compare-selftests`` runs the three self-tests.
+
+Square slot of release 2.0
+--------------------------
+
+Release 2.0 (``iwate_bf_square``) is the same slice in a square slot of at most 390 um by 390 um, for a chip
+floorplan that stacks the slices in two columns. Its function, RTL and testbench are exactly those of release 1.3:
+``rtl/`` with the release 1.1 and 1.3 patches of ``eco/``, and ``tb/`` with their bench patches, so ID reads
+0x1BF00202 in both layouts. It is a new layout from RTL (``make square``, build folder ``build/square``), with
+synthesis, scan and clock gating as in release 1.0. Releases 1.0 to 1.3 keep the 3:2 outline at 62% and build from
+the same checkout. The pin sides are those of release 1.0.
+
+Cells by unit
+~~~~~~~~~~~~~
+
+The first synthesis of the patched sources gave 87,658 cells and 12,038 um2 of standard cells (``make
+square-units``). Synthesis keeps the register names but not the hierarchy of the logic, so each unnamed gate is
+counted with the nearest named cell that it feeds, or else with the one that drives it.
+
+========================================= ====== ========== =====================================================
+Unit                                      Cells  Area (um2) Place
+========================================= ====== ========== =====================================================
+``u_fft``                                 22,496 3,046      FFT channel of the north row, west end of the middle
+                                                            band
+``u_ifft``                                12,892 1,765      inverse-FFT channel and the rows above its stacks
+``u_delay_store``, both lanes             11,343 1,612      the delay channel of each lane
+rotators, both lanes                      16,227 2,080      strip channels and the middle band
+phase generators, both lanes              3,527  410        strip channels
+collars of the echo and reference stores  3,209  440        strip channels
+lane registers, both lanes                3,989  639        middle band
+``u_match``                               4,189  568        middle band, centre
+``u_voxel_out``                           2,477  389        middle band, east end
+``u_stream_in``                           1,776  295        middle band, west end
+``u_rx_tree``, ``u_ref_tree``             1,253  179        middle band, centre
+``u_seq``, ``u_counters``                 1,277  192        middle band
+``u_reg_sync``, ``u_regs``, ``u_mbist``,  3,000  420        pin band
+resets
+========================================= ====== ========== =====================================================
+
+From the scan netlist to the routed layout the cell area grows by about a fifth (12,038 um2 to about 14,800 um2 in
+run 2026-12-23-square-route), so the table is scaled by 1.23 where it sizes a region.
+
+Outline and rows
+~~~~~~~~~~~~~~~~
+
+Each lane's eight strips form one row of four facing pairs, 4 x (20.33 + 18.5 + 20.33) = 236.64 um. Lane 0's row is
+the north row and lane 1's the south row. Both face the middle band, where the transport registers of the two
+lanes meet the trees. The south row is mirrored about the x axis (MX, and R180 for the macro west of a channel), so
+that its read data leaves at the foot of each strip toward the middle band, as in the north row.
+
+Every fakeram has its signal pins on one edge and blocks M1 to M4, so every pair of stacks faces an 18.5 um channel
+with rows, and back-to-back macros abut under a placement blockage.
+
+========== ===================================================================================== =========
+Row        West to east                                                                          Width
+========== ===================================================================================== =========
+north      forward-FFT store, two stacks of four 256x64 macros around its channel (51.94 um);    373.58 um
+           lane 0's four strip pairs (236.64 um); lane 0's delay macros, two stacks of two
+           around their channel (85.00 um)
+south      lane 1's delay macros (85.00 um), next to the input that brings the delay records;     373.58 um
+           lane 1's four strip pairs (236.64 um); inverse-FFT store, two stacks of four 128x64
+           macros around its channel (51.94 um), beside the output stage
+========== ===================================================================================== =========
+
+With 2 um between each row end and the core edge the core is 6,993 sites wide, 377.622 um. The height is the most
+rows that fit the slot, 1,428 rows or 385.56 um (390 um less the 2.16 um margin on each side is 385.68 um). The die
+is 381.942 um by 389.88 um, 148,912 um2. The north row hangs from the top of the core: the FFT stacks are
+4 x 42 + 3 x 0.192 = 168.58 um high, the strips 166.6 um and the delay stacks 2 x 84 + 0.192 = 168.19 um. The south
+row stands on the pin band. The inverse-FFT stacks (86.98 um) stand at its foot, so the 51.9 um by 81 um of rows
+above them join the east end of the middle band, beside the voxel output stage.
+
+=========== ======================= ===================================================================================
+Band        Height                  Contents
+=========== ======================= ===================================================================================
+north row   168.79 um               as above
+middle band 38.33 um                stream input and parser at the west end, transport registers, trees and matching
+                                    at the centre, inverse-FFT logic, voxel buffer, skid and output registers at the
+                                    east pins
+south row   168.18 um               as above
+pin band    10.26 um, 38 rows       register port, register-domain logic, BIST controller, scan ports; the 2 um
+                                    halo of the south row included
+=========== ======================= ===================================================================================
+
+The floorplan stage measures the middle band between the macros, 180.60 um to 218.93 um. It holds 34.3 um of rows
+after the two halos, about 12,800 um2, for the units that the table gives it (2,260 um2, 2,780 um2 after growth),
+the part of the forward FFT that its channel cannot hold (the channel has 14.5 um of rows over 168 um, 2,440 um2,
+for 3,750 um2 after growth). Each strip channel has the same 2,440 um2 of rows for its two collars (about 140 um2
+after growth) and the rotator and phase logic that the placer puts beside them. No region is full, so the bands and
+channels, not the area, are what the floorplan is judged on: global routing of the placed design overflowed by one
+track on one edge (run 2026-12-23-square-floorplan).
+
+The core is 145,596 um2. Macros (85,043 um2), the synthesized cells (12,038 um2) and taps (498 um2) give a
+starting utilization of 67.02%, which the settings state as 67% with a band of 2% either side. The floorplan
+check fails a starting utilization outside 65% to 69%, a die wider or taller than 390 um or larger than
+152,100 um2, a north macro that does not stand R0 or MY or a south macro that does not stand MX or R180, and a macro
+whose pin edge leaves the core or faces no rows (``make check-floorplan-square``, self-test
+``make check-floorplan-square-selftest``).
+
+The derivative has its own floorplan, band and spare-site scripts and settings (``flow/square/``): the release
+scripts assume one row of strips in the north band, which would invert the middle band's range and find no channel
+for the spare sites. Every other stage runs the release script unchanged, with the derivative's settings and
+procedures read after the release ones.
+
+Power of release 2.0
+~~~~~~~~~~~~~~~~~~~~
+
+The supply grid is that of the earlier releases (rails on M1 and M2, joining straps on M5, the mesh on M8 and M9),
+drawn over the new core, and the bumps stand on the 50 um pitch over the new die: 128 feed points on the M9 straps
+for VDD and 98 for VSS. With every macro active at its stated figure, sign-off's static drop is 1.383% on VDD and
+1.410% on VSS, under the 3% per rail. The form-phase power at TT is 121.42 mW, 79.23 mW of it in the macros,
+against release 1.3's 120.70 mW (run 2026-12-23-square-signoff). Both rest on the macros' stated figures and are
+estimates.
+
+Timing of release 2.0
+~~~~~~~~~~~~~~~~~~~~~
+
+The clocks, modes, port budgets, derates and exceptions are those of the earlier releases, and the clock root is the
+``clk`` pin at the centre of the south edge. The paths from ``out_tready`` into the voxel output stage bind as in
+release 1.0: of the 240 ps between the port's input delay and the clock edge, the derates on the two clock paths
+take about 32 ps and the logic from the pin, which synthesis of the patched RTL maps into an ``OR3x1`` and a
+buffer tree to 141 load enables, about 115 ps. Two post-route stages of the derivative close them. The 75 skid
+registers, whose hold from the port keeps about 16 ps at FF, are clocked one ``BUFx12f`` later than the tree, and
+the flip-flops that capture under 20 ps go to SLVT where hold through them keeps 5 ps. The registers that take
+only inputs are clocked 10 ps ahead of the mean, not 15, and the pads for the hold of the port's short paths stand
+on the branches of the port's nets, not on the port's own net.
+
+==================================== ======================================= ==================================
+Figure at sign-off                   Limit or aim                            Release 2.0
+==================================== ======================================= ==================================
+setup at SS, ``func`` and ``bist``   no negative slack                       +2.658 ps, ``out_tready`` into
+                                                                             ``line_sent_pulse``
+setup at SS, ``shift``               no negative slack                       +4.742 ns
+hold, every mode and corner          no negative slack                       +6.410 ps at FF
+voxel port paths at SS               aim of 20 ps (release 1.3: +3.9 ps)     ``out_tready`` +2.658 ps (missed),
+                                                                             outputs +84.6 ps
+port registers against the mean      at most 30 ps                           12.4 ps at SS
+functional macro paths, SS           at least 30 ps                          97.4 ps, ``bist`` 94.0 ps
+==================================== ======================================= ==================================
+
+The figures come from run 2026-12-23-square-signoff, the macro paths from ``make checks-square`` with sign-off's
+extracted parasitics at SS.
+

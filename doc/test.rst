@@ -545,3 +545,24 @@ unit bench   pass, 84,917 beats sent in order, 296  fail, first wrong beat at cy
 formal proof pass at depth 20, four covers reached  fail at step 12, beats held in the stage differ
              by cycle 15                            from those taken less those sent
 ============ ====================================== ===============================================
+
+Scan chains of release 2.0
+--------------------------
+
+Release 2.0 is laid out afresh, so its 32 chains are stitched by the placement of its own layout and their order
+differs from release 1.3's. The flip-flops are those of release 1.3: 13,657, of which 336 are on ``reg_clk``. The
+1,892 spare cells of the derivative's 86 clusters are on no chain, with every input tied low, as in release 1.2.
+
+========= ========== =================================================================
+Chains    Flip-flops Clocks along the chain, from ``scan_in``, release 2.0
+========= ========== =================================================================
+0         427        ``reg_clk`` (positions 0 to 335), the lockup latch (336), ``clk``
+                     (337 on)
+1 to 7    426        ``clk``
+8 to 31   427        ``clk``
+========= ========== =================================================================
+
+The chain description of the hand-off (``make handoff-square``) lists every element in shift order with its
+polarity. The tester's sequence, the shift timing and the pin values are those of the earlier releases.
+``make checks-square`` shifts a pattern through every chain of the routed netlist and fails on a spare that sits
+on a chain or has an input that is not tied.

@@ -5,30 +5,33 @@ One row for each run that decided something. Timing is setup in ``func`` at SS u
 otherwise, hold is the worse of SS and FF, and overflow is the global-route estimate. Cells are placed
 standard cells with buffers, without taps and fill. The record of each run is the file of its name.
 
-========================== ============ ============= ======== ========= ========== ========== ===== ===========
-Run                        Stage        Cells         WNS (ps) TNS (ps)  Hold (ps)  Overflow   DRC   Area (um2)
-========================== ============ ============= ======== ========= ========== ========== ===== ===========
-2026-12-21-trial-c4        placement    111,565       -18.1    -192      -9.1       78         n/a   157,067
-2026-12-21-trial-c2        placement    94,953        -34      n/r       n/r        n/r        n/a   n/r
-2026-12-21-place-c2        placement    93,014        -1.1     -2.1      -10.7      369        n/a   157,068
-2026-12-21-signoff-1       sign-off     98,292        +2.9     0         +11.9      1          965   156,801
-2026-12-21-route-c2        final        99,855        -5.9     -5.9      +1.3       1          0     157,068
-2026-12-21-signoff-2       sign-off     99,855        -7.6     -89.8     +7.0       1          998   157,068
-2026-12-21-grid            final        97,621        -25.4    -1113     +6.7       1          0     156,801
-2026-12-21-closure         sign-off     99,667        +0.9     0         +7.7       1          n/r   157,068
-2026-12-21-signoff-3       sign-off     99,667        +0.9     0         +7.7       1          0     157,068
-2026-12-21-release         sign-off     99,667        +0.9     0         +7.7       1          0     157,068
-2026-12-21-handoff-2       hand-off     99,667        +0.4     0         +5.3       n/r        n/r   157,068
-2026-12-21-eco1            ECO          100,619       +1.6     0         +5.0       n/a        0     157,068
-2026-12-21-eco1-signoff    sign-off     100,619       +2.7     0         +7.8       n/a        0     157,068
-2026-12-21-release-1.1     sign-off     100,619       +2.7     0         +7.8       n/a        0     157,068
-2026-12-22-eco2            spare stage  102,899       +1.6     0         +5.0       n/a        0     157,068
-2026-12-22-eco2-signoff    sign-off     102,899       +2.7     0         +7.8       n/a        0     157,068
-2026-12-22-release-1.2     sign-off     102,899       +2.7     0         +7.8       n/a        0     157,068
-2026-12-22-eco3            metal stage  102,899       +1.5     0         +5.0       n/a        0     157,068
-2026-12-22-eco3-signoff    sign-off     102,899       +3.9     0         +7.9       n/a        0     157,068
-2026-12-22-release-1.3     sign-off     102,899       +3.9     0         +7.9       n/a        0     157,068
-========================== ============ ============= ======== ========= ========== ========== ===== ===========
+=========================== ============ ============= ======== ========= ========== ========== ===== ===========
+Run                         Stage        Cells         WNS (ps) TNS (ps)  Hold (ps)  Overflow   DRC   Area (um2)
+=========================== ============ ============= ======== ========= ========== ========== ===== ===========
+2026-12-21-trial-c4         placement    111,565       -18.1    -192      -9.1       78         n/a   157,067
+2026-12-21-trial-c2         placement    94,953        -34      n/r       n/r        n/r        n/a   n/r
+2026-12-21-place-c2         placement    93,014        -1.1     -2.1      -10.7      369        n/a   157,068
+2026-12-21-signoff-1        sign-off     98,292        +2.9     0         +11.9      1          965   156,801
+2026-12-21-route-c2         final        99,855        -5.9     -5.9      +1.3       1          0     157,068
+2026-12-21-signoff-2        sign-off     99,855        -7.6     -89.8     +7.0       1          998   157,068
+2026-12-21-grid             final        97,621        -25.4    -1113     +6.7       1          0     156,801
+2026-12-21-closure          sign-off     99,667        +0.9     0         +7.7       1          n/r   157,068
+2026-12-21-signoff-3        sign-off     99,667        +0.9     0         +7.7       1          0     157,068
+2026-12-21-release          sign-off     99,667        +0.9     0         +7.7       1          0     157,068
+2026-12-21-handoff-2        hand-off     99,667        +0.4     0         +5.3       n/r        n/r   157,068
+2026-12-21-eco1             ECO          100,619       +1.6     0         +5.0       n/a        0     157,068
+2026-12-21-eco1-signoff     sign-off     100,619       +2.7     0         +7.8       n/a        0     157,068
+2026-12-21-release-1.1      sign-off     100,619       +2.7     0         +7.8       n/a        0     157,068
+2026-12-22-eco2             spare stage  102,899       +1.6     0         +5.0       n/a        0     157,068
+2026-12-22-eco2-signoff     sign-off     102,899       +2.7     0         +7.8       n/a        0     157,068
+2026-12-22-release-1.2      sign-off     102,899       +2.7     0         +7.8       n/a        0     157,068
+2026-12-22-eco3             metal stage  102,899       +1.5     0         +5.0       n/a        0     157,068
+2026-12-22-eco3-signoff     sign-off     102,899       +3.9     0         +7.9       n/a        0     157,068
+2026-12-22-release-1.3      sign-off     102,899       +3.9     0         +7.9       n/a        0     157,068
+2026-12-23-square-floorplan placement    95,355        +14.4    0         -4.7       1          n/a   145,596
+2026-12-23-square-route     final        104,121       +0.5     0         +6.3       3          0     145,596
+2026-12-23-square-signoff   sign-off     104,121       +2.7     0         +6.4       3          0     145,596
+=========================== ============ ============= ======== ========= ========== ========== ===== ===========
 
 n/a: the stage has no such figure yet, or, for the ECO, no global route of the whole. n/r: not recorded for that run. The sign-off row's timing is
 sign-off's own, extracted, and its DRC count is the kit deck's markers in the sampled windows; the other
@@ -38,7 +41,9 @@ ECO's release run, and the record of that run gives release 1.0's beside it. The
 (``iwate_bf_eco2``), whose spare stage routes only its tie nets, in a scratch session; the release-1.2 row gives
 release 1.2's release run, and its record gives releases 1.0 and 1.1 beside it. The eco3 rows are release 1.3
 (``iwate_bf_eco3``), whose metal stage routes only its 19 changed nets, in a scratch session; the release-1.3 row gives the release run
-of all four designs from one commit, and its record gives releases 1.0 to 1.2 beside it. Area is the core.
+of all four designs from one commit, and its record gives releases 1.0 to 1.2 beside it. The square rows are
+release 2.0 (``iwate_bf_square``), laid out afresh in its own outline; its route row gives the flow's own timer at
+the final stage, and the record of that run gives the builds that led there. Area is the core.
 
 Runs of the project's own checks measure no layout, so they have a record and no row: 2026-12-21-voxel-out
 (unit bench and proof of the voxel output stage) and 2026-12-21-exceptions (the exception report read from the
