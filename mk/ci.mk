@@ -17,6 +17,7 @@ CI_SQUARE_THREADS ?= 7
 ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
+	@scripts/ci_step.sh $(CI_DIR) sources 5 $(MAKE) --no-print-directory eco3-sources
 	@( $(ci_square_lane) ) > $(CI_DIR)/square-lane.out 2>&1 & echo $$! > $(CI_DIR)/square-lane.pid
 	@scripts/ci_step.sh $(CI_DIR) release-inputs 5 $(MAKE) --no-print-directory check-release-inputs \
 	  check-release-inputs-selftest
@@ -60,7 +61,8 @@ ci:
 	@while kill -0 $$(cat $(CI_DIR)/square-lane.pid) 2> /dev/null; do sleep 10; done; cat $(CI_DIR)/square-lane.out
 	@scripts/ci_step.sh $(CI_DIR) --summary
 
-# the square derivative: its configuration, the flow at full size through detailed routing, the check of its reports,
+# the square derivative, on release 1.3's patched sources, which the step before the lane writes once for both
+# lanes: its configuration, the flow at full size through detailed routing, the check of its reports,
 # the early check, the floorplan and scan check and the equivalence of the routed netlist
 square_make = $(MAKE) --no-print-directory THREADS=$(CI_SQUARE_THREADS)
 ci_square_lane = \
