@@ -30,7 +30,7 @@ Run                         Stage        Cells         WNS (ps) TNS (ps)  Hold (
 2026-12-22-release-1.3      sign-off     102,899       +3.9     0         +7.9       n/a        0     157,068
 2026-12-23-square-floorplan placement    95,355        +14.4    0         -4.7       1          n/a   145,596
 2026-12-23-square-route     final        104,121       +0.5     0         +6.3       3          0     145,596
-2026-12-23-square-signoff   sign-off     104,121       +2.7     0         +6.4       3          0     145,596
+2026-12-23-square-signoff   sign-off     104,124       +2.7     0         +6.4       3          0     145,596
 =========================== ============ ============= ======== ========= ========== ========== ===== ===========
 
 n/a: the stage has no such figure yet, or, for the ECO, no global route of the whole. n/r: not recorded for that run. The sign-off row's timing is

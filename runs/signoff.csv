@@ -79,3 +79,23 @@ iwate_bf_eco3,setup_slack_ns,0.003946
 iwate_bf_eco3,synth_cells,87658
 iwate_bf_eco3,timed_endpoints,94727
 iwate_bf_eco3,wire_length_um,1.06441e+06
+iwate_bf_square,bench_echo_cycles,3584
+iwate_bf_square,bench_form_end_ns,95908
+iwate_bf_square,bench_form_start_ns,71826
+iwate_bf_square,bench_lanes,2
+iwate_bf_square,bench_line_cycles,8192
+iwate_bf_square,bench_mbist_cycles,41059
+iwate_bf_square,cell_area_um2,14554.8
+iwate_bf_square,core_area_um2,145596
+iwate_bf_square,die_area_um2,148912
+iwate_bf_square,excepted_endpoints,1170
+iwate_bf_square,exceptions,17
+iwate_bf_square,hold_slack_ns,0.00641
+iwate_bf_square,line_rate,16384
+iwate_bf_square,max_delays_ns,0.68
+iwate_bf_square,period_ns,0.68
+iwate_bf_square,power_mw,121.42
+iwate_bf_square,setup_slack_ns,0.002658
+iwate_bf_square,synth_cells,87658
+iwate_bf_square,timed_endpoints,94727
+iwate_bf_square,wire_length_um,815375

@@ -13,6 +13,15 @@ its function, RTL and bench are those of release 1.1. Release 1.3 is the first f
 alone: STATUS bit 10 reads `bist_failed`, the valid bit of the first-failure record, and ID reads revision 2
 (0x1BF00202).
 
+Release 2.0 is the same slice in a square slot of at most 390 um by 390 um, for a chip floorplan that stacks the
+slices in two columns: design `iwate_bf_square`, laid out afresh from release 1.3's RTL, with lane 0's strips in
+the north row and lane 1's mirrored in the south row around a middle band. Its function, RTL, bench, ports and ID
+are those of release 1.3, and releases 1.0 to 1.3 keep building from the same checkout.
+
+![release 2.0 layout](runs/pictures/2026-12-23-square-signoff.png)
+
+![release 2.0 congestion of the placed design](runs/pictures/2026-12-23-square-congestion.png)
+
 ![release 1.3 layout](runs/pictures/2026-12-22-release-1.3.png)
 
 ![release 1.3 change: the used spares of clusters 43 and 44 and the 19 changed nets](runs/pictures/2026-12-22-release-1.3-change.png)
@@ -27,6 +36,45 @@ What a parent design must provide is in [doc/integration.rst](doc/integration.rs
 for the test team are in [doc/test.rst](doc/test.rst).
 
 ## Status
+
+**Release 2.0** is the square-slot derivative, `iwate_bf_square` (top module `iwate_bf`), built by `make square`
+into `build/square` from the patched sources of release 1.3, with the release settings for synthesis, scan and
+clock gating. Its own floorplan, band, spare-site and post-route scripts are in `flow/square/`; every other stage
+runs the release script unchanged, with the derivative's settings read after the release ones. The die is
+381.942 x 389.88 um (148,912 um2) at 67.02% starting utilization; the specification (Square slot of release 2.0)
+derives the outline, rows, channels, bands and starting utilization. Spare clusters of release 1.2's set are placed
+in a stage of their own between detailed placement and the clock tree and routed with the design (86 clusters,
+2,064 cells). The voxel port paths close at SS by two post-route stages that clock the voxel skid registers one
+buffer later and move the flip-flops that capture under 20 ps to SLVT (run 2026-12-23-square-route).
+
+The run of record, `make signoff SIGNOFF_DESIGNS=iwate_bf_square SIGNOFF_OPTIONS=--record` on a clean checkout of
+fedea66, gave SIGNOFF PASS for `iwate_bf_square` in `func`, `bist` and `shift` at the locked limits (29 passed, the
+lock check included), and its eight own checks passed (run 2026-12-23-square-signoff). The first such run, on
+824f3cf, failed sign-off's port-buffer rule on `scan_in[0]`, whose buffer the repairs had taken out; the
+post-route stage now puts such buffers back. Later commits change documents, run records and CI's order of steps
+only. CI passed 30 of 30 steps on 3a37a2c in CI_MINUTES minutes, the derivative's lane beside the release steps.
+
+| Target of release 2.0 | Limit | Measured | Run |
+|---|---|---|---|
+| Outline | die width and height at most 390 um, area at most 152,100 um2; pin sides as release 1.0 | 381.94 x 389.88 um, 148,912 um2; stream pins west and east, the rest south, `clk` at the south centre | square-signoff (`goals`, `make checks-square`) |
+| Sign-off of `iwate_bf_square` | SIGNOFF PASS in `func`, `bist` and `shift`, same limits as `iwate_bf` | SIGNOFF PASS, 29 passed | square-signoff |
+| Sign-off of releases 1.0 to 1.3 | still SIGNOFF PASS, figures within runs/signoff.csv, release 1.2 fingerprint matched | not run in this release yet: the release run of all five designs is open | |
+| Setup at SS, hold at SS and FF, every mode | no negative slack | setup +2.658 ps (`func`, `bist`: `out_tready` into `line_sent_pulse`), `shift` +4.742 ns; hold +6.410 ps (FF) | square-signoff |
+| Voxel port paths at SS | aim of 20 ps, beside release 1.3's +3.9 ps | `out_tready` +2.658 ps (aim missed), outputs +84.6 ps | square-signoff |
+| Functional macro paths, `func` and `bist` | at least 30 ps at SS, extracted | 97.4 ps (inverse-FFT read data out); `bist` 94.0 ps | square-signoff (`make checks-square`) |
+| March of all 40 macros | within 45,000 cycles, pass per macro, RTL and netlist | 41,059 cycles; the bench's 12 runs pass on the RTL and both netlists | square-signoff (bench, gatesim) |
+| Spectrum address to beam sum | at most 10 cycles | 8 cycles | square-signoff (`make checks-square`) |
+| SLVT share | at most 35% of cells | 12.54% | square-signoff (`make checks-square`) |
+| Static IR drop, every macro active | at most 3% per rail | VDD 1.383%, VSS 1.410% | square-signoff |
+| Scan | 32 chains within one flip-flop, shifted through the netlist; spares off the chains, inputs tied | 32 chains of 426 and 427, shifted, no macro access; 1,892 spares off the chains, every input tied | square-signoff (`make checks-square`) |
+| Spares | every placed cell within 40 um of a cluster | 86 clusters; worst reach 34.37 um | square-signoff (`make checks-square`) |
+| Power | form-phase power at TT beside release 1.3's 120.70 mW (estimate) | 121.42 mW, 79.23 mW of it in the macros | square-signoff |
+| Equivalence | the routed netlist against the patched RTL | EQUIVALENT (sign-off's equiv and `make equiv-square`) | square-signoff, square-route |
+| Hand-off | `make handoff-square` with its read-back check and damaged-view self-test | 6 of 7 checks and 6 of 7 self-tests pass; the timing check misses on `reg_addr` hold (pending row `handoff-square-timing`) | square-signoff |
+| Release inputs | the digests of the 146 files that a release build reads, checked in CI | `make check-release-inputs`: 146 files, 0 differ; its self-test fails on a changed flow script and a deleted constraint file | CI |
+
+Release 2.0 is **not released**: the release run of all five designs from one commit has not been made, so releases
+1.0 to 1.3 are not yet signed off again beside it, and the hand-off timing check stands in signoff/pending.
 
 **Release 1.3** is the metal-only fix on the spares of release 1.2, `iwate_bf_eco3`, commit 03e8cc5. STATUS bit 10
 reads `bist_failed` and ID reads revision 2 (0x1BF00202); the interface description gives the go or no-go rule of
@@ -151,6 +199,29 @@ The fakerams have a typical timing view only, so every figure on a macro path ca
 estimate, as are the power of the macros (their stated figures) and the IR drop that rests on it.
 
 Known weaknesses, each in its run record:
+
+- Release 2.0: the paths from `out_tready` close at SS by +2.658 ps, not the 20 ps aim. The flow's timer and
+  sign-off's read these paths up to 6 ps apart in either direction, so the flow alone cannot tell a closing layout
+  from a failing one (run 2026-12-23-square-route). Synthesis maps the unchanged voxel stage differently from
+  release 1.0 and was not steered for it.
+- Release 2.0: the release stage scripts run unchanged under `flow/square/stage.tcl`, which reads the derivative's
+  settings and procedures after `flow/setup.tcl` and wraps `repair_timing`, `load_stage` and `stage_file`; a change
+  of a release procedure's name or of a stage's name breaks the derivative without touching a release file. The
+  derivative's floorplan check holds a copy of the release check's chain, pin, strap and spare rules, and a fix to
+  one must go to both.
+- Release 2.0: the repairs took out the input buffers of `scan_in[0]`, `[13]` and `[15]`, and the post-route stage
+  puts them back; the first run of record failed sign-off's port-buffer rule on `scan_in[0]` (run
+  2026-12-23-square-signoff).
+- Release 2.0: the hand-off's timing abstracts read hold on `reg_addr[5]` to `[7]` up to 5.72 ps below flat timing
+  at SS, over the check's 3 ps (pending row `handoff-square-timing`); the timing damage of the hand-off self-test
+  then fails for that reason and is not seen to fail for its own.
+- Release 2.0: the manifest of release inputs lists the files that a release build read at 03e8cc5. A new make
+  include (such as mk/square.mk, which adds the derivative to `make signoff`) is read by every build but cannot be
+  listed there, and the specification and mk/ci.mk are left out with their reasons written in the manifest.
+- Release 2.0: `make signoff SIGNOFF_DESIGNS=iwate_bf_square` also builds release 1.0's layout, because the
+  sign-off recipe's build step falls back to the default target when no release design is named.
+- Release 2.0: CI runs the derivative's flow through the post-route stages at 7 threads beside the release flow at
+  8, on 15 cores.
 
 - Release 1.3: the four released nets that only gain sinks are routed again whole, because the router gave a
   branch from held wiring no clean start (run 2026-12-22-eco3, passes 2 to 4). Their old wires reach M7, so the
