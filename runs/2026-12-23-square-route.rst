@@ -80,7 +80,8 @@ skid registers clocked through ``BUFx12f`` (eb5772b) +0.5 ps           +6.3 ps  
 ==================================================== ================= ============= ============== ======================
 
 The flow's timer and sign-off's differ by up to 6 ps on these paths, in both directions, so the sign-off check
-decided each step. The last row is the layout of the run of record (run 2026-12-23-square-signoff).
+decided each step. The last row is the layout of the run of record (run 2026-12-23-square-signoff), to which
+fedea66 adds the buffers of three scan inputs.
 
 Not done
 --------

@@ -78,6 +78,18 @@ march of all 40 macros           41,059 cycles                        41,059 cyc
 The IR drop's worst points are a clock buffer in a strip channel of the north row (VDD) and an inverse-FFT macro
 (VSS).
 
+CI
+--
+
+``.ci/run`` in a fresh clone with an empty HOME ran twice. On 9ad8761 it passed 29 of 30 steps in 32 minutes: the
+derivative's configuration step ran before any step had written release 1.3's patched sources and failed on the
+missing files, and every other step of the derivative's lane passed (flow through the post-route stages in 342 s,
+early check on the placed database in 201 s, floorplan check and its self-test, equivalence of the post-route
+netlist). CI now writes those sources once before the lane starts (2fb0c4e). On 3a37a2c it passed 31 of 31 steps
+in 34 minutes, against about 31 minutes for release 1.3's CI: the derivative's lane runs beside the release steps
+(``square-flow`` 373 s at 7 threads beside ``flow`` 174 s at 8), and its own steps add about 10 minutes of work that
+the release steps hide. Both runs overlapped the end of this sign-off, under ``nice``.
+
 Not run or not judged: the antenna check (the kit has no antenna rules), the frozen check (the derivative freezes
 nothing), the levels check (no macro is a hardened block) and the faults check (none is listed). The DRC deck ran
 on 305 of the die's 1,521 windows, and 111,192 markers in 13 rules that stock blocks also break were not judged.

@@ -52,7 +52,8 @@ fedea66, gave SIGNOFF PASS for `iwate_bf_square` in `func`, `bist` and `shift` a
 lock check included), and its eight own checks passed (run 2026-12-23-square-signoff). The first such run, on
 824f3cf, failed sign-off's port-buffer rule on `scan_in[0]`, whose buffer the repairs had taken out; the
 post-route stage now puts such buffers back. Later commits change documents, run records and CI's order of steps
-only. CI passed 30 of 30 steps on 3a37a2c in CI_MINUTES minutes, the derivative's lane beside the release steps.
+only. CI passed 31 of 31 steps on 3a37a2c in 34 minutes, the derivative's lane beside the release steps (release 1.3's
+CI took about 31).
 
 | Target of release 2.0 | Limit | Measured | Run |
 |---|---|---|---|
@@ -69,8 +70,8 @@ only. CI passed 30 of 30 steps on 3a37a2c in CI_MINUTES minutes, the derivative'
 | Scan | 32 chains within one flip-flop, shifted through the netlist; spares off the chains, inputs tied | 32 chains of 426 and 427, shifted, no macro access; 1,892 spares off the chains, every input tied | square-signoff (`make checks-square`) |
 | Spares | every placed cell within 40 um of a cluster | 86 clusters; worst reach 34.37 um | square-signoff (`make checks-square`) |
 | Power | form-phase power at TT beside release 1.3's 120.70 mW (estimate) | 121.42 mW, 79.23 mW of it in the macros | square-signoff |
-| Equivalence | the routed netlist against the patched RTL | EQUIVALENT (sign-off's equiv and `make equiv-square`) | square-signoff, square-route |
-| Hand-off | `make handoff-square` with its read-back check and damaged-view self-test | 6 of 7 checks and 6 of 7 self-tests pass; the timing check misses on `reg_addr` hold (pending row `handoff-square-timing`) | square-signoff |
+| Equivalence | the routed netlist against the patched RTL | EQUIVALENT (sign-off's equiv; `make equiv-square` on the post-route netlist in CI) | square-signoff, CI |
+| Hand-off | `make handoff-square` with its read-back check and damaged-view self-test | 6 of 7 checks and 6 of 7 self-tests pass; the timing check misses on `reg_addr` hold (pending row `handoff-square-timing`) | a build of fedea66 outside the run of record |
 | Release inputs | the digests of the 146 files that a release build reads, checked in CI | `make check-release-inputs`: 146 files, 0 differ; its self-test fails on a changed flow script and a deleted constraint file | CI |
 
 Release 2.0 is **not released**: the release run of all five designs from one commit has not been made, so releases
