@@ -43,7 +43,7 @@ Changes kept
   setup time, where hold through them keeps 5 ps (``flow/square/flavours.tcl``). The flavours share their
   footprints, so no wire changes.
 - The registers that take only inputs are clocked 10 ps ahead of the mean instead of 15.
-- The laypnr repair prices area for a core with more than twice its cells' area free, as its own message asks
+- The layout tool's repair prices area for a core with more than twice its cells' area free, as its own message asks
   (``tools/square_repair.tcl``).
 - A stage after the timing ECO clocks the 75 skid registers through one ``BUFx12f`` on each of their 5 leaf nets and
   routes the 10 changed nets (``flow/square/skew.tcl``). The skid registers' hold from the port kept about 16 ps
