@@ -233,8 +233,8 @@ was reviewed before its first script. The table gets the three cases found in it
     release 1.0's pins or release 1.2's spare sites                 derivative, and its spare stage between       changed flow script and a deleted
     while CI, which compares release 1.3 only against a             detailed placement and the clock tree; a      constraint file; the derivative's
     fingerprint of its own base, still passes                       committed manifest of the digests of the      lane in CI; the release run of
-                                                                    files that a release build reads, checked in  all five designs (not yet run)
-                                                                    CI; a shared file changes only with a full
+                                                                    files that a release build reads, checked in  all five designs, run
+                                                                    CI; a shared file changes only with a full    2026-12-23-release-2.0
                                                                     rebuild that shows the release layouts
                                                                     unchanged
 === ====================================================== ======== ============================================= ================================
@@ -247,5 +247,7 @@ record), and the self-test saw the check fail on the east-most north macro turne
 macro stood upright and on a channel widened to 19 um; the placement picture and the wire length are in run
 2026-12-23-square-floorplan. Case 30, ``make check-release-inputs`` runs in CI on the manifest of 146 files, and
 its self-test saw it fail on a changed flow script and a deleted constraint file; no file of the manifest changed
-in this release. The release run of all five designs has not been made yet, so releases 1.0 to 1.3 are not yet
-shown unchanged beside the derivative.
+in this release. The release run of all five designs (run 2026-12-23-release-2.0, one clean checkout of f3ed338)
+built the four release layouts beside the derivative and signed them off with the release bars: every figure equals
+its row of runs/signoff.csv, release 1.2's fingerprint matched, and release 1.3's masks and per-endpoint slack
+compared clean against release 1.2.

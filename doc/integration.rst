@@ -41,6 +41,13 @@ chain description and the spare list. ``make handoff-check-square`` reads them b
 ``make handoff-check-selftest-square`` damages each view once. The spare list has the columns of release 1.2's
 list, with the 86 clusters of this layout.
 
+The abstracts of release 2.0 read hold on ``reg_addr[5]`` to ``reg_addr[7]`` up to 5.72 ps below flat timing at SS
+and up to 2.45 ps below at FF, on hold slacks of 60 to 220 ps; every other port is within 1.2 ps. The error is on
+the safe side for a parent, but ``make handoff-check-square`` fails on it, and it stands as an open item of the
+hand-off (runs 2026-12-23-square-signoff and 2026-12-23-release-2.0). The block's sign-off and own checks on the
+same layout are those of run 2026-12-23-square-signoff, repeated beside releases 1.0 to 1.3 in the release run
+2026-12-23-release-2.0.
+
 Releases
 --------
 

@@ -60,7 +60,8 @@ Figure                           Release 2.0                          Release 1.
 die                              381.94 x 389.88 um, 148,912 um2      498.15 x 322.38 um, 160,594 um2
 setup at SS, ``func``, ``bist``  +2.658 ps, ``out_tready`` into       +3.946 ps, ``out_tready``
                                  ``line_sent_pulse``
-setup at SS, ``shift``           +4.742 ns
+setup at SS, ``shift``           +4.742 ns between flip-flops,
+                                 +3.322 ns at the outputs
 hold                             +6.410 ps at FF                      +7.888 ps at FF
 voxel outputs at SS              +84.6 ps
 port registers against the mean  12.4 ps at SS (at most 34 ps)

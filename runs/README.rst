@@ -31,6 +31,7 @@ Run                         Stage        Cells         WNS (ps) TNS (ps)  Hold (
 2026-12-23-square-floorplan placement    95,355        +14.4    0         -4.7       1          n/a   145,596
 2026-12-23-square-route     final        104,121       +0.5     0         +6.3       3          0     145,596
 2026-12-23-square-signoff   sign-off     104,124       +2.7     0         +6.4       3          0     145,596
+2026-12-23-release-2.0      sign-off     104,124       +2.7     0         +6.4       3          0     145,596
 =========================== ============ ============= ======== ========= ========== ========== ===== ===========
 
 n/a: the stage has no such figure yet, or, for the ECO, no global route of the whole. n/r: not recorded for that run. The sign-off row's timing is
@@ -43,7 +44,8 @@ release 1.2's release run, and its record gives releases 1.0 and 1.1 beside it. 
 (``iwate_bf_eco3``), whose metal stage routes only its 19 changed nets, in a scratch session; the release-1.3 row gives the release run
 of all four designs from one commit, and its record gives releases 1.0 to 1.2 beside it. The square rows are
 release 2.0 (``iwate_bf_square``), laid out afresh in its own outline; its route row gives the flow's own timer at
-the final stage, and the record of that run gives the builds that led there. Area is the core.
+the final stage, and the record of that run gives the builds that led there. The release-2.0 row gives the release run of all five designs from one commit, and
+its record gives releases 1.0 to 1.3 beside the derivative. Area is the core.
 
 Runs of the project's own checks measure no layout, so they have a record and no row: 2026-12-21-voxel-out
 (unit bench and proof of the voxel output stage) and 2026-12-21-exceptions (the exception report read from the

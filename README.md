@@ -58,9 +58,9 @@ CI took about 31).
 | Target of release 2.0 | Limit | Measured | Run |
 |---|---|---|---|
 | Outline | die width and height at most 390 um, area at most 152,100 um2; pin sides as release 1.0 | 381.94 x 389.88 um, 148,912 um2; stream pins west and east, the rest south, `clk` at the south centre | square-signoff (`goals`, `make checks-square`) |
-| Sign-off of `iwate_bf_square` | SIGNOFF PASS in `func`, `bist` and `shift`, same limits as `iwate_bf` | SIGNOFF PASS, 29 passed | square-signoff |
-| Sign-off of releases 1.0 to 1.3 | still SIGNOFF PASS, figures within runs/signoff.csv, release 1.2 fingerprint matched | not run in this release yet: the release run of all five designs is open | |
-| Setup at SS, hold at SS and FF, every mode | no negative slack | setup +2.658 ps (`func`, `bist`: `out_tready` into `line_sent_pulse`), `shift` +4.742 ns; hold +6.410 ps (FF) | square-signoff |
+| Sign-off of `iwate_bf_square` | SIGNOFF PASS in `func`, `bist` and `shift`, same limits as `iwate_bf` | SIGNOFF PASS, 29 passed; with the release bars 30 passed, record check included | square-signoff, release-2.0 |
+| Sign-off of releases 1.0 to 1.3 | still SIGNOFF PASS, figures within runs/signoff.csv, release 1.2 fingerprint matched | SIGNOFF PASS for all four with the release bars, record and lock checks included; figures equal to their rows; release 1.2 fingerprint matched; own checks 6, 6, 7 and 11 of as many | release-2.0 |
+| Setup at SS, hold at SS and FF, every mode | no negative slack | setup +2.658 ps (`func`, `bist`: `out_tready` into `line_sent_pulse`), `shift` +4.742 ns between flip-flops and +3.322 ns at the outputs (`reg_rst_n` to `reg_ack`); hold +6.410 ps (FF) | square-signoff |
 | Voxel port paths at SS | aim of 20 ps, beside release 1.3's +3.9 ps | `out_tready` +2.658 ps (aim missed), outputs +84.6 ps | square-signoff |
 | Functional macro paths, `func` and `bist` | at least 30 ps at SS, extracted | 97.4 ps (inverse-FFT read data out); `bist` 94.0 ps | square-signoff (`make checks-square`) |
 | March of all 40 macros | within 45,000 cycles, pass per macro, RTL and netlist | 41,059 cycles; the bench's 12 runs pass on the RTL and both netlists | square-signoff (bench, gatesim) |
@@ -71,11 +71,17 @@ CI took about 31).
 | Spares | every placed cell within 40 um of a cluster | 86 clusters; worst reach 34.37 um | square-signoff (`make checks-square`) |
 | Power | form-phase power at TT beside release 1.3's 120.70 mW (estimate) | 121.42 mW, 79.23 mW of it in the macros | square-signoff |
 | Equivalence | the routed netlist against the patched RTL | EQUIVALENT (sign-off's equiv; `make equiv-square` on the post-route netlist in CI) | square-signoff, CI |
-| Hand-off | `make handoff-square` with its read-back check and damaged-view self-test | 6 of 7 checks and 6 of 7 self-tests pass; the timing check misses on `reg_addr` hold (pending row `handoff-square-timing`) | a build of fedea66 outside the run of record |
+| Hand-off | `make handoff-square` with its read-back check and damaged-view self-test | 6 of 7 checks and 6 of 7 self-tests pass; the timing check misses on `reg_addr` hold (pending row `handoff-square-timing`) | a build of fedea66 outside the run of record; release-2.0's build, the same figures |
 | Release inputs | the digests of the 146 files that a release build reads, checked in CI | `make check-release-inputs`: 146 files, 0 differ; its self-test fails on a changed flow script and a deleted constraint file | CI |
 
-Release 2.0 is **not released**: the release run of all five designs from one commit has not been made, so releases
-1.0 to 1.3 are not yet signed off again beside it, and the hand-off timing check stands in signoff/pending.
+The release run, `make signoff SIGNOFF_OPTIONS=--release` on one clean checkout of f3ed338 beside the lock's
+source, built all five layouts from the sources, signed off the five designs one after another and ran the own
+checks of each (run 2026-12-23-release-2.0, 4 hours): SIGNOFF PASS for `iwate_bf_square` (30 passed) and for
+releases 1.0 to 1.3 (30, 31, 31 and 31 passed), with the lock check and the record check against runs/signoff.csv
+in each; own checks 8 of 8 for release 2.0 and 6, 6, 7 and 11 of as many for releases 1.0 to 1.3, among them
+release 1.2's fingerprint, release 1.3's mask comparison and its per-endpoint slack comparison. Every figure
+equals the run of record's. Later commits change documents and run records only. The hand-off's timing check
+still misses on `reg_addr` hold (pending row `handoff-square-timing`, below), the one open item of release 2.0.
 
 **Release 1.3** is the metal-only fix on the spares of release 1.2, `iwate_bf_eco3`, commit 03e8cc5. STATUS bit 10
 reads `bist_failed` and ID reads revision 2 (0x1BF00202); the interface description gives the go or no-go rule of
@@ -215,7 +221,9 @@ Known weaknesses, each in its run record:
   2026-12-23-square-signoff).
 - Release 2.0: the hand-off's timing abstracts read hold on `reg_addr[5]` to `[7]` up to 5.72 ps below flat timing
   at SS, over the check's 3 ps (pending row `handoff-square-timing`); the timing damage of the hand-off self-test
-  then fails for that reason and is not seen to fail for its own.
+  then fails for that reason and is not seen to fail for its own. The abstract's session times the path with the
+  same delays as flat timing, and the exceptions that the abstract writer leaves out are not the cause; the cause
+  is not found (run 2026-12-23-release-2.0).
 - Release 2.0: the manifest of release inputs lists the files that a release build read at 03e8cc5. A new make
   include (such as mk/square.mk, which adds the derivative to `make signoff`) is read by every build but cannot be
   listed there, and the specification and mk/ci.mk are left out with their reasons written in the manifest.
