@@ -138,7 +138,8 @@ The three bits share the AND3 gate ``_110300_`` of the address decoder and no ot
 hold constraint for a rising ``reg_addr[5]`` at zero slews, -204.65 ps, is 5.72 ps above the one that flat timing
 implies (-210.37 ps), on the safe side for a parent.
 
-CI was not run beside this release run, for memory; its runs are named in the README.
+CI was not run beside this release run, for memory. After it, ``.ci/run`` in a fresh clone of 94e3fb4 (this
+record's first commit) with an empty HOME passed 31 of 31 steps in 27 minutes (08:58 to 09:25 UTC).
 
 Pictures: this build's ``build/square/final/iwate_bf.png`` and ``build/eco3/final/iwate_bf.png`` are byte for byte
 ``runs/pictures/2026-12-23-square-signoff.png`` and ``runs/pictures/2026-12-22-release-1.3.png``, and release 2.0's

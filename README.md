@@ -52,7 +52,8 @@ fedea66, gave SIGNOFF PASS for `iwate_bf_square` in `func`, `bist` and `shift` a
 lock check included), and its eight own checks passed (run 2026-12-23-square-signoff). The first such run, on
 824f3cf, failed sign-off's port-buffer rule on `scan_in[0]`, whose buffer the repairs had taken out; the
 post-route stage now puts such buffers back. Later commits change documents, run records and CI's order of steps
-only. CI passed 31 of 31 steps on 3a37a2c in 34 minutes, the derivative's lane beside the release steps (release 1.3's
+only. CI passed 31 of 31 steps on 3a37a2c in 34 minutes and on 94e3fb4 (the release run's record) in 27 minutes, the
+derivative's lane beside the release steps (release 1.3's
 CI took about 31).
 
 | Target of release 2.0 | Limit | Measured | Run |
