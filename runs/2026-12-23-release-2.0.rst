@@ -134,9 +134,13 @@ constraints without driving cells) times the path from ``reg_addr[5]`` with the 
 same clock arrival at the capturing flip-flop (``u_regs.k0[9]``, 120.70 ps) as flat timing does; flat timing
 without the design's false paths and maximum delays gives the same 202.37 ps, so the exceptions that the abstract
 writer leaves out are not the cause; and the input delays of all 16 address bits name the same reference pin.
-The three bits share the AND3 gate ``_110300_`` of the address decoder and no other bit does. The abstract's
-hold constraint for a rising ``reg_addr[5]`` at zero slews, -204.65 ps, is 5.72 ps above the one that flat timing
-implies (-210.37 ps), on the safe side for a parent.
+The three bits' worst hold paths all run through the AND3 gate ``_110300_`` of the address decoder into
+``u_regs.k0[9]``, and no other bit's does. With ``reg_addr[6]`` held at 1 by case analysis, which blocks that gate,
+an abstract written the same way and flat timing agree on ``reg_addr[4]``, ``[5]`` and ``[7]`` to 0.01 ps (hold
+269.65, 293.38 and 276.01 ps flat), so the difference lies on that one decoder path; what the abstract writer
+does differently there was not found. The abstract's hold constraint for a rising ``reg_addr[5]`` at zero slews,
+-204.65 ps, is 5.72 ps above the one that flat timing implies (-210.37 ps), on the safe side for a parent. These
+probes were scratch sessions outside the project's scripts, and are not committed.
 
 CI was not run beside this release run, for memory. After it, ``.ci/run`` in a fresh clone of 94e3fb4 (this
 record's first commit) with an empty HOME passed 31 of 31 steps in 27 minutes (08:58 to 09:25 UTC).

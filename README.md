@@ -223,8 +223,9 @@ Known weaknesses, each in its run record:
 - Release 2.0: the hand-off's timing abstracts read hold on `reg_addr[5]` to `[7]` up to 5.72 ps below flat timing
   at SS, over the check's 3 ps (pending row `handoff-square-timing`); the timing damage of the hand-off self-test
   then fails for that reason and is not seen to fail for its own. The abstract's session times the path with the
-  same delays as flat timing, and the exceptions that the abstract writer leaves out are not the cause; the cause
-  is not found (run 2026-12-23-release-2.0).
+  same delays as flat timing, the exceptions that the abstract writer leaves out are not the cause, and the
+  difference lies on the one decoder path into `u_regs.k0[9]` that the three bits share; what the abstract writer
+  does there is not found (run 2026-12-23-release-2.0).
 - Release 2.0: the manifest of release inputs lists the files that a release build read at 03e8cc5. A new make
   include (such as mk/square.mk, which adds the derivative to `make signoff`) is read by every build but cannot be
   listed there, and the specification and mk/ci.mk are left out with their reasons written in the manifest.
