@@ -21,7 +21,8 @@ set_keep_registers
 
 read_rtl -top $top -ignore_assertions $rtl_files
 
-read_sdc -read_dir [file dirname $sdc_file] -read_dir /opt/signoff $sdc_file
+# a design's own constraints folder sources the shared files beside it
+read_sdc -read_dir [file dirname $sdc_file] -read_dir constraints -read_dir /opt/signoff $sdc_file
 
 synthesize -effort medium -stages $out_dir/stages
 
