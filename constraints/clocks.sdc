@@ -1,9 +1,15 @@
+# the core period in ps: 680 for releases 1.0 to 2.0; a design of another period sets core_period_ps in its own
+# period file ahead of the mode file, and every bound that stands for one core period takes it
+if {![info exists core_period_ps]} {
+  set core_period_ps 680
+}
+
 # periods
 if {$sdc_mode eq "shift"} {
   set clk_period 10000
   set reg_clk_period 10000
 } else {
-  set clk_period 680
+  set clk_period $core_period_ps
   set reg_clk_period 5000
 }
 

@@ -83,9 +83,9 @@ if {$sdc_mode eq "shift"} {
   set_input_delay {*}$core_clock 0 $scan_inputs
   set_output_delay -clock clk 0 $scan_outputs
   # scan input bound
-  set_max_delay 680 -ignore_clock_latency -from $scan_inputs
+  set_max_delay $core_period_ps -ignore_clock_latency -from $scan_inputs
   # scan output bound
-  set_max_delay 680 -ignore_clock_latency -to $scan_outputs
+  set_max_delay $core_period_ps -ignore_clock_latency -to $scan_outputs
 
   # the reset pins are asynchronous: the delay only names their clock, without a reference pin, and the
   # bound below rules
@@ -93,15 +93,15 @@ if {$sdc_mode eq "shift"} {
   set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
 
   # the resets are asynchronous; they reach the first stage of their synchronizers, and in test mode every register
-  set_max_delay 680 -ignore_clock_latency -from $reset_inputs -to [all_registers -data_pins]
+  set_max_delay $core_period_ps -ignore_clock_latency -from $reset_inputs -to [all_registers -data_pins]
   # the synchronizer absorbs any hold miss of an asynchronous reset
   set_false_path -hold -from $reset_inputs
 
   # clk and reg_clk are asynchronous: each crossing enters a bf_sync2 first stage or is held data that a
-  # synchronized signal qualifies, so bound the wire by the faster period
-  set_max_delay 680 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+  # synchronized signal qualifies, so bound the wire by the faster period, the core's
+  set_max_delay $core_period_ps -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
   # register side bound
-  set_max_delay 680 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+  set_max_delay $core_period_ps -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
   # hold between asynchronous clocks has no meaning; the synchronizers and the holding take its place
   set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
   # register side hold

@@ -26,17 +26,17 @@ foreach command $exception_commands {
 
 # the exceptions that this report knows, by their text in the constraints, with their labels and modes
 set listed {
-  {set_max_delay 680 -ignore_clock_latency -from $scan_inputs}
+  {set_max_delay $core_period_ps -ignore_clock_latency -from $scan_inputs}
     scan_input_bound {func bist layout}
-  {set_max_delay 680 -ignore_clock_latency -to $scan_outputs}
+  {set_max_delay $core_period_ps -ignore_clock_latency -to $scan_outputs}
     scan_output_bound {func bist layout}
-  {set_max_delay 680 -ignore_clock_latency -from $reset_inputs -to [all_registers -data_pins]}
+  {set_max_delay $core_period_ps -ignore_clock_latency -from $reset_inputs -to [all_registers -data_pins]}
     reset_bound {func bist layout}
   {set_false_path -hold -from $reset_inputs}
     reset_hold {func bist layout}
-  {set_max_delay 680 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]}
+  {set_max_delay $core_period_ps -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]}
     core_to_register_bound {func bist layout}
-  {set_max_delay 680 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]}
+  {set_max_delay $core_period_ps -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]}
     register_to_core_bound {func bist layout}
   {set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]}
     core_to_register_hold {func bist layout}
