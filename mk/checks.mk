@@ -129,6 +129,7 @@ scan-shift-fixture:
 MACRO_SLACK_DIR := $(CHECK_DIR)/macro-slack
 MACRO_SLACK_LIMIT ?= 30
 MACRO_SLACK_SDC ?= constraints/func.sdc
+MACRO_SLACK_BIST_SDC ?= constraints/bist.sdc
 MACRO_SLACK_SPEF ?= $(basename $(CHECK_DEF)).spef
 # stages before the clock tree run with ideal clocks
 CHECK_CLOCK_TREE ?= $(if $(filter floorplan pins power scan_swap place scan_stitch detail_place,$(CHECK_STAGE)),0,1)
@@ -149,7 +150,7 @@ check-macro-slack:
 # the same in the bist mode, where the test legs of the collars are timed too
 check-macro-slack-bist:
 	@mkdir -p $(MACRO_SLACK_DIR)-bist
-	@$(call macro_slack,$(CHECK_DEF),$(DESIGN),constraints/bist.sdc,$(MACRO_SLACK_SPEF),40,$(MACRO_SLACK_DIR)-bist/timing.log,\
+	@$(call macro_slack,$(CHECK_DEF),$(DESIGN),$(MACRO_SLACK_BIST_SDC),$(MACRO_SLACK_SPEF),40,$(MACRO_SLACK_DIR)-bist/timing.log,\
 	  check-macro-slack-bist)
 
 # one macro behind four inverters passes, behind eighty it misses the clock
