@@ -7,6 +7,8 @@ HANDOFF_WORK ?= $(BUILD)/handoff-work
 HANDOFF_SOURCE := $(HANDOFF_STAGE)/$(DESIGN).def
 HANDOFF_MODES := func bist shift
 HANDOFF_CORNERS := SS FF
+# a design of another period keeps its mode files in a folder of its own
+HANDOFF_SDC_DIR ?= constraints
 export HANDOFF_STAGE HANDOFF_DIR
 
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v _physical.v \
@@ -55,10 +57,10 @@ $(HANDOFF_DIR)/$(DESIGN)_SS.spef $(HANDOFF_DIR)/$(DESIGN)_FF.spef &: $(HANDOFF_S
 	@$(call layout_handoff,flow/handoff_spef.tcl,$(HANDOFF_WORK)/spef.log)
 	@grep '^handoff:' $(HANDOFF_WORK)/spef.log
 
-$(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_SOURCE) $(HANDOFF_DIR)/$(DESIGN)_SS.spef flow/handoff_sdc.tcl constraints/%.sdc \
+$(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_SOURCE) $(HANDOFF_DIR)/$(DESIGN)_SS.spef flow/handoff_sdc.tcl $(HANDOFF_SDC_DIR)/%.sdc \
   $(CONSTRAINTS)
 	@echo "hand-off: $* constraints"
-	@HANDOFF_MODE=$* $(call layout_handoff,flow/handoff_sdc.tcl,$(HANDOFF_WORK)/sdc_$*.log)
+	@HANDOFF_MODE=$* HANDOFF_SDC=$(HANDOFF_SDC_DIR)/$*.sdc $(call layout_handoff,flow/handoff_sdc.tcl,$(HANDOFF_WORK)/sdc_$*.log)
 	@grep '^handoff:\|^figures:' $(HANDOFF_WORK)/sdc_$*.log
 
 # one session a corner, or the fast view takes the slow clock-to-output
@@ -171,7 +173,7 @@ handoff-check-sdc:
 	  CHECK_NETLIST=$(CHECK_NETLIST) CHECK_SDC=$(CHECK_SDC_DIR)/$(DESIGN)_$$mode.sdc CHECK_PROJECT=0 \
 	    CHECK_SLACKS=$(HANDOFF_WORK)/sdc_ports_$$mode.tsv \
 	    $(call layout_handoff,flow/handoff_check_sdc.tcl,$(HANDOFF_WORK)/check_sdc_$$mode.log); \
-	  CHECK_NETLIST=$(CHECK_NETLIST) CHECK_SDC=constraints/$$mode.sdc CHECK_PROJECT=1 \
+	  CHECK_NETLIST=$(CHECK_NETLIST) CHECK_SDC=$(HANDOFF_SDC_DIR)/$$mode.sdc CHECK_PROJECT=1 \
 	    CHECK_SLACKS=$(HANDOFF_WORK)/sdc_ports_$${mode}_project.tsv \
 	    $(call layout_handoff,flow/handoff_check_sdc.tcl,$(HANDOFF_WORK)/check_sdc_$${mode}_project.log); \
 	done

@@ -77,7 +77,8 @@ endif
 signoff:
 	@$(MAKE) --no-print-directory $(if $(call signoff_wanted,$(DESIGN)),final) \
 	  $(if $(call signoff_wanted,$(DESIGN)_eco1),eco1) $(if $(call signoff_wanted,$(DESIGN)_eco2),eco2) \
-	  $(if $(call signoff_wanted,$(DESIGN)_eco3),eco3)
+	  $(if $(call signoff_wanted,$(DESIGN)_eco3),eco3) $(if $(filter $(DESIGN) $(DESIGN)_eco1 $(DESIGN)_eco2 \
+	  $(DESIGN)_eco3,$(SIGNOFF_DESIGNS)),,FORCE)
 	@mkdir -p $(BUILD)/signoff
 	@echo "signoff: $(SIGNOFF_LANES) lane(s), $(SIGNOFF_MEM_GB) GB of memory, $(SIGNOFF_CORES) cores a run"
 	@status=0; \

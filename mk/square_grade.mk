@@ -98,3 +98,108 @@ FAST_TRIAL_BUILD := $(BUILD)/fast-trial
 fast-trial:
 	@$(MAKE) --no-print-directory FAST_BUILD=$(FAST_TRIAL_BUILD) FAST_RTL_PATCH= FAST_REPORT_STAGE=detail_place \
 	  fast-units fast-reports fast-congestion
+
+# stream and picture of the finished layout, the congestion of the clock stage's placement and the spare list
+$(FAST_BUILD)/final/$(DESIGN).gds: $(FAST_BUILD)/final/$(DESIGN).odb scripts/merge_gds.py
+	$(call merge_gds,$(FAST_BUILD)/final,$@)
+
+$(FAST_BUILD)/final/$(DESIGN).png: $(FAST_BUILD)/final/$(DESIGN).odb scripts/layout_image.tcl
+	$(call layout_image,$(FAST_BUILD)/final,$@)
+
+$(FAST_BUILD)/route/congestion.png: $(FAST_BUILD)/clock/$(DESIGN).def scripts/congestion_image.tcl
+	@mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$@ $(OPENROAD) scripts/congestion_image.tcl > $@.log 2>&1 \
+	  || { tail -20 $@.log; exit 1; }
+
+$(FAST_BUILD)/final/spares.csv: $(FAST_BUILD)/final/$(DESIGN).odb flow/square/spare_list.tcl
+	$(call fast_script_run,flow/square/spare_list.tcl,$@.log)
+	@grep '^spares:' $@.log
+
+fast: $(FAST_BUILD)/final/spares.csv
+fast-pictures: $(FAST_BUILD)/route/congestion.png $(FAST_BUILD)/detail_place/layout.png $(FAST_BUILD)/final/$(DESIGN).png
+
+# skew and insertion of the tree, the macro clock pins against their registers, port registers against the mean
+$(FAST_BUILD)/%/clock_report.txt: $(FAST_BUILD)/%/$(DESIGN).odb scripts/clock_report.tcl
+	$(call fast_script_run,scripts/clock_report.tcl,$@,REPORT_STAGE=$*)
+	@grep '^figures:' $@
+
+# setup endpoints under 20 ps by unit, with the depth of each unit's worst path: make fast-paths FAST_PATH_STAGE=stage
+FAST_PATH_STAGE ?= detail_place
+fast-paths: $(FAST_BUILD)/$(FAST_PATH_STAGE)/$(DESIGN).odb scripts/unit_paths.tcl scripts/unit_paths.py
+	$(call fast_script_run,scripts/unit_paths.tcl,$(FAST_BUILD)/$(FAST_PATH_STAGE)/paths.log,\
+	  REPORT_STAGE=$(FAST_PATH_STAGE) REPORT_SDC=$(FAST_SDC_DIR)/func.sdc PATH_TABLE=$(FAST_BUILD)/$(FAST_PATH_STAGE)/paths.tsv)
+	cd scripts && python3 unit_paths.py $(abspath $(FAST_BUILD)/$(FAST_PATH_STAGE)/paths.tsv) \
+	  | tee $(abspath $(FAST_BUILD)/$(FAST_PATH_STAGE)/paths.txt)
+
+# hand-off views of the grade, with its spare list, scan chains and the grade's constraints
+FAST_HANDOFF := HANDOFF_STAGE=$(FAST_BUILD)/final HANDOFF_DIR=$(BUILD)/handoff-fast HANDOFF_WORK=$(BUILD)/handoff-fast-work \
+  HANDOFF_SELFTEST=$(BUILD)/handoff-fast-selftest HANDOFF_SPARES=1 HANDOFF_SDC_DIR=$(FAST_SDC_DIR)
+
+.PHONY: fast-pictures fast-paths handoff-fast handoff-check-fast handoff-check-selftest-fast
+handoff-fast: $(FAST_BUILD)/final/$(DESIGN).gds $(FAST_BUILD)/final/spares.csv
+	@$(MAKE) --no-print-directory handoff $(FAST_HANDOFF)
+
+handoff-check-fast:
+	@$(MAKE) --no-print-directory handoff-check $(FAST_HANDOFF)
+
+handoff-check-selftest-fast:
+	@passed=0; failed=0; \
+	for target in $(SQUARE_HANDOFF_SELFTESTS); do \
+	  if $(MAKE) -s --no-print-directory $$target $(FAST_HANDOFF); then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$@: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# equivalence of a stage's netlist with the grade's sources
+FAST_EQUIV_STAGE ?= final
+.PHONY: equiv-fast fast-ci-flow fast-flow-reports fast-early checks-fast
+equiv-fast: $(FAST_BUILD)/$(FAST_EQUIV_STAGE)/$(DESIGN).odb $(FAST_SOURCES)/applied
+	@$(MAKE) --no-print-directory equiv EQUIV_STAGE=$(patsubst $(BUILD)/%,%,$(FAST_BUILD))/$(FAST_EQUIV_STAGE) \
+	  EQUIV_RTL="$(FAST_RTL)" EQUIV_HINTS=$(FAST_BUILD)/synth/stages EQUIV_DIR=$(BUILD)/equiv-fast
+
+# the flow through detailed routing and the timing ECO, with the placed design's reports, as CI runs it, and the
+# reports' check
+FAST_CI_STAGE ?= flavours
+fast-ci-flow: $(FAST_BUILD)/$(FAST_CI_STAGE)/$(DESIGN).odb $(FAST_BUILD)/detail_place/congestion.txt \
+  $(foreach mode,$(REPORT_MODES),$(FAST_BUILD)/detail_place/timing_$(mode).txt)
+
+fast-flow-reports:
+	python3 scripts/check_flow_reports.py --build $(FAST_BUILD) --design $(DESIGN) --stages "$(FAST_STAGES)" \
+	  --last $(FAST_CI_STAGE) $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) --pending signoff/pending \
+	  --name $(FAST_DESIGN)
+
+# sign-off's early check on the placed database with its spares
+fast-early: $(FAST_BUILD)/spares/$(DESIGN).odb
+	signoff run $(FAST_CONFIG) -j $(or $(CI_THREADS),$(THREADS)) --early $(FAST_BUILD)/spares/$(DESIGN).def \
+	  --out $(BUILD)/signoff-fast-early
+
+# the floorplan check of the slot with the grade's settings
+FAST_FLOORPLAN_DB ?= $(FAST_BUILD)/detail_place/$(DESIGN).odb
+.PHONY: check-floorplan-fast check-floorplan-fast-selftest
+check-floorplan-fast:
+	@FLOORPLAN_SETTINGS=flow/fast/settings.tcl $(MAKE) --no-print-directory check-floorplan-square \
+	  SQUARE_FLOORPLAN_DB=$(FAST_FLOORPLAN_DB)
+
+check-floorplan-fast-selftest:
+	@FLOORPLAN_SETTINGS=flow/fast/settings.tcl $(MAKE) --no-print-directory check-floorplan-square-selftest \
+	  SQUARE_FLOORPLAN_DB=$(FAST_FLOORPLAN_DB) SQUARE_FLOORPLAN_SELFTEST_DIR=$(BUILD)/checks/floorplan-fast-selftest
+
+# the own checks on the grade's layout, with its sources and models, its constraints for the macro paths, the
+# slot's floorplan check and the reach of its spares
+checks-fast: $(FAST_SOURCES)/applied
+	@$(MAKE) --no-print-directory checks CHECKS="$(CHECKS) check-spare-reach check-floorplan-fast" \
+	  CHECK_STAGE=$(patsubst $(BUILD)/%,%,$(FAST_BUILD))/final CHECK_DIR=$(BUILD)/checks-fast \
+	  SCAN_CHAINS=$(FAST_BUILD)/scan_stitch/chains.txt CHECK_RTL="$(FAST_RTL)" \
+	  CHECK_MODELS="$(sort $(wildcard $(FAST_SOURCES)/tb/models/*.sv))" \
+	  MACRO_SLACK_SDC=$(FAST_SDC_DIR)/func.sdc MACRO_SLACK_BIST_SDC=$(FAST_SDC_DIR)/bist.sdc \
+	  SPARE_DEF=$(FAST_BUILD)/final/$(DESIGN).def FAST_FLOORPLAN_DB=$(FAST_BUILD)/final/$(DESIGN).odb \
+	  $(CHECKS_FAST_OPTIONS)
+
+# make signoff takes the grade in its first lane, after release 2.0 there, and builds its layout first
+SIGNOFF_FAST_OUT ?= $(BUILD)/signoff/$(FAST_DESIGN)
+SIGNOFF_DESIGNS += $(FAST_DESIGN)
+signoff_lane1 += $(if $(call signoff_wanted,$(FAST_DESIGN)),$(MAKE) --no-print-directory fast \
+  > $(SIGNOFF_FAST_OUT).build.log 2>&1 || status=1; $(call signoff_run,$(FAST_CONFIG),$(SIGNOFF_FAST_OUT));)
+checks_lane1 += $(if $(call signoff_wanted,$(FAST_DESIGN)),$(call signoff_checks,$(SIGNOFF_FAST_OUT),checks-fast \
+  CHECKS_FAST_OPTIONS=MACRO_SLACK_SPEF=$(SIGNOFF_FAST_OUT)/parasitics/SS.spef);)

@@ -1,5 +1,9 @@
 source flow/settings.tcl
 source flow/square/settings.tcl
+# a grade of the slot reads its own settings after the slot's
+if {[info exists ::env(FLOORPLAN_SETTINGS)]} {
+  source $::env(FLOORPLAN_SETTINGS)
+}
 source scripts/spare_list.tcl
 
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/square/detail_place/iwate_bf.odb"}]
