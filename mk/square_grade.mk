@@ -203,3 +203,19 @@ signoff_lane1 += $(if $(call signoff_wanted,$(FAST_DESIGN)),$(MAKE) --no-print-d
   > $(SIGNOFF_FAST_OUT).build.log 2>&1 || status=1; $(call signoff_run,$(FAST_CONFIG),$(SIGNOFF_FAST_OUT));)
 checks_lane1 += $(if $(call signoff_wanted,$(FAST_DESIGN)),$(call signoff_checks,$(SIGNOFF_FAST_OUT),checks-fast \
   CHECKS_FAST_OPTIONS=MACRO_SLACK_SPEF=$(SIGNOFF_FAST_OUT)/parasitics/SS.spef);)
+
+# the abstract writer's hold constraint for one input against flat timing, before and after one arc of its earliest
+# path is held at the flat delay; the defaults are release 2.0's miss on reg_addr[5]
+PROBE_PORT ?= reg_addr[5]
+PROBE_ARC_FROM ?= _122337_/A2
+PROBE_ARC_TO ?= _122337_/Y
+.PHONY: handoff-arc-probe-square
+handoff-arc-probe-square:
+	@for corner in $(HANDOFF_CORNERS); do \
+	  PROBE_CORNER=$$corner PROBE_PORT='$(PROBE_PORT)' PROBE_ARC_FROM=$(PROBE_ARC_FROM) PROBE_ARC_TO=$(PROBE_ARC_TO) \
+	    PROBE_SDC=$(BUILD)/handoff-square-work/ports_flat_$$corner.tsv.sdc PROBE_HOLD_UNCERTAINTY=8 \
+	    PROBE_MODEL=$(BUILD)/handoff-square-work/probe_$$corner.lib HANDOFF_DIR=$(BUILD)/handoff-square \
+	    HANDOFF_STAGE=$(SQUARE_BUILD)/final $(call layout_check,scripts/abstract_arc_probe.tcl,) \
+	    > $(BUILD)/handoff-square-work/probe_$$corner.log 2>&1 || { tail -5 $(BUILD)/handoff-square-work/probe_$$corner.log; exit 1; }; \
+	  grep '^probe:' $(BUILD)/handoff-square-work/probe_$$corner.log; \
+	done
