@@ -10,6 +10,8 @@ CI_FLOORPLAN_CHECK ?= check-floorplan
 CI_FINGERPRINT ?= $(BUILD)/ci-fingerprint.toml
 # the square derivative's lane runs beside the release steps, on the cores that the release flow leaves
 CI_SQUARE_THREADS ?= 7
+# the 1.6 GHz grade's re-timed units, under their own bench, proof and self-test
+CI_FAST_UNIT_TESTS ?= test-voxel-out-fast
 
 .PHONY: ci
 
@@ -17,7 +19,9 @@ CI_SQUARE_THREADS ?= 7
 ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
-	@scripts/ci_step.sh $(CI_DIR) sources 5 $(MAKE) --no-print-directory eco3-sources
+	@( while :; do awk '/^MemTotal/ {total = $$2} /^MemAvailable/ {free = $$2} END {print int((total - free) / 1048576)}' \
+	  /proc/meminfo; sleep 5; done ) > $(CI_DIR)/memory.log & echo $$! > $(CI_DIR)/memory.pid
+	@scripts/ci_step.sh $(CI_DIR) sources 5 $(MAKE) --no-print-directory eco3-sources fast-sources
 	@( $(ci_square_lane) ) > $(CI_DIR)/square-lane.out 2>&1 & echo $$! > $(CI_DIR)/square-lane.pid
 	@scripts/ci_step.sh $(CI_DIR) release-inputs 5 $(MAKE) --no-print-directory check-release-inputs \
 	  check-release-inputs-selftest
@@ -59,6 +63,8 @@ ci:
 	@scripts/ci_step.sh $(CI_DIR) eco3-equivalence 30 $(MAKE) --no-print-directory equiv-eco3 \
 	  ECO1_START=$(BUILD)/$(CI_STAGE)/$(DESIGN).odb ECO3_FINGERPRINT=$(CI_FINGERPRINT)
 	@while kill -0 $$(cat $(CI_DIR)/square-lane.pid) 2> /dev/null; do sleep 10; done; cat $(CI_DIR)/square-lane.out
+	@kill $$(cat $(CI_DIR)/memory.pid) 2> /dev/null; \
+	  echo "memory in use on the machine: peak $$(sort -n $(CI_DIR)/memory.log | tail -1) GB, sampled every 5 s"
 	@scripts/ci_step.sh $(CI_DIR) --summary
 
 # the square derivative, on release 1.3's patched sources, which the step before the lane writes once for both
@@ -73,4 +79,19 @@ ci_square_lane = \
   scripts/ci_step.sh $(CI_DIR) square-early 20 $(square_make) square-early CI_THREADS=$(CI_SQUARE_THREADS); \
   scripts/ci_step.sh $(CI_DIR) square-floorplan 10 $(square_make) check-floorplan-square check-floorplan-square-selftest \
     SQUARE_FLOORPLAN_DB=$(SQUARE_BUILD)/$(SQUARE_CI_STAGE)/$(DESIGN).odb; \
-  scripts/ci_step.sh $(CI_DIR) square-equivalence 30 $(square_make) equiv-square SQUARE_EQUIV_STAGE=$(SQUARE_CI_STAGE)
+  scripts/ci_step.sh $(CI_DIR) square-equivalence 30 $(square_make) equiv-square SQUARE_EQUIV_STAGE=$(SQUARE_CI_STAGE); \
+  $(ci_fast_lane)
+
+# the 1.6 GHz grade after the derivative, in the same lane: the bench at the grade's period with coverage and the
+# mutants, the re-timed units' own tests, the flow through detailed routing, the check of its reports, the early
+# check, the floorplan check and the equivalence of the routed netlist
+ci_fast_lane = \
+  scripts/ci_step.sh $(CI_DIR) fast-bench 40 signoff run $(FAST_CONFIG) -j $(CI_SQUARE_THREADS) \
+    --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci-fast-bench; \
+  scripts/ci_step.sh $(CI_DIR) fast-units 15 $(square_make) $(CI_FAST_UNIT_TESTS); \
+  scripts/ci_step.sh $(CI_DIR) fast-flow 60 $(square_make) fast-ci-flow; \
+  scripts/ci_step.sh $(CI_DIR) fast-reports 5 $(square_make) fast-flow-reports; \
+  scripts/ci_step.sh $(CI_DIR) fast-early 20 $(square_make) fast-early CI_THREADS=$(CI_SQUARE_THREADS); \
+  scripts/ci_step.sh $(CI_DIR) fast-floorplan 10 $(square_make) check-floorplan-fast check-floorplan-fast-selftest \
+    FAST_FLOORPLAN_DB=$(FAST_BUILD)/$(FAST_CI_STAGE)/$(DESIGN).odb; \
+  scripts/ci_step.sh $(CI_DIR) fast-equivalence 30 $(square_make) equiv-fast FAST_EQUIV_STAGE=$(FAST_CI_STAGE)

@@ -219,3 +219,11 @@ handoff-arc-probe-square:
 	    > $(BUILD)/handoff-square-work/probe_$$corner.log 2>&1 || { tail -5 $(BUILD)/handoff-square-work/probe_$$corner.log; exit 1; }; \
 	  grep '^probe:' $(BUILD)/handoff-square-work/probe_$$corner.log; \
 	done
+
+# the grade's output stage under the unit bench and proof, and their self-test with the ready select of the output
+# registers turned to its complement
+FAST_VOXEL_OUT := VOXEL_OUT_RTL=$(FAST_SOURCES)/rtl/bf_voxel_out.sv VOXEL_OUT_DIR=$(BUILD)/voxel-out-fast \
+  VOXEL_OUT_FAULT="'\.A1 \(out_tready\),'" VOXEL_OUT_FAULT_TEXT="'.A1 (ready_n),'"
+.PHONY: test-voxel-out-fast
+test-voxel-out-fast: $(FAST_SOURCES)/applied
+	@$(MAKE) --no-print-directory test-voxel-out test-voxel-out-selftest $(FAST_VOXEL_OUT)

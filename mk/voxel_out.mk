@@ -5,6 +5,10 @@ VOXEL_OUT_SOURCES := rtl/bf_pkg.sv rtl/bf_reset_sync.sv tb/cells/ao22_model.sv
 # the bench takes the kit's model of the reset bypass cell, so that test mode is checked against the library cell
 VOXEL_OUT_CELLS ?= $(CHECK_CELL_MODELS)/asap7sc7p5t_AO_RVT_TT_201020.v
 VOXEL_OUT_FORMAL := tests/voxel_out/voxel_out_formal.sv tests/voxel_out/voxel_out.sby
+# the output stage under test, and the fault that its self-test puts in
+VOXEL_OUT_RTL ?= rtl/bf_voxel_out.sv
+VOXEL_OUT_FAULT ?= 'assign load_output = out_tready \| ~out_tvalid;'
+VOXEL_OUT_FAULT_TEXT ?= 'assign load_output = ~out_tvalid;'
 
 .PHONY: test-voxel-out test-voxel-out-bench test-voxel-out-formal test-voxel-out-selftest
 
@@ -37,18 +41,18 @@ test-voxel-out:
 	test $$failed -eq 0
 
 test-voxel-out-bench:
-	$(call voxel_out_bench,$(VOXEL_OUT_DIR)/bench,rtl/bf_voxel_out.sv)
+	$(call voxel_out_bench,$(VOXEL_OUT_DIR)/bench,$(VOXEL_OUT_RTL))
 
 test-voxel-out-formal:
-	$(call voxel_out_formal,$(VOXEL_OUT_DIR)/formal,rtl/bf_voxel_out.sv)
+	$(call voxel_out_formal,$(VOXEL_OUT_DIR)/formal,$(VOXEL_OUT_RTL))
 
 # out_tready taken out of the output registers' load enable: the stage then sends its first beat again and again
 VOXEL_OUT_MUTANT := $(VOXEL_OUT_DIR)/mutant/bf_voxel_out.sv
 
 test-voxel-out-selftest:
 	@mkdir -p $(dir $(VOXEL_OUT_MUTANT))
-	@python3 scripts/mutate_file.py --pattern 'assign load_output = out_tready \| ~out_tvalid;' \
-	  --replacement 'assign load_output = ~out_tvalid;' rtl/bf_voxel_out.sv $(VOXEL_OUT_MUTANT)
+	@python3 scripts/mutate_file.py --pattern $(VOXEL_OUT_FAULT) --replacement $(VOXEL_OUT_FAULT_TEXT) \
+	  $(VOXEL_OUT_RTL) $(VOXEL_OUT_MUTANT)
 	@python3 scripts/expect_verdict.py --name $@ --check test-voxel-out-bench --reason '^[1-9][0-9]* errors, first: beat ' \
 	  --log $(VOXEL_OUT_DIR)/mutant/bench.log -- \
 	  $(MAKE) -s voxel-out-mutant-bench
