@@ -12,6 +12,8 @@ CI_FINGERPRINT ?= $(BUILD)/ci-fingerprint.toml
 CI_SQUARE_THREADS ?= 7
 # the 1.6 GHz grade's re-timed units, under their own bench, proof and self-test
 CI_FAST_UNIT_TESTS ?= test-voxel-out-fast
+# the grade's layout depends on the thread count, so CI builds it at the count of its run of record
+FAST_THREADS ?= 8
 
 .PHONY: ci
 
@@ -85,13 +87,14 @@ ci_square_lane = \
 # the 1.6 GHz grade after the derivative, in the same lane: the bench at the grade's period with coverage and the
 # mutants, the re-timed units' own tests, the flow through detailed routing, the check of its reports, the early
 # check, the floorplan check and the equivalence of the routed netlist
+fast_make = $(MAKE) --no-print-directory THREADS=$(FAST_THREADS)
 ci_fast_lane = \
   scripts/ci_step.sh $(CI_DIR) fast-bench 40 signoff run $(FAST_CONFIG) -j $(CI_SQUARE_THREADS) \
     --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci-fast-bench; \
-  scripts/ci_step.sh $(CI_DIR) fast-units 15 $(square_make) $(CI_FAST_UNIT_TESTS); \
-  scripts/ci_step.sh $(CI_DIR) fast-flow 60 $(square_make) fast-ci-flow; \
-  scripts/ci_step.sh $(CI_DIR) fast-reports 5 $(square_make) fast-flow-reports; \
-  scripts/ci_step.sh $(CI_DIR) fast-early 20 $(square_make) fast-early CI_THREADS=$(CI_SQUARE_THREADS); \
-  scripts/ci_step.sh $(CI_DIR) fast-floorplan 10 $(square_make) check-floorplan-fast check-floorplan-fast-selftest \
+  scripts/ci_step.sh $(CI_DIR) fast-units 15 $(fast_make) $(CI_FAST_UNIT_TESTS); \
+  scripts/ci_step.sh $(CI_DIR) fast-flow 60 $(fast_make) fast-ci-flow; \
+  scripts/ci_step.sh $(CI_DIR) fast-reports 5 $(fast_make) fast-flow-reports; \
+  scripts/ci_step.sh $(CI_DIR) fast-early 20 $(fast_make) fast-early CI_THREADS=$(CI_SQUARE_THREADS); \
+  scripts/ci_step.sh $(CI_DIR) fast-floorplan 10 $(fast_make) check-floorplan-fast check-floorplan-fast-selftest \
     FAST_FLOORPLAN_DB=$(FAST_BUILD)/$(FAST_CI_STAGE)/$(DESIGN).odb; \
-  scripts/ci_step.sh $(CI_DIR) fast-equivalence 30 $(square_make) equiv-fast FAST_EQUIV_STAGE=$(FAST_CI_STAGE)
+  scripts/ci_step.sh $(CI_DIR) fast-equivalence 30 $(fast_make) equiv-fast FAST_EQUIV_STAGE=$(FAST_CI_STAGE)

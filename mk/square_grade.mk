@@ -12,7 +12,12 @@ FAST_CONFIG := signoff/$(FAST_DESIGN).toml
 FAST_SDC_DIR := constraints/fast
 FAST_LAYOUT_SDC := $(FAST_SDC_DIR)/layout.sdc
 FAST_CONSTRAINTS := $(CONSTRAINTS) $(sort $(wildcard $(FAST_SDC_DIR)/*.sdc))
-FAST_STAGES := $(SQUARE_STAGES)
+# release 2.0's stages, with the grade's own post-route stage, late, between the flavours and the final stage
+FAST_STAGES := $(filter-out final,$(SQUARE_STAGES)) late final
+FAST_OWN_STAGES := late
+fast_script = $(if $(filter $(1),$(FAST_OWN_STAGES)),flow/fast/$(1).tcl,$(call square_script,$(1)))
+fast_last := synth
+$(foreach stage,$(FAST_STAGES),$(eval fast_before_$(stage) := $(fast_last))$(eval fast_last := $(stage)))
 FAST_COMMON := $(SQUARE_COMMON) $(FAST_CONSTRAINTS) flow/fast/stage.tcl flow/fast/settings.tcl
 
 .PHONY: fast fast-sources fast-synth fast-units fast-trial $(addprefix fast-,$(FAST_STAGES))
@@ -52,15 +57,15 @@ $(FAST_BUILD)/synth/units.txt: $(FAST_BUILD)/synth/$(DESIGN).v scripts/unit_area
 
 fast-units: $(FAST_BUILD)/synth/units.txt
 
-# stages: release 2.0's scripts, each after the stage before it in release 2.0's order
-fast_previous = $(if $(filter synth,$(square_before_$(1))),$(FAST_BUILD)/synth/$(DESIGN).v,$(FAST_BUILD)/$(square_before_$(1))/$(DESIGN).odb)
+# stages: release 2.0's scripts and the grade's own, each after the stage before it
+fast_previous = $(if $(filter synth,$(fast_before_$(1))),$(FAST_BUILD)/synth/$(DESIGN).v,$(FAST_BUILD)/$(fast_before_$(1))/$(DESIGN).odb)
 
 define fast_stage
-$(FAST_BUILD)/$(1)/inputs.sha: $(call fast_previous,$(1)) $(call square_script,$(1)) $(FAST_COMMON) FORCE
+$(FAST_BUILD)/$(1)/inputs.sha: $(call fast_previous,$(1)) $(call fast_script,$(1)) $(FAST_COMMON) FORCE
 	@scripts/stage_hash $$@ "$(CELL_LEFS) $(MACRO_LEFS)" $$(filter-out FORCE,$$^) $(LAYOUT_INPUTS) tools/fast.mk
 
 $(FAST_BUILD)/$(1)/$(DESIGN).odb: $(FAST_BUILD)/$(1)/inputs.sha
-	$$(call fast_layout,$(1),$(call square_script,$(1)),$(filter-out synth,$(square_before_$(1))))
+	$$(call fast_layout,$(1),$(call fast_script,$(1)),$(filter-out synth,$(fast_before_$(1))))
 
 fast-$(1): $(FAST_BUILD)/$(1)/$(DESIGN).odb
 endef
@@ -160,7 +165,7 @@ equiv-fast: $(FAST_BUILD)/$(FAST_EQUIV_STAGE)/$(DESIGN).odb $(FAST_SOURCES)/appl
 
 # the flow through detailed routing and the timing ECO, with the placed design's reports, as CI runs it, and the
 # reports' check
-FAST_CI_STAGE ?= flavours
+FAST_CI_STAGE ?= late
 fast-ci-flow: $(FAST_BUILD)/$(FAST_CI_STAGE)/$(DESIGN).odb $(FAST_BUILD)/detail_place/congestion.txt \
   $(foreach mode,$(REPORT_MODES),$(FAST_BUILD)/detail_place/timing_$(mode).txt)
 
