@@ -103,6 +103,14 @@ the last line has left, and the shot is then closed.
 In steady state with ``out_tready`` high a line leaves every 16,384 / C cycles (4,096 at C = 4). Backpressure
 stalls the line sequence and never drops or repeats a voxel.
 
+Line latency in cycles is that of release 1.3 in every release: release 3.0 (``iwate_bf_fast``, 625 ps) adds no
+pipeline stage, and its rewritten voxel output stage keeps one output register and one skid register behind the
+four-entry buffer, loaded under the same conditions. A line still leaves every 8,192 cycles at C = 2, a slot
+reaches the beam sum 8 cycles after its spectrum address, and with ``out_tready`` high a line's last beat leaves
+within 2,629 cycles of its last bin (nine inverse-FFT stages of 263 cycles and the read-out of 256 beats, as the
+specification derives). Only the cycle is shorter: 625 ps in place of 680 ps, so the same line latency is 8% shorter
+in time.
+
 Register port
 -------------
 

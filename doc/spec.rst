@@ -917,3 +917,83 @@ functional macro paths, SS           at least 30 ps                          97.
 The figures come from run 2026-12-23-square-signoff, the macro paths from ``make checks-square`` with sign-off's
 extracted parasitics at SS.
 
+
+1.6 GHz grade of release 3.0
+----------------------------
+
+Release 3.0 (``iwate_bf_fast``) is a faster speed grade of release 2.0: the same slice, function, ports, register map
+and ID (0x1BF00202) in the same square slot, with ``clk`` at 625 ps (1.6 GHz) at SS, 0.63 V, 100 C with 5% OCV,
+and hold at SS and FF. ``reg_clk`` stays 5 ns and the shift clock 10 ns, the uncertainties 20 ps for setup and
+8 ps for hold. The port budgets stay in picoseconds, because the routes outside the block do not change with its
+clock: 270 ps on the input stream, 440 ps on the voxel stream, which leaves 185 ps inside the block, and 2.5 ns on
+the register port. It is built by ``make fast`` into ``build/fast`` from ``rtl/`` with the patches of release 1.1
+and 1.3 and a fifth patch, ``eco/05-rtl.patch``, applied to a copy; ``rtl/`` itself is unchanged.
+
+Period
+~~~~~~
+
+An access time does not scale with the clock, so a functional macro path loses the whole change of period.
+Release 2.0's worst macro paths at SS were 97.4 ps in ``func`` (inverse-FFT read data out) and 94.0 ps in ``bist``
+(into the forward-FFT store). The ``bist`` path is the bound: it keeps 94.0 - 55 = 39.0 ps at 625 ps and reaches
+the 30 ps floor at 616 ps, while the ``func`` path keeps 42.4 ps. 625 ps is the fastest round grade that the macro
+paths allow with their test multiplexers in place and without re-timing the macro interfaces, with 9 ps to spare on
+a layout placed afresh; the collars and their paths therefore stay as they are.
+
+The constraints take the core period from one setting, ``core_period_ps`` (680 unless a design's period file sets
+it; ``constraints/fast/period.sdc`` sets 625), and every bound that stands for one core period follows it: the
+scan-input and scan-output bounds, the reset bounds and the two clock-crossing bounds. The grade's mode files in
+``constraints/fast/`` read the period file and then the shared mode file.
+
+Pipeline and latencies
+~~~~~~~~~~~~~~~~~~~~~~
+
+The trial of release 1.3's sources at 625 ps (run 2026-12-23-fast-trial) placed within 1.7 ps of the period, and
+after the clock tree every failing endpoint started at ``out_tready``; no logic unit failed. No pipeline stage is
+added. The spectrum address to beam sum latency stays 8 cycles (limit 10), the sequencer's alignment counts are
+unchanged, a line still takes 512 G = 8,192 cycles at C = 2, and the line latency in cycles is that of release
+1.3: the grade's output stage keeps one output register and one skid register behind the buffer, loaded under the
+same conditions. Its unit bench and proof check that every beat leaves once, in order and by the stream's rules;
+that the two output stages are equivalent cycle for cycle was not proved here. The forward FFT's complex multipliers were the thinnest logic of the
+trial (+7.1 ps routed); they were left as they are, and the layout closes them (the table of run
+2026-12-23-fast-route).
+
+Voxel output stage
+~~~~~~~~~~~~~~~~~~
+
+In release 2.0 ``out_tready`` passed an input buffer and four gates before the output registers, because synthesis
+merged the load enable with the reset and the valid terms. The fifth patch rewrites the output stage of
+``bf_voxel_out`` so that the port reaches every output register through its fanout buffers and one select cell:
+each of the 74 bits of ``out_tdata``, ``out_tlast`` and ``out_tuser`` has an instantiated ``AO22x1`` that takes
+``out_tready`` and its complement as selects, and the value for each case (``take`` and ``hold``) comes from
+registers a cycle ahead, with the reset folded into both. ``out_tvalid``, the skid register's valid flag and
+``line_sent_pulse`` use the same form on kept nets. The skid register's data loads on a pop while ``out_tvalid``
+is high, off the port's path. The complement of ``out_tready`` is one inverter shared by all select cells, so the
+``hold`` side of each select passes one inverter more than the ``take`` side; ASAP7 has no multiplexer cell that
+selects on one polarity.
+
+Cells by unit
+~~~~~~~~~~~~~
+
+The first synthesis of the grade's sources for 625 ps gave 87,011 cells and 11,892 um2 of standard cells (``make
+fast-units``), against release 2.0's 87,658 cells and 12,038 um2 at 680 ps.
+
+========================================= ======= ========== ==========
+Unit                                      Cells   Area (um2) Release 2.0
+========================================= ======= ========== ==========
+``u_fft``                                 22,177  2,990      22,496
+``u_ifft``                                13,450  1,810      12,892
+``u_delay_store``, both lanes             11,326  1,603      11,343
+rotators, both lanes                      15,155  1,950      16,227
+``u_match``                               4,031   548        4,189
+``u_voxel_out``                           2,709   409        2,477
+========================================= ======= ========== ==========
+
+Outline and starting utilization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade uses release 2.0's outline, rows, channels, bands, macro places, pin sides and clock root unchanged: the
+die is 381.942 um by 389.88 um and its height cannot grow (review case 33). The core is 145,596 um2. Macros
+(85,043 um2), the grade's synthesized cells (11,892 um2) and taps (498 um2) give a starting utilization of 66.92%,
+within 2% of the 67% that the settings state, so the floorplan check holds the grade to the same band, 65% to 69%
+(``make check-floorplan-fast``). Cells that do not fit the middle band go to the channel rows nearest their unit,
+as the placer puts them; no macro row moves.
