@@ -42,6 +42,48 @@ proc setup_at {pin} {
   return [get_property $path slack]
 }
 
+# the hold pads of the repair on out_tready's paths: where a register that the port reaches keeps under the aim at
+# SS, each pad on its worst path takes the fastest flavour that leaves every hold in the design the hold floor, or
+# no lower than before where it was under the floor
+set pads_faster 0
+foreach pin [get_fanout -from [get_ports out_tready] -endpoints_only -flat] {
+  if {[get_property $pin is_port] || [setup_at $pin] >= $late_clock_aim} {
+    continue
+  }
+  set path [lindex [find_timing_paths -to $pin -path_delay max -corner slow -group_path_count 1] 0]
+  foreach point [get_property $path points] {
+    set out [get_property $point pin]
+    if {[get_property $out direction] ne "output" || [get_property $out is_port]} {
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $out]]]
+    if {$inst eq "NULL" || ![string match hold* [$inst getName]] ||
+        ![regexp {^(.*_ASAP7_75t)_(SL|L|R)$} [[$inst getMaster] getName] -> stem own]} {
+      continue
+    }
+    set touch [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set floor_fast [expr {min($late_clock_hold_floor, [worst_slack -min -corner fast])}]
+    set floor_slow [expr {min($late_clock_hold_floor, [worst_slack -min -corner slow])}]
+    set chosen $own
+    foreach flavour [lrange {R L SL} [expr {[lsearch {R L SL} $own] + 1}] end] {
+      $inst swapMaster [[ord::get_db] findMaster ${stem}_$flavour]
+      if {[worst_slack -min -corner fast] < $floor_fast || [worst_slack -min -corner slow] < $floor_slow} {
+        break
+      }
+      set chosen $flavour
+    }
+    $inst swapMaster [[ord::get_db] findMaster ${stem}_$chosen]
+    $inst setDoNotTouch $touch
+    if {$chosen ne $own} {
+      incr pads_faster
+      puts [format "late: %s pad %s in %s_%s, setup %.1f ps" [get_full_name $pin] [$inst getName] $stem $chosen \
+        [setup_at $pin]]
+    }
+  }
+}
+puts "late: $pads_faster hold pads on out_tready's paths in a faster flavour"
+
 # the voxel output paths: where an output keeps under the output aim at SS, each cell after the register on its
 # worst path (the output buffer, an inverter, hold pads of the repair) takes the fastest flavour that leaves the
 # output its hold floor at SS and FF, so that the output registers can take a later clock
@@ -114,6 +156,50 @@ foreach pin [get_fanout -from [get_ports out_tready] -endpoints_only -flat] {
   puts [format "late: %s setup %.1f ps, hold %.1f ps" $name $setup [hold_at $pin]]
 }
 
+# the scan inputs, timed in func against one core period from the mean clock arrival: where one keeps under the
+# scan aim at SS, each cell on its worst path takes the fastest flavour that leaves its endpoint the hold floor at
+# SS and FF and every hold in the design at least 0 ps. Sign-off's extraction reads these long wires slower than
+# the flow's.
+set scan_faster 0
+foreach port [get_ports {scan_in[*]}] {
+  set path [lindex [find_timing_paths -from $port -path_delay max -corner slow -group_path_count 1] 0]
+  if {$path eq "" || [get_property $path slack] >= $late_scan_aim} {
+    continue
+  }
+  set endpoint [get_property $path endpoint]
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isSequential] ||
+        ![regexp {^(.*_ASAP7_75t)_(SL|L|R)$} [[$inst getMaster] getName] -> stem own]} {
+      continue
+    }
+    set touch [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set chosen $own
+    foreach flavour [lrange {R L SL} [expr {[lsearch {R L SL} $own] + 1}] end] {
+      $inst swapMaster [[ord::get_db] findMaster ${stem}_$flavour]
+      if {[hold_at $endpoint] < $late_clock_hold_floor || [worst_slack -min -corner fast] < 0
+          || [worst_slack -min -corner slow] < 0} {
+        break
+      }
+      set chosen $flavour
+    }
+    $inst swapMaster [[ord::get_db] findMaster ${stem}_$chosen]
+    $inst setDoNotTouch $touch
+    if {$chosen ne $own} {
+      incr scan_faster
+    }
+  }
+  set path [lindex [find_timing_paths -from $port -path_delay max -corner slow -group_path_count 1] 0]
+  puts [format "late: %s setup %.1f ps, hold at its end %.1f ps" [get_full_name $port] [get_property $path slack] \
+    [hold_at [get_property $path endpoint]]]
+}
+puts "late: $scan_faster cells on the scan inputs' paths in a faster flavour"
+
 set changed 0
 dict for {net_name names} $wanted {
   set net [$block findNet $net_name]
@@ -173,6 +259,47 @@ dict for {net_name names} $wanted {
   }
 }
 puts "late: $changed leaf buffers in a slower flavour"
+
+# hold from out_tready: each register under the hold aim at FF or SS takes a slower flavour of the gate that drives
+# its D, the first that brings its hold to the aim, where its setup at SS keeps the setup aim. Sign-off's own
+# extraction read this hold about 5 ps below the flow's, and the final stage's return to LVT moves it further.
+set slower 0
+foreach pin [get_fanout -from [get_ports out_tready] -endpoints_only -flat] {
+  if {[get_property $pin is_port] || [hold_at $pin] >= $late_hold_aim} {
+    continue
+  }
+  set driver ""
+  foreach candidate [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+    set driver [$block findInst [get_full_name [get_cells -of_objects $candidate]]]
+  }
+  if {$driver eq "" || $driver eq "NULL" ||
+      ![regexp {^(.*_ASAP7_75t)_(SL|L|R)$} [[$driver getMaster] getName] -> stem own]} {
+    continue
+  }
+  set touch [$driver isDoNotTouch]
+  $driver setDoNotTouch 0
+  set chosen $own
+  set design_worst [worst_slack -max -corner slow]
+  foreach flavour [lrange {SL L R} [expr {[lsearch {SL L R} $own] + 1}] end] {
+    $driver swapMaster [[ord::get_db] findMaster ${stem}_$flavour]
+    if {[get_property $pin slack_max] < $late_setup_aim
+        || [worst_slack -max -corner slow] < min($design_worst, $late_setup_aim) - 0.1} {
+      break
+    }
+    set chosen $flavour
+    if {[hold_at $pin] >= $late_hold_aim} {
+      break
+    }
+  }
+  $driver swapMaster [[ord::get_db] findMaster ${stem}_$chosen]
+  $driver setDoNotTouch $touch
+  if {$chosen ne $own} {
+    incr slower
+  }
+  puts [format "late: %s hold %.1f ps, setup %.1f ps, %s in %s_%s" [get_full_name $pin] [hold_at $pin] \
+    [get_property $pin slack_max] [$driver getName] $stem $chosen]
+}
+puts "late: $slower gates before out_tready's registers in a slower flavour"
 
 report_cell_figures
 save_stage late

@@ -21,3 +21,8 @@ set late_clock_flavours {L R}
 # hold pads on the voxel output paths under this setup slack at SS take a faster flavour where the output keeps the
 # hold floor
 set late_output_aim 15
+# scan inputs under this setup slack at SS in func take faster cells on their paths
+set late_scan_aim 30
+# out_tready's registers under this hold slack take a slower gate before D where their setup keeps the setup aim
+set late_hold_aim 8
+set late_setup_aim 5
