@@ -251,3 +251,28 @@ in this release. The release run of all five designs (run 2026-12-23-release-2.0
 built the four release layouts beside the derivative and signed them off with the release bars: every figure equals
 its row of runs/signoff.csv, release 1.2's fingerprint matched, and release 1.3's masks and per-endpoint slack
 compared clean against release 1.2.
+
+Change 5
+--------
+
+Release 3.0 is a 1.6 GHz speed grade of release 2.0 (``iwate_bf_fast``, 625 ps), and its plan was reviewed before
+its first script. The table gets the three cases found in it.
+
+=== ====================================================== ======== ============================================= ================================
+#   Failing case                                           Severity Fix                                           Covered by
+=== ====================================================== ======== ============================================= ================================
+31  The plan bounded the grade by the ``func`` macro path  low      the ``bist`` path into the forward-FFT store   ``check-macro-slack-bist`` on
+    (97.4 ps at 680 ps, 42.4 ps at 625 ps), but the                 is named as the bound, and the 625 ps trial   the trial's placement (run
+    ``bist`` path into the forward-FFT store had 94.0 ps            is judged on it first                         2026-12-23-fast-trial) and in
+    and keeps only 39.0 ps at 625 ps, reaching the 30 ps                                                          ``make checks-fast`` of the run
+    floor at 616 ps: 9 ps to spare, not 12                                                                        of record
+32  The limits said the macro powers rise in proportion to low      the plan and the limits say that both figures sign-off's IR check of
+    the clock, but 0.7 mW x 680/625 is 0.762 mW, not the            are rounded up to the next 0.01 mW; the       ``iwate_bf_fast`` at the locked
+    locked 0.77 mW (1.8 mW gives 1.958 mW, not 1.96 mW)             higher value is the stricter                  powers, run of record
+33  The plan let an overflowing middle band be re-derived  low      the die height stays; cells that do not fit   ``make check-floorplan-fast``
+    with every macro in place, but the die is 0.12 um               the middle band go to the channel rows        (outline, macro places, starting
+    under the slot, less than one row, so the middle band,          nearest their unit, and no macro row moves    utilization within 2% of the
+    the pin band and the clearances share a fixed 48.76 um                                                        specified figure); the placement
+    and cannot grow                                                                                               pictures of the trial and route
+                                                                                                                  records
+=== ====================================================== ======== ============================================= ================================

@@ -7,6 +7,43 @@ two resets, meets the port budgets below and ties off the test pins. The ports, 
 protocols are those of the interface description, and the function, floorplan and budgets are derived in the
 specification.
 
+Release 3.0
+-----------
+
+Release 3.0 (``iwate_bf_fast``) is the 1.6 GHz speed grade of release 2.0. Its die, pins, layers, supply mesh,
+bumps and keep-outs are those of release 2.0 below (381.942 um by 389.88 um in the same slot), and so are its
+ports, registers, ID (0x1BF00202), resets, BIST and test pins. What changes for the parent:
+
+============================== ================================== ==========================================
+Item                           Release 3.0                        Release 2.0
+============================== ================================== ==========================================
+``clk``                        625 ps (1.6 GHz), SS 0.63 V 100 C  680 ps (1.47 GHz)
+``reg_clk``, shift clock       5 ns, 10 ns                        the same
+uncertainty, OCV               20 ps setup, 8 ps hold, 5%         the same
+input stream budget            270 ps input and output delay      the same
+voxel stream budget            440 ps input and output delay,     the same, 240 ps inside
+                               185 ps left inside the block
+register port budget           2.5 ns each way on 5 ns            the same
+minimum delays                 0 ps on every port                 the same
+============================== ================================== ==========================================
+
+The budgets count from the mean clock arrival at the block's registers, as before, and the parent must keep every
+one of them: the voxel stream's ``out_tready`` input has no margin to lend (setup and hold of its paths inside the
+block are given in the run of record, FIGURES_READY). The line period is 8,192 cycles at C = 2 and the line latency
+in cycles is unchanged (interface description, Voxel stream), so both are 8% shorter in time.
+
+Power: POWER_LINE
+
+``make handoff-fast`` builds the grade's views into ``build/handoff-fast/`` (GDS, LEF, Liberty abstracts at SS and FF
+written one corner a session, both netlists, SPEF at SS and FF, the SDC of the three modes from the grade's own
+constraints, the scan chain description and the spare list of its 86 clusters). ``make handoff-check-fast`` read
+them back and passed 7 of 7 checks, the abstracts' timing among them: every port's setup and hold in the abstracts
+is within 0.01 ps of flat timing at SS and FF, and release 2.0's ``reg_addr`` hold error does not occur in the
+grade's netlist. ``make handoff-check-selftest-fast`` saw each of the 7 checks fail once on a damaged view (a build of
+ee5a1c2 at 8 threads in the working tree, the commit of the run of record; the views were not made from that run's
+own build folder). ``make equiv-fast`` proved the hand-off's routed netlist equivalent to the grade's patched RTL on
+the same build.
+
 Release 2.0
 -----------
 

@@ -566,3 +566,30 @@ The chain description of the hand-off (``make handoff-square``) lists every elem
 polarity. The tester's sequence, the shift timing and the pin values are those of the earlier releases.
 ``make checks-square`` shifts a pattern through every chain of the routed netlist and fails on a spare that sits
 on a chain or has an input that is not tied.
+
+Scan chains of release 3.0
+--------------------------
+
+Release 3.0 (``iwate_bf_fast``) is placed afresh from its own synthesis, so its 32 chains are stitched by the
+placement of its own layout and their order differs from release 2.0's. The flip-flops are 13,657, of which 336
+are on ``reg_clk``, and the 86 spare clusters are on no chain, with every input tied low. The chain lengths and
+clocks are those of release 2.0:
+
+========= ========== =================================================================
+Chains    Flip-flops Clocks along the chain, from ``scan_in``, release 3.0
+========= ========== =================================================================
+0         427        ``reg_clk`` (positions 0 to 335), the lockup latch (336), ``clk``
+                     (337 on)
+1 to 7    426        ``clk``
+8 to 31   427        ``clk``
+========= ========== =================================================================
+
+The last ``reg_clk`` flip-flop of chain 0, the one that feeds the lockup latch, is ``u_reg_rst_sync.stage1``, the
+first stage of the register reset's synchronizer, and sign-off's crossing check fails on it (pending row
+``fast-scan-segment-end``). Outside shift the latch's output reaches only the scan input of the next flip-flop,
+which that flip-flop ignores while ``scan_en`` is low, so the synchronizer's second stage is still the only register
+that takes the first stage's value; the rule is broken in structure, and the fix (a stitch that ends the segment on
+another flip-flop) was built and not kept, as run 2026-12-23-fast-signoff gives. The shift clock is 10 ns and the tester's
+sequence, shift timing and pin values are those of the earlier releases. The chain description of the hand-off
+(``make handoff-fast``) lists every element in shift order with its polarity, and ``make checks-fast`` shifts a
+pattern through every chain of the routed netlist.

@@ -18,6 +18,15 @@ slices in two columns: design `iwate_bf_square`, laid out afresh from release 1.
 the north row and lane 1's mirrored in the south row around a middle band. Its function, RTL, bench, ports and ID
 are those of release 1.3, and releases 1.0 to 1.3 keep building from the same checkout.
 
+Release 3.0 is a 1.6 GHz speed grade of release 2.0: design `iwate_bf_fast`, the same slice, function, ports,
+register map and ID in the same square slot, with `clk` at 625 ps. Its sources are release 1.3's with a fifth RTL
+patch that rewrites the voxel output stage for the shorter cycle; no pipeline stage is added, so every latency in
+cycles is unchanged. Releases 1.0 to 2.0 keep building from the same checkout.
+
+![release 3.0 layout](runs/pictures/2026-12-23-fast-route.png)
+
+![release 3.0 congestion of the placed design](runs/pictures/2026-12-23-fast-congestion.png)
+
 ![release 2.0 layout](runs/pictures/2026-12-23-square-signoff.png)
 
 ![release 2.0 congestion of the placed design](runs/pictures/2026-12-23-square-congestion.png)
