@@ -276,3 +276,19 @@ its first script. The table gets the three cases found in it.
     and cannot grow                                                                                               pictures of the trial and route
                                                                                                                   records
 === ====================================================== ======== ============================================= ================================
+
+Results: case 31, the trial's placement read the ``bist`` macro paths at +18.8 ps with ideal clocks and the routed
+trial at +78.4 ps (run 2026-12-23-fast-trial); on the grade's layout ``make checks-fast`` read +36.3 ps into lane 1's
+echo store and +81.8 ps in ``func``, with the flow's extraction (run 2026-12-23-fast-signoff), so the bound is not the
+forward-FFT store on this layout, and both keep the 30 ps floor. Case 32, sign-off's IR check passed at the locked
+1.96 and 0.77 mW (run 2026-12-23-fast-signoff). Case 33, the die kept 389.88 um, ``make check-floorplan-fast`` passed
+on the routed layout with a starting utilization of 66.92% within 65% to 69%, and its self-test saw it fail on a
+macro turned toward the die edge, a south macro stood R0 and a channel of 19 um; the placement pictures are in runs
+2026-12-23-fast-trial and 2026-12-23-fast-route.
+
+Found in the work, not in the review: the plan expected the voxel port paths to keep their 20 ps aim at 625 ps once
+the output stage was rewritten. The port's input delay counts from the mean clock arrival with no reconvergence
+credit, so the derates on both clock paths leave each register a window of only 7 to 12 ps between setup at SS and
+hold at FF, and the aim cannot be met on the input side (pending row ``fast-voxel-aim``, run
+2026-12-23-fast-route). Release 1.0's stitch script can end chain 0's ``reg_clk`` segment on a synchronizer's first
+stage (pending row ``fast-scan-segment-end``).

@@ -28,11 +28,15 @@ minimum delays                 0 ps on every port                 the same
 ============================== ================================== ==========================================
 
 The budgets count from the mean clock arrival at the block's registers, as before, and the parent must keep every
-one of them: the voxel stream's ``out_tready`` input has no margin to lend (setup and hold of its paths inside the
-block are given in the run of record, FIGURES_READY). The line period is 8,192 cycles at C = 2 and the line latency
+one of them: the voxel stream's ``out_tready`` input has no margin to lend (inside the block its paths keep +1.5 ps of
+setup at SS in the flow's timer, and sign-off reads hold at FF of -2.308 ps into ``skid_valid``, an open item of
+run 2026-12-23-fast-signoff). The line period is 8,192 cycles at C = 2 and the line latency
 in cycles is unchanged (interface description, Voxel stream), so both are 8% shorter in time.
 
-Power: POWER_LINE
+Power: sign-off's power and static IR checks passed at the raised macro powers of 1.96 and 0.77 mW (run
+2026-12-23-fast-signoff); the form-phase figure at TT is not given here, since that run's summary had not ended
+when these notes were written. The grade is not signed off: its open items are the scan segment's end (crossing
+check) and one hold path at FF, both in signoff/pending.
 
 ``make handoff-fast`` builds the grade's views into ``build/handoff-fast/`` (GDS, LEF, Liberty abstracts at SS and FF
 written one corner a session, both netlists, SPEF at SS and FF, the SDC of the three modes from the grade's own

@@ -997,3 +997,22 @@ die is 381.942 um by 389.88 um and its height cannot grow (review case 33). The 
 within 2% of the 67% that the settings state, so the floorplan check holds the grade to the same band, 65% to 69%
 (``make check-floorplan-fast``). Cells that do not fit the middle band go to the channel rows nearest their unit,
 as the placer puts them; no macro row moves.
+
+Timing of release 3.0
+~~~~~~~~~~~~~~~~~~~~~
+
+The voxel ready path bounds the grade. The input delay of ``out_tready`` counts from the mean clock arrival at the
+registers, and the timer gives that reference path no reconvergence credit against the capturing register, so the
+5% derates fall on both whole clock paths, about 330 ps at SS and 230 ps at FF: about 55 ps of setup and hold
+together out of the 185 ps that the budget leaves. With the uncertainties, the scan flip-flop's setup and hold, the
+port's buffer tree and the select cell, each register that the port reaches keeps a window of 7 to 12 ps between
+setup at SS and hold at FF. The 20 ps aim on both sides would need 40 ps; the grade keeps it on the output side and
+misses it on the input side (review: the plan's estimate of +30 ps at 625 ps held for the outputs only).
+
+The layout shares the window out in the grade's own settings and post-route stage: the output registers stand 6 ps
+ahead of the mean in the tree, and the late stage (``flow/fast/late.tcl``), between the flavours and the final
+stage, gives the cells after the output registers and the repair's hold pads on the port's paths a faster
+threshold flavour, the leaf buffers of registers short of setup a slower one (a higher threshold slows a cell much
+more at SS than at FF), faster cells to scan-input paths under 30 ps, and a slower gate before D to registers under
+8 ps of hold where their setup keeps 5 ps. No wire changes in that stage. Run 2026-12-23-fast-route gives the
+builds and figures, run 2026-12-23-fast-signoff sign-off's.
