@@ -130,9 +130,9 @@ Later: the late stage of ee5a1c2
 After the first run of record (run 2026-12-23-fast-signoff), the late stage gained three steps, all by threshold
 flavour: the repair's hold pads on out_tready's paths under the aim take a faster flavour where every hold keeps
 2 ps (none changed on this layout), the cells on scan-input paths under 30 ps at SS a faster one (26 cells), and
-out_tready's registers under 8 ps of hold a slower gate before D where their setup keeps 5 ps (3 gates, among them
+out_tready's registers under 8 ps of hold a slower gate before D where their setup keeps 5 ps (1 gate,
 ``skid_valid``'s AND to LVT). The same build then read +1.9 ps setup at SS and +4.6 ps hold at FF after the late
-stage, and +1.5 ps and +2.4 ps after the final stage, with 3,625 cells returned to LVT; the worst scan-input path
+stage, and +1.5 ps and +2.4 ps after the final stage, with 4,916 cells returned to LVT; the worst scan-input path
 in ``func`` keeps +31.7 ps in the flow's timer. A first version of the hold step judged setup by a path search
 that did not see the swap and left ``out_tvalid`` at -3.3 ps; the step now reads the pin's own slack and the
 design's worst.

@@ -60,10 +60,10 @@ the stage). The flow's timer read +1.5 ps setup at SS and +2.4 ps hold at FF at 
 
 Every other check that had ended when this record was written passed: rebuilt, lock (3 of 3), size, placement,
 structure, design (14 of 14), equiv (6 of 6), grid, lvs, bench (16 of 16), coverage, parasitics, electrical (19 of
-19), corners, power, exceptions, constrained, clocks, sdc, macros (19 of 19), gatesim (24 of 24), routing, rtl and ir
-(2 of 2); frozen and antenna are not applicable. Setup has no miss in any mode. The scan-input setup miss of the
+19), corners, power, exceptions, constrained, clocks, sdc, macros (19 of 19), gatesim (24 of 24), routing, rtl, ir
+(2 of 2) and mutants (2 of 2); frozen and antenna are not applicable. Setup has no miss in any mode. The scan-input setup miss of the
 first run is closed. The hold at FF into ``skid_valid`` went from -3.526 to -2.308 ps: the late stage's slower AND
-gave 1.3 ps in sign-off against 3.4 ps in the flow. The DRC, mutants, goals and record checks and the own checks of
+gave 1.3 ps in sign-off against 3.4 ps in the flow. The DRC, goals and record checks and the own checks of
 the recipe had not ended when this record was committed; their verdicts are in the run's folder and are not
 claimed here.
 
