@@ -67,7 +67,7 @@ its 146 files; CI with the grade's lane was not run (pending row `release-3.0-ci
 
 | Target of release 3.0 | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off of `iwate_bf_fast` | SIGNOFF PASS in `func`, `bist` and `shift` at the locked limits | SIGNOFF FAIL: crossings (scan segment end) and slack (hold -2.308 ps at FF, `skid_valid`); the 22 other checks that had ended passed (mutants 2 of 2 among them; DRC, goals and record had not ended when this was committed) | fast-signoff |
+| Sign-off of `iwate_bf_fast` | SIGNOFF PASS in `func`, `bist` and `shift` at the locked limits | SIGNOFF FAIL: crossings (scan segment end) and slack (hold -2.308 ps at FF, `skid_valid`); the 25 other checks that had ended passed (mutants 2 of 2 among them; DRC, goals and record had not ended when this was committed) | fast-signoff |
 | Core clock | 625 ps at SS, no negative setup slack in any mode; hold at SS and FF | setup: no miss in `func`, `bist`, `shift`; hold at FF -2.308 ps (`func`, `bist`), -2.146 ps (`shift`), one endpoint | fast-signoff |
 | Voxel port paths | aim of 20 ps on both sides, beside release 2.0's +2.7 ps | input side +1.5 ps in the flow's timer (aim missed; window 7 to 12 ps, pending row `fast-voxel-aim`), output side +10.7 ps in the flow's timer | fast-route |
 | Functional macro paths | at least 30 ps at SS, extracted, `func` and `bist` | 81.8 ps (inverse-FFT read data out); `bist` 36.3 ps (into lane 1's echo store), with the flow's extraction | `make checks-fast` on a build of ee5a1c2 |
