@@ -33,9 +33,9 @@ setup at SS in the flow's timer, and sign-off reads hold at FF of -2.308 ps into
 run 2026-12-23-fast-signoff). The line period is 8,192 cycles at C = 2 and the line latency
 in cycles is unchanged (interface description, Voxel stream), so both are 8% shorter in time.
 
-Power: sign-off's power and static IR checks passed at the raised macro powers of 1.96 and 0.77 mW (run
-2026-12-23-fast-signoff); the form-phase figure at TT is not given here, since that run's summary had not ended
-when these notes were written. The grade is not signed off: its open items are the scan segment's end (crossing
+Power: the form-phase power at TT is 133.08 mW against release 2.0's 121.42 mW (an estimate on the macros' stated
+figures), and sign-off's static IR check passed at the raised macro powers of 1.96 and 0.77 mW (run
+2026-12-23-fast-signoff). The grade is not signed off: its open items are the scan segment's end (crossing
 check) and one hold path at FF, both in signoff/pending.
 
 ``make handoff-fast`` builds the grade's views into ``build/handoff-fast/`` (GDS, LEF, Liberty abstracts at SS and FF

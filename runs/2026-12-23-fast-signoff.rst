@@ -58,13 +58,18 @@ the stage). The flow's timer read +1.5 ps setup at SS and +2.4 ps hold at FF at 
             fail hold/bist/FF: -0.002308 ns (at least 0), out_tready to u_voxel_out.skid_valid$_DFF_P_/D; 1 of 31474 endpoints miss
             fail hold/shift/FF: -0.002146 ns (at least 0), out_tready to u_voxel_out.skid_valid$_DFF_P_/D; 1 of 31401 endpoints miss
 
-Every other check that had ended when this record was written passed: rebuilt, lock (3 of 3), size, placement,
+The verdict, after 88 minutes of sign-off::
+
+    SIGNOFF FAIL iwate_bf_fast (not signed off): 27 passed; failed: crossings, slack; not applicable: frozen, antenna, levels, faults, record
+
+Its figures: setup +1.897 ps at SS, hold -2.308 ps at FF, form-phase power at TT 133.08 mW (release 2.0: 121.42 mW),
+87,011 synthesized cells, wire length 832,110 um. Every other check passed: rebuilt, lock (3 of 3), size, placement,
 structure, design (14 of 14), equiv (6 of 6), grid, lvs, bench (16 of 16), coverage, parasitics, electrical (19 of
 19), corners, power, exceptions, constrained, clocks, sdc, macros (19 of 19), gatesim (24 of 24), routing, rtl, ir
-(2 of 2) and mutants (2 of 2); frozen and antenna are not applicable. Setup has no miss in any mode. The scan-input setup miss of the
+(2 of 2), mutants (2 of 2), drc (3 of 3) and goals (5 of 5); frozen, antenna, levels, faults and record are not
+applicable (record, because ``--record`` writes the figures instead of comparing them). Setup has no miss in any mode. The scan-input setup miss of the
 first run is closed. The hold at FF into ``skid_valid`` went from -3.526 to -2.308 ps: the late stage's slower AND
-gave 1.3 ps in sign-off against 3.4 ps in the flow. The DRC, goals and record checks and the own checks of
-the recipe had not ended when this record was committed; their verdicts are in the run's folder and are not
+gave 1.3 ps in sign-off against 3.4 ps in the flow. The recipe's own checks had not ended when this record was committed; their verdict is not
 claimed here.
 
 The own checks ran outside the run, on a build of the same commit in the working tree (8 threads, the same stages
@@ -85,7 +90,8 @@ settings (its label is the slot's target's). ``make handoff-fast`` with its chec
 ``make equiv-fast`` (EQUIVALENT) ran on the same build.
 
 The layout picture is ``pictures/2026-12-23-fast-route.png`` (the same layout; this run's build was not drawn
-again), and the figures of the run's build are not in runs/signoff.csv, since the run did not pass.
+again), and the figures that ``--record`` wrote into the clone's runs/signoff.csv are not committed, since the run did not
+pass.
 
 What was not run
 ----------------
