@@ -278,8 +278,8 @@ its first script. The table gets the three cases found in it.
 === ====================================================== ======== ============================================= ================================
 
 Results: case 31, the trial's placement read the ``bist`` macro paths at +18.8 ps with ideal clocks and the routed
-trial at +78.4 ps (run 2026-12-23-fast-trial); on the grade's layout ``make checks-fast`` read +36.3 ps into lane 1's
-echo store and +81.8 ps in ``func``, with the flow's extraction (run 2026-12-23-fast-signoff), so the bound is not the
+trial at +78.4 ps (run 2026-12-23-fast-trial); in the run of record ``make checks-fast`` read +33.7 ps into lane 1's
+echo store and +85.1 ps in ``func``, with sign-off's extraction (run 2026-12-23-fast-signoff), so the bound is not the
 forward-FFT store on this layout, and both keep the 30 ps floor. Case 32, sign-off's IR check passed at the locked
 1.96 and 0.77 mW (run 2026-12-23-fast-signoff). Case 33, the die kept 389.88 um, ``make check-floorplan-fast`` passed
 on the routed layout with a starting utilization of 66.92% within 65% to 69%, and its self-test saw it fail on a

@@ -69,8 +69,10 @@ structure, design (14 of 14), equiv (6 of 6), grid, lvs, bench (16 of 16), cover
 (2 of 2), mutants (2 of 2), drc (3 of 3) and goals (5 of 5); frozen, antenna, levels, faults and record are not
 applicable (record, because ``--record`` writes the figures instead of comparing them). Setup has no miss in any mode. The scan-input setup miss of the
 first run is closed. The hold at FF into ``skid_valid`` went from -3.526 to -2.308 ps: the late stage's slower AND
-gave 1.3 ps in sign-off against 3.4 ps in the flow. The recipe's own checks had not ended when this record was committed; their verdict is not
-claimed here.
+gave 1.3 ps in sign-off against 3.4 ps in the flow. The recipe's own checks (``make checks-fast`` with sign-off's extracted SS parasitics for the
+macro paths) passed 8 of 8; the macro paths read +85.1 ps in ``func`` (inverse-FFT read data out) and +33.7 ps in
+``bist`` (into lane 1's echo store), and the other seven figures equal those below. The whole recipe took 94 minutes
+on the clone's second invocation.
 
 The own checks ran outside the run, on a build of the same commit in the working tree (8 threads, the same stages
 and figures), with the flow's extraction for the macro paths (``make checks-fast``, 6.5 minutes), 8 of 8::

@@ -70,7 +70,7 @@ its 146 files; CI with the grade's lane was not run (pending row `release-3.0-ci
 | Sign-off of `iwate_bf_fast` | SIGNOFF PASS in `func`, `bist` and `shift` at the locked limits | SIGNOFF FAIL: crossings (scan segment end) and slack (hold -2.308 ps at FF, `skid_valid`); 27 passed, DRC, goals and mutants among them | fast-signoff |
 | Core clock | 625 ps at SS, no negative setup slack in any mode; hold at SS and FF | setup +1.897 ps at SS, no miss in any mode; hold at FF -2.308 ps (`func`, `bist`), -2.146 ps (`shift`), one endpoint | fast-signoff |
 | Voxel port paths | aim of 20 ps on both sides, beside release 2.0's +2.7 ps | input side +1.5 ps in the flow's timer (aim missed; window 7 to 12 ps, pending row `fast-voxel-aim`), output side +10.7 ps in the flow's timer | fast-route |
-| Functional macro paths | at least 30 ps at SS, extracted, `func` and `bist` | 81.8 ps (inverse-FFT read data out); `bist` 36.3 ps (into lane 1's echo store), with the flow's extraction | `make checks-fast` on a build of ee5a1c2 |
+| Functional macro paths | at least 30 ps at SS, extracted, `func` and `bist` | 85.1 ps (inverse-FFT read data out); `bist` 33.7 ps (into lane 1's echo store), sign-off's extraction | fast-signoff (`make checks-fast`, 8 of 8) |
 | Spectrum address to beam sum | at most 10 cycles | 8 cycles (no stage added) | `make checks-fast` on a build of ee5a1c2 |
 | Line period | 8,192 cycles at C = 2, `line_rate` at most 16,384 | 8,192 cycles (bench `line_cycles`) | fast-signoff (bench) |
 | March of all 40 macros | within 45,000 cycles, pass per macro, RTL and netlist | bench and gatesim passed (16 of 16, 24 of 24) | fast-signoff |
