@@ -12,9 +12,10 @@ FAST_CONFIG := signoff/$(FAST_DESIGN).toml
 FAST_SDC_DIR := constraints/fast
 FAST_LAYOUT_SDC := $(FAST_SDC_DIR)/layout.sdc
 FAST_CONSTRAINTS := $(CONSTRAINTS) $(sort $(wildcard $(FAST_SDC_DIR)/*.sdc))
-# release 2.0's stages, with the grade's own post-route stage, late, between the flavours and the final stage
-FAST_STAGES := $(filter-out final,$(SQUARE_STAGES)) late final
-FAST_OWN_STAGES := late
+# release 2.0's stages, with the grade's own post-route stages between the flavours and the final stage: late
+# (threshold flavours on the voxel port's paths) and late_wires (scan hand-over off a synchronizer's first stage)
+FAST_STAGES := $(filter-out final,$(SQUARE_STAGES)) late late_wires final
+FAST_OWN_STAGES := late late_wires
 fast_script = $(if $(filter $(1),$(FAST_OWN_STAGES)),flow/fast/$(1).tcl,$(call square_script,$(1)))
 fast_last := synth
 $(foreach stage,$(FAST_STAGES),$(eval fast_before_$(stage) := $(fast_last))$(eval fast_last := $(stage)))
@@ -165,7 +166,7 @@ equiv-fast: $(FAST_BUILD)/$(FAST_EQUIV_STAGE)/$(DESIGN).odb $(FAST_SOURCES)/appl
 
 # the flow through detailed routing and the timing ECO, with the placed design's reports, as CI runs it, and the
 # reports' check
-FAST_CI_STAGE ?= late
+FAST_CI_STAGE ?= late_wires
 fast-ci-flow: $(FAST_BUILD)/$(FAST_CI_STAGE)/$(DESIGN).odb $(FAST_BUILD)/detail_place/congestion.txt \
   $(foreach mode,$(REPORT_MODES),$(FAST_BUILD)/detail_place/timing_$(mode).txt)
 
@@ -195,7 +196,7 @@ check-floorplan-fast-selftest:
 checks-fast: $(FAST_SOURCES)/applied
 	@$(MAKE) --no-print-directory checks CHECKS="$(CHECKS) check-spare-reach check-floorplan-fast" \
 	  CHECK_STAGE=$(patsubst $(BUILD)/%,%,$(FAST_BUILD))/final CHECK_DIR=$(BUILD)/checks-fast \
-	  SCAN_CHAINS=$(FAST_BUILD)/scan_stitch/chains.txt CHECK_RTL="$(FAST_RTL)" \
+	  SCAN_CHAINS=$(FAST_BUILD)/late_wires/chains.txt CHECK_RTL="$(FAST_RTL)" \
 	  CHECK_MODELS="$(sort $(wildcard $(FAST_SOURCES)/tb/models/*.sv))" \
 	  MACRO_SLACK_SDC=$(FAST_SDC_DIR)/func.sdc MACRO_SLACK_BIST_SDC=$(FAST_SDC_DIR)/bist.sdc \
 	  SPARE_DEF=$(FAST_BUILD)/final/$(DESIGN).def FAST_FLOORPLAN_DB=$(FAST_BUILD)/final/$(DESIGN).odb \

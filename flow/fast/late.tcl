@@ -301,6 +301,22 @@ foreach pin [get_fanout -from [get_ports out_tready] -endpoints_only -flat] {
 }
 puts "late: $slower gates before out_tready's registers in a slower flavour"
 
+# the final stage returns cells to LVT by the setup at their outputs, and a register's flavour also sets its setup
+# and hold times as a capture register (an LVT SDFHx2 takes 4 ps more setup and 2 ps more hold than the SLVT one):
+# the registers that out_tready reaches keep the flavour in which this stage judged their window
+set held 0
+foreach pin [get_fanout -from [get_ports out_tready] -endpoints_only -flat] {
+  if {[get_property $pin is_port]} {
+    continue
+  }
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  if {$inst ne "NULL" && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    incr held
+  }
+}
+puts "late: $held registers that out_tready reaches keep their flavour"
+
 report_cell_figures
 save_stage late
 # no wire changes, so the extraction of the stage before holds

@@ -26,3 +26,6 @@ set late_scan_aim 30
 # out_tready's registers under this hold slack take a slower gate before D where their setup keeps the setup aim
 set late_hold_aim 8
 set late_setup_aim 5
+# the grade's late_wires stage: sizes, fastest start first, that a skid clock buffer may take in its own place and
+# flavour where its register keeps under the late hold aim at FF
+set skid_clock_sizes {BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2}
