@@ -291,4 +291,5 @@ the output stage was rewritten. The port's input delay counts from the mean cloc
 credit, so the derates on both clock paths leave each register a window of only 7 to 12 ps between setup at SS and
 hold at FF, and the aim cannot be met on the input side (pending row ``fast-voxel-aim``, run
 2026-12-23-fast-route). Release 1.0's stitch script can end chain 0's ``reg_clk`` segment on a synchronizer's first
-stage (pending row ``fast-scan-segment-end``).
+stage, and did at this grade's placement; the grade's post-route stage ``late_wires`` moves the hand-over to the
+flip-flop before it (run 2026-12-23-fast-late-wires), and the script itself is unchanged for releases 1.0 to 2.0.

@@ -1014,5 +1014,24 @@ ahead of the mean in the tree, and the late stage (``flow/fast/late.tcl``), betw
 stage, gives the cells after the output registers and the repair's hold pads on the port's paths a faster
 threshold flavour, the leaf buffers of registers short of setup a slower one (a higher threshold slows a cell much
 more at SS than at FF), faster cells to scan-input paths under 30 ps, and a slower gate before D to registers under
-8 ps of hold where their setup keeps 5 ps. No wire changes in that stage. Run 2026-12-23-fast-route gives the
-builds and figures, run 2026-12-23-fast-signoff sign-off's.
+8 ps of hold where their setup keeps 5 ps. No wire changes in that stage, and it keeps every register that the port
+reaches at its flavour, since the final stage's return to LVT looks at setup alone and an LVT capture flip-flop
+takes about 4 ps more setup and 2 ps more hold. Run 2026-12-23-fast-route gives the builds and figures, run
+2026-12-23-fast-signoff sign-off's.
+
+A second post-route stage of the grade, ``late_wires`` (``flow/fast/late_wires.tcl``), between the late and final
+stages, makes the two changes that need wires: each placed cell keeps its place, and only the nets whose pins change
+are routed again (run 2026-12-23-fast-late-wires).
+
+- Scan hand-over. Chain 0 carries the ``reg_clk`` flip-flops at its head and hands over to ``clk`` through the
+  lockup latch ``scan_lockup_0``. Release 1.0's stitch keeps a synchronizer's first stage off the end of a chain
+  but not off the end of that segment, and at this grade's placement the segment ended on the register reset's
+  first stage, ``u_reg_rst_sync.stage1``, which then fed the latch outside shift. The stage swaps it with the
+  flip-flop before it (``stage2``), so the first stage feeds only ``stage2`` and a scan input that scan enable
+  holds off. The chain report that the scan check and the hand-off read is traced from the layout again.
+- Skid clock buffer. Release 2.0's skew stage clocks the skid registers through a ``BUFx12f``. Where one of them
+  keeps less hold from ``out_tready`` at FF than the late stage's hold aim, the buffer takes the size of its flavour
+  that fits its place and leaves the most of the smaller of setup over 5 ps and hold over 8 ps; ``skid_valid``'s
+  buffer became a ``BUFx3``. A clock buffer's delay grows less from FF to SS than a gate's before D, so this buys
+  hold for about one ps of setup each, where a slower gate costs three. Sign-off's extraction reads that clock
+  branch about 5 ps later at FF than the flow's.

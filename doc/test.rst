@@ -584,12 +584,11 @@ Chains    Flip-flops Clocks along the chain, from ``scan_in``, release 3.0
 8 to 31   427        ``clk``
 ========= ========== =================================================================
 
-The last ``reg_clk`` flip-flop of chain 0, the one that feeds the lockup latch, is ``u_reg_rst_sync.stage1``, the
-first stage of the register reset's synchronizer, and sign-off's crossing check fails on it (pending row
-``fast-scan-segment-end``). Outside shift the latch's output reaches only the scan input of the next flip-flop,
-which that flip-flop ignores while ``scan_en`` is low, so the synchronizer's second stage is still the only register
-that takes the first stage's value; the rule is broken in structure, and the fix (a stitch that ends the segment on
-another flip-flop) was built and not kept, as run 2026-12-23-fast-signoff gives. The shift clock is 10 ns and the tester's
+The last ``reg_clk`` flip-flop of chain 0, the one that feeds the lockup latch, is ``u_reg_rst_sync.stage2``: the
+stitch had ended the segment on the register reset's first synchronizer stage, ``stage1``, and the grade's
+post-route stage ``late_wires`` swapped the two in the chain, so the first stage feeds only ``stage2`` and a scan
+input (run 2026-12-23-fast-late-wires); the chain report is traced from the routed layout
+(``build/fast/late_wires/chains.txt``). The shift clock is 10 ns and the tester's
 sequence, shift timing and pin values are those of the earlier releases. The chain description of the hand-off
 (``make handoff-fast``) lists every element in shift order with its polarity, and ``make checks-fast`` shifts a
 pattern through every chain of the routed netlist.

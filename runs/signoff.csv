@@ -79,6 +79,26 @@ iwate_bf_eco3,setup_slack_ns,0.003946
 iwate_bf_eco3,synth_cells,87658
 iwate_bf_eco3,timed_endpoints,94727
 iwate_bf_eco3,wire_length_um,1.06441e+06
+iwate_bf_fast,bench_echo_cycles,3584
+iwate_bf_fast,bench_form_end_ns,88332
+iwate_bf_fast,bench_form_start_ns,66176
+iwate_bf_fast,bench_lanes,2
+iwate_bf_fast,bench_line_cycles,8192
+iwate_bf_fast,bench_mbist_cycles,41054
+iwate_bf_fast,cell_area_um2,14793.1
+iwate_bf_fast,core_area_um2,145596
+iwate_bf_fast,die_area_um2,148912
+iwate_bf_fast,excepted_endpoints,1172
+iwate_bf_fast,exceptions,17
+iwate_bf_fast,hold_slack_ns,0.002012
+iwate_bf_fast,line_rate,16384
+iwate_bf_fast,max_delays_ns,0.625
+iwate_bf_fast,period_ns,0.625
+iwate_bf_fast,power_mw,133.067
+iwate_bf_fast,setup_slack_ns,0.001897
+iwate_bf_fast,synth_cells,87011
+iwate_bf_fast,timed_endpoints,94727
+iwate_bf_fast,wire_length_um,832111
 iwate_bf_square,bench_echo_cycles,3584
 iwate_bf_square,bench_form_end_ns,95908
 iwate_bf_square,bench_form_start_ns,71826
