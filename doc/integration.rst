@@ -28,24 +28,22 @@ minimum delays                 0 ps on every port                 the same
 ============================== ================================== ==========================================
 
 The budgets count from the mean clock arrival at the block's registers, as before, and the parent must keep every
-one of them: the voxel stream's ``out_tready`` input has no margin to lend (inside the block its paths keep +1.5 ps of
-setup at SS in the flow's timer, and sign-off reads hold at FF of -2.308 ps into ``skid_valid``, an open item of
-run 2026-12-23-fast-signoff). The line period is 8,192 cycles at C = 2 and the line latency
+one of them: the voxel stream's ``out_tready`` input has no margin to lend (inside the block its paths keep +1.897 ps of
+setup at SS and +2.012 ps of hold at FF at sign-off, run 2026-12-23-fast-signoff, third run). The line period is 8,192 cycles at C = 2 and the line latency
 in cycles is unchanged (interface description, Voxel stream), so both are 8% shorter in time.
 
-Power: the form-phase power at TT is 133.08 mW against release 2.0's 121.42 mW (an estimate on the macros' stated
+Power: the form-phase power at TT is 133.07 mW against release 2.0's 121.42 mW (an estimate on the macros' stated
 figures), and sign-off's static IR check passed at the raised macro powers of 1.96 and 0.77 mW (run
-2026-12-23-fast-signoff). The grade is not signed off: its open items are the scan segment's end (crossing
-check) and one hold path at FF, both in signoff/pending.
+2026-12-23-fast-signoff, third run). The grade's run of record gave SIGNOFF PASS on 73f6f86.
 
 ``make handoff-fast`` builds the grade's views into ``build/handoff-fast/`` (GDS, LEF, Liberty abstracts at SS and FF
 written one corner a session, both netlists, SPEF at SS and FF, the SDC of the three modes from the grade's own
 constraints, the scan chain description and the spare list of its 86 clusters). ``make handoff-check-fast`` read
 them back and passed 7 of 7 checks, the abstracts' timing among them: every port's setup and hold in the abstracts
-is within 0.01 ps of flat timing at SS and FF, and release 2.0's ``reg_addr`` hold error does not occur in the
-grade's netlist. ``make handoff-check-selftest-fast`` saw each of the 7 checks fail once on a damaged view (a build of
-ee5a1c2 at 8 threads in the working tree, the commit of the run of record; the views were not made from that run's
-own build folder). ``make equiv-fast`` proved the hand-off's routed netlist equivalent to the grade's patched RTL on
+is within 0.99 ps of flat timing at SS and FF (the largest, ``reg_ack`` setup at SS; the check allows 3 ps at SS
+and 2 ps at FF), and release 2.0's ``reg_addr`` hold error does not occur in the grade's netlist. ``make
+handoff-check-selftest-fast`` saw each of the 7 checks fail once on a damaged view (a build of 73f6f86 at 8 threads in
+the working tree, the commit of the run of record; the views were not made from that run's own build folder). ``make equiv-fast`` proved the hand-off's routed netlist equivalent to the grade's patched RTL on
 the same build.
 
 Release 2.0

@@ -95,11 +95,49 @@ The layout picture is ``pictures/2026-12-23-fast-route.png`` (the same layout; t
 again), and the figures that ``--record`` wrote into the clone's runs/signoff.csv are not committed, since the run did not
 pass.
 
+Third run, 73f6f86
+------------------
+
+The layout of commit 73f6f86, whose second post-route stage ``late_wires`` swaps ``u_reg_rst_sync.stage1`` and
+``stage2`` in chain 0 and resizes ``skid_valid``'s clock buffer, and whose late stage keeps ``out_tready``'s
+registers at their flavour (run 2026-12-23-fast-late-wires). On a fresh clone, from 22:35 to 23:28 UTC: the build took
+6 minutes, sign-off 44 minutes (2,640 s to its last check) and the own checks 3 minutes. Sign-off::
+
+    PASS  crossings    11 of 11 items passed, 1020 s
+    PASS  slack        54 of 54 items passed, 706 s
+    PASS  drc          3 of 3 items passed, 2640 s
+    PASS  mutants      2 of 2 items passed, 2310 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS iwate_bf_fast: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    iwate_bf_fast own checks: checks: 8 passed, 0 failed
+
+(lines picked from the run's summary.) Its figures, which ``--record`` wrote into the clone's runs/signoff.csv and
+which are committed: setup +1.897 ps at SS, hold +2.012 ps at FF, form-phase power at TT 133.067 mW, 87,011
+synthesized cells, cell area 14,793.1 um2, wire length 832,111 um, 94,727 timed endpoints, 17 exceptions on 1,172
+endpoints, line rate 16,384. Every check passed: rebuilt, lock (3 of 3), size, placement, structure, grid, design (14
+of 14), lvs, equiv (6 of 6), coverage, parasitics, electrical (19 of 19), slack (54 of 54), corners (14 of 14),
+crossings (11 of 11), power, bench (16 of 16), macros (19 of 19), exceptions, clocks, constrained, sdc, gatesim (24 of
+24), rtl, routing, mutants (2 of 2), drc (3 of 3) and goals (5 of 5); frozen, antenna, levels, faults and record are
+not applicable. The own checks of the recipe (sign-off's SS parasitics for the macro paths)::
+
+    check-x-reset: PASS 0 unknown in 524 samples, 2 of 2 register reads
+    check-scan-shift: PASS 32 chains of 426 to 427 flops (13657 in all) over 918 cycles, 40 macros watched, 0 accessed, 13657 scan flops in the netlist, 1892 spares off the chains, every input tied
+    check-macro-slack: PASS worst setup slack 85.1 ps out of u_ifft.g_bank[6].u_collar.g_sram.u_sram.u_macro (in 105.2, out 85.1) over 40 macros, floor 30 ps
+    check-macro-slack-bist: PASS worst setup slack 33.7 ps into g_lane[1].u_lane.u_echo_store.g_macro[2].u_collar.g_sram.u_sram.u_macro (in 33.7, out 85.1) over 40 macros, floor 30 ps
+    check-beam-latency: PASS 8 cycles from echo or reference address to beam sum (echo 8, reference 8, package constant 8), bound 10
+    check-slvt: PASS SLVT 29.95% (31556 of 105373 cells; LVT 20097, RVT 53720), limit 35%
+    check-spare-reach: PASS 86 clusters, 120371 cells measured, worst reach 31.89 um at PHY_EDGE_ROW_1266_3_Right_5491 (TAPCELL_ASAP7_75t_R) from cluster 2, limit 40 um; cluster 23 alone reaches 1462 cells
+    check-floorplan-square: PASS 0 failures in build/fast/final/iwate_bf.odb, 1892 spares off the chains, every input tied
+
+The scan shift check read the chain report that the late_wires stage traced from the layout. The layout picture of
+this run's build is ``pictures/2026-12-23-fast-signoff.png``. On a build of the same commit in the working tree,
+``make handoff-fast``, ``make handoff-check-fast`` (7 of 7, the abstracts within 0.99 ps of flat timing at every
+port) and its self-test (7 of 7), and ``make equiv-fast`` (EQUIVALENT) ran.
+
 What was not run
 ----------------
 
-- No run gave SIGNOFF PASS for ``iwate_bf_fast``; the two misses stand in signoff/pending (``fast-scan-segment-end``
-  and ``fast-skid-hold``).
-- The release run of six designs and CI with the grade's lane were not run (pending rows
-  ``release-3.0-release-run`` and ``release-3.0-ci``).
-- Sign-off's early check on the grade's placed database (``make fast-early``) was not run.
+- The first two runs did not pass; the third gave SIGNOFF PASS.
+- The release run of six designs is its own run (pending row ``release-3.0-release-run`` until it passes), and CI
+  has not run on the late_wires stage (pending row ``release-3.0-ci``). Sign-off's early check on the grade's placed
+  database ran only in CI (step fast-early, passed in 438 s, on a4c73b5).

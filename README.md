@@ -23,7 +23,7 @@ register map and ID in the same square slot, with `clk` at 625 ps. Its sources a
 patch that rewrites the voxel output stage for the shorter cycle; no pipeline stage is added, so every latency in
 cycles is unchanged. Releases 1.0 to 2.0 keep building from the same checkout.
 
-![release 3.0 layout](runs/pictures/2026-12-23-fast-route.png)
+![release 3.0 layout](runs/pictures/2026-12-23-fast-signoff.png)
 
 ![release 3.0 congestion of the placed design](runs/pictures/2026-12-23-fast-congestion.png)
 
@@ -50,37 +50,41 @@ for the test team are in [doc/test.rst](doc/test.rst).
 `build/fast` from release 1.3's patched sources and a fifth RTL patch (`eco/05-rtl.patch`) that rewrites the voxel
 output stage, so that `out_tready` reaches every output register through its fanout buffers and one select cell
 (run 2026-12-23-fast-retiming). No pipeline stage is added. The layout runs release 2.0's stage scripts unchanged
-with the grade's settings (`flow/fast/settings.tcl`) and one post-route stage of its own, `late`, which shares
+with the grade's settings (`flow/fast/settings.tcl`) and two post-route stages of its own: `late`, which shares
 out the `out_tready` paths' window of 7 to 12 ps between setup and hold by threshold flavours alone (run
-2026-12-23-fast-route). The specification (1.6 GHz grade of release 3.0) derives the period from the macro paths
+2026-12-23-fast-route), and `late_wires`, which moves chain 0's hand-over to its lockup latch off the register
+reset's first synchronizer stage and resizes `skid_valid`'s clock buffer in place, routing again only the five nets
+whose pins change (run 2026-12-23-fast-late-wires). The specification (1.6 GHz grade of release 3.0) derives the period from the macro paths
 and gives the pipeline, latencies, cells by unit and starting utilization (66.92%).
 
-Release 3.0 is not signed off. The run of record, `make signoff SIGNOFF_DESIGNS=iwate_bf_fast
-SIGNOFF_OPTIONS=--record` on a clean clone of ee5a1c2, gave SIGNOFF FAIL on two checks (run 2026-12-23-fast-signoff):
-`crossings`, because chain 0's `reg_clk` segment ends on the register reset's first synchronizer stage, which then
-feeds the lockup latch (pending row `fast-scan-segment-end`), and `slack`, hold at FF of -2.308 ps from `out_tready`
-into `skid_valid`, 1 of 31,394 endpoints (pending row `fast-skid-hold`). Setup has no negative slack in any mode.
-The first run, on ca20c5c, failed the same two and a setup miss of -2.1 ps on a scan input, which the late stage
-now closes. The release run of all six designs was not made (pending row `release-3.0-release-run`), so the
+The run of record, `make signoff SIGNOFF_DESIGNS=iwate_bf_fast SIGNOFF_OPTIONS=--record` on a clean clone of
+73f6f86, gave SIGNOFF PASS for `iwate_bf_fast` in `func`, `bist` and `shift` at the locked limits (29 passed, the
+lock check included), and its eight own checks passed (run 2026-12-23-fast-signoff, third run). The two runs
+before it failed: on ca20c5c crossings, a scan-input setup miss and hold into `skid_valid`, on ee5a1c2 crossings
+(chain 0's `reg_clk` segment ended on the register reset's first synchronizer stage) and hold at FF of -2.308 ps
+into `skid_valid`, which sign-off read 4.7 ps below the flow's timer on that register's own clock branch; the
+late_wires stage closes both. The release run of all six designs was not made (pending row `release-3.0-release-run`), so the
 changed constraint files are not yet proved on releases 1.0 to 2.0 and `make check-release-inputs` fails on 7 of
-its 146 files; CI with the grade's lane was not run (pending row `release-3.0-ci`).
+its 146 files. CI with the grade's lane ran once, on a4c73b5 before the late_wires stage: 37 of 38 steps passed in
+60 minutes, against an aim of about 30, with 11 GB at the peak; the failed step is that release-input check
+(pending row `release-3.0-ci`).
 
 | Target of release 3.0 | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off of `iwate_bf_fast` | SIGNOFF PASS in `func`, `bist` and `shift` at the locked limits | SIGNOFF FAIL: crossings (scan segment end) and slack (hold -2.308 ps at FF, `skid_valid`); 27 passed, DRC, goals and mutants among them | fast-signoff |
-| Core clock | 625 ps at SS, no negative setup slack in any mode; hold at SS and FF | setup +1.897 ps at SS, no miss in any mode; hold at FF -2.308 ps (`func`, `bist`), -2.146 ps (`shift`), one endpoint | fast-signoff |
-| Voxel port paths | aim of 20 ps on both sides, beside release 2.0's +2.7 ps | input side +1.5 ps in the flow's timer (aim missed; window 7 to 12 ps, pending row `fast-voxel-aim`), output side +10.7 ps in the flow's timer | fast-route |
+| Sign-off of `iwate_bf_fast` | SIGNOFF PASS in `func`, `bist` and `shift` at the locked limits | SIGNOFF PASS, 29 passed, DRC, crossings, goals and mutants among them | fast-signoff (third run) |
+| Core clock | 625 ps at SS, no negative setup slack in any mode; hold at SS and FF | setup +1.897 ps at SS, hold +2.012 ps at FF, no miss in any mode | fast-signoff (third run) |
+| Voxel port paths | aim of 20 ps on both sides, beside release 2.0's +2.7 ps | input side +1.5 ps in the flow's timer and +1.897 ps at sign-off (aim missed; window 7 to 12 ps, pending row `fast-voxel-aim`), output side +10.7 ps in the flow's timer | fast-route, fast-signoff |
 | Functional macro paths | at least 30 ps at SS, extracted, `func` and `bist` | 85.1 ps (inverse-FFT read data out); `bist` 33.7 ps (into lane 1's echo store), sign-off's extraction | fast-signoff (`make checks-fast`, 8 of 8) |
-| Spectrum address to beam sum | at most 10 cycles | 8 cycles (no stage added) | `make checks-fast` on a build of ee5a1c2 |
+| Spectrum address to beam sum | at most 10 cycles | 8 cycles (no stage added) | fast-signoff (own checks, third run) |
 | Line period | 8,192 cycles at C = 2, `line_rate` at most 16,384 | 8,192 cycles (bench `line_cycles`) | fast-signoff (bench) |
 | March of all 40 macros | within 45,000 cycles, pass per macro, RTL and netlist | bench and gatesim passed (16 of 16, 24 of 24) | fast-signoff |
 | Outline | die at most 390 um each way, 152,100 um2; pin sides as release 2.0 | 381.94 x 389.88 um, 148,912 um2, release 2.0's pins; floorplan check PASS | fast-signoff, fast-route |
-| SLVT, IR | at most 35% of cells; at most 3% per rail at 1.96 and 0.77 mW | SLVT 29.95% (31,556 of 105,373 cells); sign-off's IR check passed (2 of 2) at the locked macro powers | `make checks-fast` on a build of ee5a1c2 (SLVT); fast-signoff (IR) |
-| Scan, spares | 32 chains within one flip-flop, shifted; spares off the chains, inputs tied; reach 40 um | 32 chains of 426 and 427 shifted through the netlist, no macro access; 1,892 spares off the chains, inputs tied; 86 clusters, worst reach 31.89 um | `make checks-fast` on a build of ee5a1c2 |
+| SLVT, IR | at most 35% of cells; at most 3% per rail at 1.96 and 0.77 mW | SLVT 29.95% (31,556 of 105,373 cells); sign-off's IR check passed (2 of 2) at the locked macro powers | fast-signoff (own checks and IR, third run) |
+| Scan, spares | 32 chains within one flip-flop, shifted; spares off the chains, inputs tied; reach 40 um | 32 chains of 426 and 427 shifted through the netlist, no macro access; 1,892 spares off the chains, inputs tied; 86 clusters, worst reach 31.89 um | fast-signoff (own checks, third run) |
 | Cells | at most 164,000; synthesized cells beside release 2.0's 87,658 | 87,011 synthesized, 105,373 placed with the tree and repair buffers, taps and fill excluded | fast-retiming, fast-route |
-| Power | form-phase power at TT beside release 2.0's 121.42 mW | 133.08 mW (estimate; release 2.0 121.42 mW at 680 ps) | fast-signoff |
-| Equivalence | routed netlist against the patched RTL | EQUIVALENT (sign-off's equiv, 6 of 6; `make equiv-fast`) | fast-signoff |
-| Hand-off | `make handoff-fast` with read-back check and self-test | 7 of 7 checks, 7 of 7 self-tests; abstracts within 0.01 ps of flat timing at every port | a build of ee5a1c2 outside the run of record |
+| Power | form-phase power at TT beside release 2.0's 121.42 mW | 133.07 mW (estimate; release 2.0 121.42 mW at 680 ps) | fast-signoff (third run) |
+| Equivalence | routed netlist against the patched RTL | EQUIVALENT (sign-off's equiv, 6 of 6; `make equiv-fast` on a build of 73f6f86) | fast-signoff (third run), fast-late-wires |
+| Hand-off | `make handoff-fast` with read-back check and self-test | 7 of 7 checks, 7 of 7 self-tests; abstracts within 0.99 ps of flat timing at every port (reg_ack setup at SS; check bound 3 ps at SS, 2 ps at FF) | a build of 73f6f86 outside the run of record (fast-late-wires) |
 | Releases 1.0 to 2.0 | still SIGNOFF PASS from the same checkout | not run in this release (pending row `release-3.0-release-run`) | none |
 
 Release 2.0's hand-off timing miss has its cause found: the layout tool's abstract writer times one falling arc of
@@ -262,13 +266,16 @@ Known weaknesses, each in its run record:
   (6 ps gave -2.1 ps before the late stage, 4, 5, 8 and 12 ps gave -21 to -47 ps), and a change of two scan
   connections gave -46 ps; the grade's closure rests on the one tree that 6 ps gives at these sources and 8 threads
   (run 2026-12-23-fast-route). The flow's timer read the grade's thinnest paths 5 to 22 ps apart from sign-off's.
-- Release 3.0: the late stage changes threshold flavours only, and the final stage after it returns SLVT cells to
-  LVT by setup alone, which took 2.1 ps of hold from `skid_valid`.
+- Release 3.0: the final stage returns SLVT cells to LVT by the setup at their outputs alone; the late stage now
+  keeps the 77 registers that `out_tready` reaches at their flavour, but other capture registers can still lose
+  hold that way. Sign-off reads `skid_valid`'s own clock branch about 5 ps later at FF than the flow's extraction
+  (run 2026-12-23-fast-late-wires), a difference that was measured and not removed; its hold at sign-off is +2.0 ps.
 - Release 3.0: in the patched output stage the complement of `out_tready` is one shared inverter, so the hold side
   of every select passes one gate more than the take side; the equivalence of the patched stage with release 1.3's
   cycle for cycle was not proved.
 - Release 3.0: the stitch script keeps a synchronizer's first stage off a chain's end but not off the end of chain
-  0's `reg_clk` segment (pending row `fast-scan-segment-end`).
+  0's `reg_clk` segment; the grade mends this after routing in its late_wires stage, and release 1.0's script is
+  unchanged.
 
 - Release 2.0: the paths from `out_tready` close at SS by +2.658 ps, not the 20 ps aim. The flow's timer and
   sign-off's read these paths up to 6 ps apart in either direction, so the flow alone cannot tell a closing layout
