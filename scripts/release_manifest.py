@@ -18,6 +18,7 @@ CONFIGS = [
     "signoff/iwate_bf_eco1.toml",
     "signoff/iwate_bf_eco2.toml",
     "signoff/iwate_bf_eco3.toml",
+    "signoff/iwate_bf_square.toml",
 ]
 TRACE_COMMAND = "strace -f -qq -e trace=open,openat,execve"
 
