@@ -4,7 +4,7 @@ RELEASE_INPUTS_SELFTEST_DIR := $(BUILD)/checks/release-inputs-selftest
 RELEASE_INPUTS_CHANGED := flow/floorplan.tcl
 RELEASE_INPUTS_DELETED := constraints/func.sdc
 
-# a renewal names its trace (strace -f -qq -e trace=open,openat,execve of make final eco1 eco2 eco3 square in a clean
+# a renewal names its trace (strace -f -qq -e trace=open,openat,execve of make final eco1 eco2 eco3 in a clean
 # checkout of MANIFEST_COMMIT at MANIFEST_TRACE_ROOT) and the run it belongs to
 MANIFEST_TRACE ?=
 MANIFEST_TRACE_ROOT ?=
