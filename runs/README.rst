@@ -36,6 +36,7 @@ Run                         Stage        Cells         WNS (ps) TNS (ps)  Hold (
 2026-12-23-fast-route       final        105,373       +1.5     0         +1.2       1          0     145,596
 2026-12-23-fast-late-wires  final        105,373       +1.5     0         +4.7       n/a        0     145,596
 2026-12-23-fast-signoff     sign-off     105,373       +1.9     0         +2.0       1          n/r   145,596
+2026-12-23-release-3.0      sign-off     105,373       +1.9     0         +2.0       1          n/r   145,596
 =========================== ============ ============= ======== ========= ========== ========== ===== ===========
 
 n/a: the stage has no such figure yet, or, for the ECO, no global route of the whole. n/r: not recorded for that run. The sign-off row's timing is
@@ -52,7 +53,7 @@ the final stage, and the record of that run gives the builds that led there. The
 its record gives releases 1.0 to 1.3 beside the derivative. The fast rows are release 3.0 (``iwate_bf_fast``) at 625 ps;
 the trial's row is release 1.3's sources unchanged, placed, and its record follows the same build through the tree
 and routing; the route row is the grade's sources with the fifth patch at the final stage, in the flow's own timer, and
-its record gives the builds that led there; the late-wires row is the final stage after the grade's second post-route stage, in the flow's own timer, with no global route of the whole; the sign-off row is the third run of record, which passed (its record gives the two before it, which failed). Area is the core.
+its record gives the builds that led there; the late-wires row is the final stage after the grade's second post-route stage, in the flow's own timer, with no global route of the whole; the sign-off row is the third run of record, which passed (its record gives the two before it, which failed); the release-3.0 row gives the release run of all six designs from one commit, and its record gives releases 1.0 to 2.0 beside the grade. Area is the core.
 
 Runs of the project's own checks measure no layout, so they have a record and no row: 2026-12-21-voxel-out
 (unit bench and proof of the voxel output stage), 2026-12-23-fast-retiming (the grade's fifth RTL patch, its unit

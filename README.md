@@ -63,11 +63,12 @@ lock check included), and its eight own checks passed (run 2026-12-23-fast-signo
 before it failed: on ca20c5c crossings, a scan-input setup miss and hold into `skid_valid`, on ee5a1c2 crossings
 (chain 0's `reg_clk` segment ended on the register reset's first synchronizer stage) and hold at FF of -2.308 ps
 into `skid_valid`, which sign-off read 4.7 ps below the flow's timer on that register's own clock branch; the
-late_wires stage closes both. The release run of all six designs was not made (pending row `release-3.0-release-run`), so the
-changed constraint files are not yet proved on releases 1.0 to 2.0 and `make check-release-inputs` fails on 7 of
-its 146 files. CI with the grade's lane ran once, on a4c73b5 before the late_wires stage: 37 of 38 steps passed in
-60 minutes, against an aim of about 30, with 11 GB at the peak; the failed step is that release-input check
-(pending row `release-3.0-ci`).
+late_wires stage closes both. The release run of all six designs, `make signoff SIGNOFF_OPTIONS=--release` on one
+clean checkout of 47d3956, gave SIGNOFF PASS for releases 1.0, 1.1, 1.2, 1.3, 2.0 and 3.0, each with its lock and
+record checks and its own checks (run 2026-12-23-release-3.0), and the release-input manifest was renewed for that
+run and extended to release 2.0's inputs (164 files). CI with the grade's lane ran once, on a4c73b5 before the
+late_wires stage and the renewal: 37 of 38 steps passed in 60 minutes, against an aim of about 30, with 11 GB at the
+peak; the failed step was the release-input check, which the renewal answers (pending row `release-3.0-ci`).
 
 | Target of release 3.0 | Limit | Measured | Run |
 |---|---|---|---|
@@ -85,7 +86,7 @@ its 146 files. CI with the grade's lane ran once, on a4c73b5 before the late_wir
 | Power | form-phase power at TT beside release 2.0's 121.42 mW | 133.07 mW (estimate; release 2.0 121.42 mW at 680 ps) | fast-signoff (third run) |
 | Equivalence | routed netlist against the patched RTL | EQUIVALENT (sign-off's equiv, 6 of 6; `make equiv-fast` on a build of 73f6f86) | fast-signoff (third run), fast-late-wires |
 | Hand-off | `make handoff-fast` with read-back check and self-test | 7 of 7 checks, 7 of 7 self-tests; abstracts within 0.99 ps of flat timing at every port (reg_ack setup at SS; check bound 3 ps at SS, 2 ps at FF) | a build of 73f6f86 outside the run of record (fast-late-wires) |
-| Releases 1.0 to 2.0 | still SIGNOFF PASS from the same checkout | not run in this release (pending row `release-3.0-release-run`) | none |
+| Releases 1.0 to 2.0 | still SIGNOFF PASS from the same checkout | SIGNOFF PASS for all five beside release 3.0, figures equal to their runs of record | release-3.0 |
 
 Release 2.0's hand-off timing miss has its cause found: the layout tool's abstract writer times one falling arc of
 the AO32x1 cell into `u_regs.k0[9]` about 6 ps faster than flat timing at SS (run 2026-12-23-handoff-arc); the
