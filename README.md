@@ -66,9 +66,10 @@ into `skid_valid`, which sign-off read 4.7 ps below the flow's timer on that reg
 late_wires stage closes both. The release run of all six designs, `make signoff SIGNOFF_OPTIONS=--release` on one
 clean checkout of 47d3956, gave SIGNOFF PASS for releases 1.0, 1.1, 1.2, 1.3, 2.0 and 3.0, each with its lock and
 record checks and its own checks (run 2026-12-23-release-3.0), and the release-input manifest was renewed for that
-run and extended to release 2.0's inputs (164 files). CI with the grade's lane ran once, on a4c73b5 before the
+run and extended to release 2.0's inputs (164 files). CI with the grade's lane ran first on a4c73b5, before the
 late_wires stage and the renewal: 37 of 38 steps passed in 60 minutes, against an aim of about 30, with 11 GB at the
-peak; the failed step was the release-input check, which the renewal answers (pending row `release-3.0-ci`).
+peak; the failed step was the release-input check, which the renewal answers. CI on 279538d, with the late_wires
+stage and the renewal, passed in 36 minutes, still over the aim (pending row `release-3.0-ci`).
 
 | Target of release 3.0 | Limit | Measured | Run |
 |---|---|---|---|
