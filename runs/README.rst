@@ -57,5 +57,6 @@ its record gives the builds that led there; the late-wires row is the final stag
 
 Runs of the project's own checks measure no layout, so they have a record and no row: 2026-12-21-voxel-out
 (unit bench and proof of the voxel output stage), 2026-12-23-fast-retiming (the grade's fifth RTL patch, its unit
-tests and synthesis) and 2026-12-21-exceptions (the exception report read from the
-constraints, on the release layout).
+tests and synthesis), 2026-12-21-exceptions (the exception report read from the
+constraints, on the release layout) and 2026-12-24-form-probe (start of the form phase, first-line latency and
+status snapshot age, in simulation).
