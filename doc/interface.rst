@@ -76,6 +76,12 @@ records belong to no shot.
   A reference record is written as it arrives, so a bad one leaves part of its element overwritten. An echo
   record is transformed only when it ends correctly.
 * The shot is complete when all 64 spectra are stored, the echo spectra once their FFT has written them.
+* shot_open: from a taken shot marker until its form phase closes the shot or the next marker replaces it.
+  shot_complete: the open shot is valid and holds all 64 spectra. An invalid shot is never complete and is
+  never formed.
+* A shot marker with a length error is discarded and leaves the open shot as it was.
+* The end of a BIST run makes an open shot invalid and counts it lost once; its records are discarded until the
+  next marker.
 * A shot marker is held in the input buffer while the forward FFT holds any record, while a complete shot
   waits for the run command or is being formed (when delays are valid), while a formed line is still in the
   inverse FFT or the voxel output, and while BIST runs. When the marker is taken, an open shot that was not formed
@@ -93,12 +99,16 @@ records belong to no shot.
 Form phase and voxel stream
 ---------------------------
 
-The run command sets run-pending, and is never refused. The form phase starts when run is pending, the open shot
-is complete, the delays are valid and BIST is not running, and run-pending clears. The lines from the shot's first
-line to its last are formed in order; when the last line is below the first, the first line alone is formed. Each
-line leaves as 256 beats: voxel 2t in bits [31:0] (I in [15:0], Q in [31:16]) and voxel 2t+1 in bits [63:32] of
-beat t, ``out_tlast`` on beat 255, and the line index on ``out_tuser`` for every beat. The form phase ends when
-the last line has left, and the shot is then closed.
+The run command sets run-pending, and is refused only when the core is not ready. The form phase starts when run is
+pending, the open shot is complete, the delays are valid and BIST is not running: form_busy rises and run-pending
+clears on the fifth ``clk`` edge after the edge on which the last of these start conditions comes true (its STATUS
+bit rises in the core), and ``in_tready`` is low from the sixth. With ``out_tready`` high, the first line's last
+beat leaves 16,384 / C + 2,667 cycles after the last of the start conditions (10,859 at C = 2, 6,763 at C = 4), in
+releases 2.0 and 3.0 alike (run 2026-12-24-form-probe). The lines from the shot's first line to its last are formed
+in order; when the last line is below the first, the first line alone is formed. Each line leaves as 256 beats:
+voxel 2t in bits [31:0] (I in [15:0], Q in [31:16]) and voxel 2t+1 in bits [63:32] of beat t, ``out_tlast`` on beat
+255, and the line index on ``out_tuser`` for every beat. The form phase ends when the last line has left, and the
+shot is then closed.
 
 In steady state with ``out_tready`` high a line leaves every 16,384 / C cycles (4,096 at C = 4). Backpressure
 stalls the line sequence and never drops or repeats a voxel.
@@ -123,20 +133,24 @@ the block lowers ``reg_ack``. ``reg_ack`` stays low while the register domain is
 Address Name              Access Fields
 ======= ================= ====== ===================================================================================
 0x0000  ID                RO     0x1BF00000 + 0x100 x revision + C (0x1BF00202 at C = 2 in release 1.3)
-0x0004  COMMAND           WO     bit 0 run, bit 1 BIST start, bit 2 clear counters, bit 3 clear command_refused
+0x0004  COMMAND           WO     bit 0 run, bit 1 BIST start, bit 2 clear counters, bit 3 clear command_refused;
+                                 reads 0
 0x0008  STATUS            RO     bit 0 core_ready, 1 run_pending, 2 form_busy, 3 bist_busy, 4 bist_done,
                                  5 delays_valid, 6 shot_open, 7 shot_complete, 8 command_refused, 9 config_pending,
-                                 10 bist_failed (release 1.3)
+                                 10 bist_failed (release 1.3). shot_open: from a taken shot marker until its form
+                                 phase closes the shot or the next marker replaces it. shot_complete: the open
+                                 shot is valid and holds all 64 spectra. An invalid shot is never complete and is
+                                 never formed.
 0x0010  K0                RW     [9:0] first bin k0; a value above 512 is stored as 512; reset 0
 0x0014  OUT_SHIFT         RW     [4:0] voxel shift; reset 0
 0x0018  LINE_FIRST        RW     [8:0] first line of a shot; reset 0
 0x001C  LINE_LAST         RW     [8:0] last line of a shot; reset 511
 0x0020  LOST_SHOTS        RO     [15:0] shots lost
 0x0024  PARITY_ERRORS     RO     [15:0] cycles with a spectrum parity failure
-0x0028  SAT_FFT           RO     [15:0] cycles with a clamp in the split pass
-0x002C  SAT_MATCH         RO     [15:0] cycles with a clamp in the matching stage
-0x0030  SAT_IFFT          RO     [15:0] cycles with a clamp in the inverse FFT
-0x0034  SAT_VOXEL         RO     [15:0] cycles with a clamp in voxel scaling
+0x0028  SAT_FFT           RO     [15:0] split-pass bins with a clamp
+0x002C  SAT_MATCH         RO     [15:0] matched bins with a clamp
+0x0030  SAT_IFFT          RO     [15:0] butterflies with a clamp
+0x0034  SAT_VOXEL         RO     [15:0] voxel beats with a clamp
 0x0038  LINES_DONE        RO     [15:0] lines sent
 0x0040  BIST_FAIL_LO      RO     fail flags of macros 0 to 31
 0x0044  BIST_FAIL_HI      RO     [7:0] fail flags of macros 32 to 39
@@ -144,25 +158,29 @@ Address Name              Access Fields
 0x004C  BIST_FIRST_FAIL   RO     first failing read of the last BIST run, as in Memory BIST results
 ======= ================= ====== ===================================================================================
 
-The counters saturate at 65,535 and clear on reset of the core or on the clear command. Macros are numbered echo
-0 to 7 (0 to 7), ref 0 to 7 (8 to 15), delay 0 to 7 (16 to 23), fft 0 to 7 (24 to 31) and ifft 0 to 7 (32 to 39).
+The counters at 0x0020 to 0x0038 saturate at 65,535 and clear on reset of the core. The clear command clears 0x0020
+to 0x0038; BIST_CYCLES keeps its count. Macros are numbered echo 0 to 7 (0 to 7), ref 0 to 7 (8 to 15), delay 0 to
+7 (16 to 23), fft 0 to 7 (24 to 31) and ifft 0 to 7 (32 to 39).
 
 The revision in ID bits [11:8] is 0 in release 1.0, 1 in releases 1.1 and 1.2 (0x1BF00102 at C = 2) and 2 in
 release 1.3, so software can tell the metal revision apart. Release 1.0 has no BIST_FIRST_FAIL, and 0x004C reads 0
 there as an unknown address. STATUS bit 10 reads 0 before release 1.3.
 
 The register file lives in the ``reg_clk`` domain and works while the core is in reset. Status and counters are a
-snapshot taken in the core, carried across as held data with a synchronized toggle, and renewed continuously, so
-a read may be up to about 30 ``reg_clk`` cycles old.
+snapshot taken in the core, carried across as held data with a synchronized toggle, and renewed every 3 ``reg_clk``
+cycles while the link is up, so a read returns a snapshot that the core took at most 6 ``reg_clk`` cycles before
+the ``reg_clk`` edge that takes the read request.
 
 Commands and configuration
 --------------------------
 
-A COMMAND write is acknowledged once the register domain has passed it to the crossing. Several command bits in
-one write are carried out together. A command is not carried out, and command_refused is set, when the core is not
+A COMMAND write is acknowledged once the register domain has passed it to the crossing. Several command bits in one
+write are carried out together. A command is not carried out, and command_refused is set, when the core is not
 ready (in reset, or the crossing link not yet up after a reset of either side), and a BIST start is also refused
-when the core takes it while BIST is not allowed (the parser inside a record, the form phase on, or the forward
-FFT, inverse FFT or voxel output holding data) or BIST already runs.
+when the core takes it while BIST is not allowed or BIST already runs. BIST is allowed only with the core idle: the
+parser between records with its input buffer empty (a held shot marker refuses the start), the form phase off, and
+the forward FFT, the inverse FFT and the voxel output empty. Bit 3 clears command_refused at the write, whether or
+not the core is ready; a refusal of another bit of the same write leaves it at 1.
 
 Configuration registers cross to the core as one held word with a handshake, after every write and once after
 every link-up, so the core never sees a mix of old and new bits. config_pending is 1 until the core holds the last
@@ -248,9 +266,9 @@ Reset                            Effect
 ``reg_rst_n`` (register alone)   clears the register file to its reset values and the register side of every
                                  crossing. The core carries on (a form phase or a BIST run in progress
                                  completes); commands are refused until the link is up again, and the
-                                 configuration defaults are then sent. The core's status bits and the BIST
-                                 results read 0 until the first snapshot after the link is up, and then show
-                                 the core's values.
+                                 configuration defaults are then sent. The core's status bits, the counters
+                                 and the BIST results read 0 until the first snapshot after the link is up,
+                                 and then show the core's values.
 both                             everything above
 ================================ ===============================================================================
 
@@ -268,13 +286,16 @@ Where requests meet
 ================================================= ===============================================================
 Case                                              Outcome
 ================================================= ===============================================================
-BIST start while a record is in progress, the     refused, command_refused set, nothing changes
+BIST start while a record is in progress, a       refused, command_refused set, nothing changes
+shot marker is held in the input buffer, the
 form phase runs, or the FFT, inverse FFT or
 voxel output holds data
 BIST start while the last line waits under        refused; the line is sent intact when ``out_tready`` rises
 ``out_tready`` low
-BIST after a loaded shot, then run                BIST clears the stored flags and delays-valid; run stays
-                                                  pending and forms nothing until a new shot and delays arrive
+BIST after a loaded shot, then run                BIST clears the stored flags and delays-valid, makes the open
+                                                  shot invalid and counts it lost once; its records are
+                                                  discarded until the next marker; run stays pending and forms
+                                                  nothing until a new shot and delays arrive
 Run written before the shot is complete           stays pending; the form phase starts when the shot completes
 Command written while the core is in reset        refused, command_refused set
 Register write during a shot                      takes effect at the next shot marker

@@ -168,9 +168,9 @@ with h = 2^s, and every address a whose bit s is 0, u = x[a] and v = x[a + h]:
 Output sample n is x[bitrev9(n)]. The voxel is I = sat(rnd(xr, shift), 16) and Q = sat(rnd(xi, shift), 16), with
 the output shift of the shot (0 to 31).
 
-Saturation counters count the cycles in which any clamp happened in the split pass, the matching stage, the
-inverse FFT and the voxel scaling. A parity failure on a spectrum read is counted the same way, and the word is
-used as read.
+Saturation counters count, once each, split-pass bins with a clamp (SAT_FFT), matched bins with a clamp
+(SAT_MATCH), butterflies with a clamp (SAT_IFFT) and voxel beats with a clamp (SAT_VOXEL). PARITY_ERRORS counts the
+cycles with a parity failure on a spectrum read, and the word is used as read.
 
 Memories
 --------
@@ -248,12 +248,13 @@ cycles, 8,192 at C = 2. Slots run with no gap between lines when the next line's
 lines leave every 16,384 / C cycles in steady state. Backpressure on the voxel stream holds the next line's first
 slot until its buffer is free, so a voxel is never dropped.
 
-The forward FFT must accept an echo record at least every 4,096 cycles. It takes 2,990 cycles from the first beat
-of a record to its last spectrum word: 512 load cycles, five radix-4 stages of 391 cycles each (a pair of
-butterflies every three cycles on two complex multipliers, with the pipeline drain), and the split pass. The
-inverse FFT must transform and read out a line within one line time. It takes 2,629 cycles from the last bin of
-a line to a free buffer with ``out_tready`` high (nine stages of 263 cycles and the read-out of 256 beats), well
-within the 8,192 cycles of a line at C = 2.
+The forward FFT must accept an echo record at least every 4,096 cycles. It takes 2,990 cycles from the first load
+cycle of a record (a first beat taken while the FFT holds the previous record waits in the input buffer) to its
+last spectrum word: 512 load cycles, five radix-4 stages of 391 cycles each (a pair of butterflies every three
+cycles on two complex multipliers, with the pipeline drain), and the split pass. The inverse FFT must transform and
+read out a line within one line time. It takes 2,629 cycles from the last bin of a line to a free buffer with
+``out_tready`` high (nine stages of 263 cycles and the read-out of 256 beats), well within the 8,192 cycles of a
+line at C = 2.
 
 Memory BIST
 -----------
@@ -265,11 +266,12 @@ The algorithm is March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up
 checkerboard background, 2 x 10 x 2,048 = 40,960 operations on the deepest macros plus the settling and pipeline
 cycles, within the limit of 45,000 cycles.
 
-The BIST select of every collar changes only while the datapath is idle, and the controller waits four cycles
-after changing it before the first macro access, which an assertion checks. The BIST is granted only when the
-parser is between records, the form phase is off, and the forward FFT, the inverse FFT and the voxel output are
-empty. While it runs, ``in_tready`` is low and the form phase cannot start. The BIST destroys the stores'
-contents, so its end clears every record-stored flag and the delays-valid flag.
+The BIST select of every collar changes only while the datapath is idle, and the controller waits four cycles after
+changing it before the first macro access, which an assertion checks. The BIST is granted only with the core idle:
+the parser between records with its input buffer empty (a held shot marker refuses the start), the form phase off,
+and the forward FFT, the inverse FFT and the voxel output empty. While it runs, ``in_tready`` is low and the form
+phase cannot start. The BIST destroys the stores' contents, so its end clears every record-stored flag and the
+delays-valid flag.
 
 No gate stands in series on a functional path except the one test multiplexer at each macro input. Each macro
 input is driven by one functional register through that multiplexer, and read data feeds its functional register

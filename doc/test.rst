@@ -27,16 +27,17 @@ Port            Dir  Width Use
 
 The test pins and clocks take these values in each mode.
 
-========= =========== ============= ===================== ====================== ==========================
-Mode      ``scan_en`` ``test_mode`` ``clk``, ``reg_clk``  ``rst_n``,             Other inputs
-                                                          ``reg_rst_n``
-========= =========== ============= ===================== ====================== ==========================
-func      0           0             680 ps, 5 ns          released               the parent's traffic
-bist      0           0             680 ps, 5 ns          released               register port in use,
-                                                                                 streams idle
-shift     1           1             one 10 ns clock on    1                      0 in the shift check
+========= =========== ============= ============================ ============== ==========================
+Mode      ``scan_en`` ``test_mode`` ``clk``, ``reg_clk``         ``rst_n``,     Other inputs
+                                                                 ``reg_rst_n``
+========= =========== ============= ============================ ============== ==========================
+func      0           0             680 ps (625 ps in release    released       the parent's traffic
+                                    3.0), 5 ns
+bist      0           0             680 ps (625 ps in release    released       register port in use,
+                                    3.0), 5 ns                                  streams idle
+shift     1           1             one 10 ns clock on           1              0 in the shift check
                                     both pins
-========= =========== ============= ===================== ====================== ==========================
+========= =========== ============= ============================ ============== ==========================
 
 Change ``scan_en`` and ``test_mode`` only while both clocks are stopped. They are constants in every timing
 mode, so no path from them is timed.
@@ -49,11 +50,11 @@ first with a solid and then with a checkerboard background. Each collar ignores 
 macro's depth, compares the read data with the expected pattern and keeps a sticky fail flag for its macro.
 The run takes 40,960 operations on the deepest macros.
 
-A BIST start is taken only when the core is ready and idle: the parser between records, the form phase off,
-and the forward FFT, the inverse FFT and the voxel output empty. Otherwise it is refused and sets
-command_refused. While the BIST runs, ``in_tready`` is low and a start is refused. The march destroys the
-contents of every store, so at its end the stored-record flags and delays-valid are cleared, and the delays
-and the shot must be loaded again.
+A BIST start is taken only when the core is ready and idle: the parser between records with its input buffer empty
+(a held shot marker refuses the start), the form phase off, and the forward FFT, the inverse FFT and the voxel
+output empty. Otherwise it is refused and sets command_refused. While the BIST runs, ``in_tready`` is low and a
+start is refused. The march destroys the contents of every store, so at its end the stored-record flags and
+delays-valid are cleared, and the delays and the shot must be loaded again.
 
 Registers
 ~~~~~~~~~
@@ -588,7 +589,8 @@ The last ``reg_clk`` flip-flop of chain 0, the one that feeds the lockup latch, 
 stitch had ended the segment on the register reset's first synchronizer stage, ``stage1``, and the grade's
 post-route stage ``late_wires`` swapped the two in the chain, so the first stage feeds only ``stage2`` and a scan
 input (run 2026-12-23-fast-late-wires); the chain report is traced from the routed layout
-(``build/fast/late_wires/chains.txt``). The shift clock is 10 ns and the tester's
-sequence, shift timing and pin values are those of the earlier releases. The chain description of the hand-off
+(``build/fast/late_wires/chains.txt``). The shift clock is 10 ns, and the tester's sequence, shift timing and the
+values of ``scan_en``, ``test_mode`` and the resets are those of the earlier releases. The march runs with ``clk``
+at 625 ps, the rated clock of release 3.0 (Test ports). The chain description of the hand-off
 (``make handoff-fast``) lists every element in shift order with its polarity, and ``make checks-fast`` shifts a
 pattern through every chain of the routed netlist.
